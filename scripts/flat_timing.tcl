@@ -1,0 +1,236 @@
+set usage {usage: FLAT_TOP_NETLIST=top.v FLAT_TILE_NETLIST=tile.v FLAT_TOP_PARASITICS=DIR FLAT_TILE_PARASITICS=DIR
+       [FLAT_MODES="func shift"] [FLAT_SDC_DIR=constraints] [FLAT_OUT=DIR] sta|laypnr -no_init -exit scripts/flat_timing.tcl
+       DIR holds CORNER.spef for slow_1p08V_125C and fast_1p32V_m40C; FLAT_TOP_SPEF and FLAT_TILE_SPEF name one file for both.}
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+set sram_corner {slow_1p08V_125C slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m55C}
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set tiles [setting FLAT_TILES {u_tile0 u_tile1 u_tile2 u_tile3}]
+set hub_patterns [setting FLAT_HUB {u_spread* u_deliver* u_return*}]
+set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+proc spef_of {level corner} {
+  set file [setting FLAT_[string toupper $level]_SPEF ""]
+  if {$file ne ""} { return $file }
+  set folder [setting FLAT_[string toupper $level]_PARASITICS ""]
+  if {$folder eq ""} { return "" }
+  return $folder/$corner.spef
+}
+
+proc level_of {name} {
+  foreach tile $::tiles { if {[string match $tile/* $name]} { return $tile } }
+  return top
+}
+
+proc fail {text} {
+  puts "ERROR $text"
+  puts "FAIL flat_timing: could not time"
+  exit 1
+}
+
+# session: one corner and one mode
+if {[info exists ::env(FLAT_SESSION)]} {
+  lassign $::env(FLAT_SESSION) mode corner
+  if {[catch {
+    set top_netlist [setting FLAT_TOP_NETLIST ""]
+    set tile_netlist [setting FLAT_TILE_NETLIST ""]
+    set sdc [setting FLAT_SDC_DIR $root/constraints]/ebs_top.$mode.sdc
+    set top_spef [spef_of top $corner]
+    set tile_spef [spef_of tile $corner]
+    foreach file [list $top_netlist $tile_netlist $sdc $top_spef $tile_spef] {
+      if {$file eq "" || ![file readable $file]} { fail "missing input '$file'" }
+    }
+
+    # libraries
+    read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+    foreach macro $macros {
+      read_liberty $sram_dir/lib/${macro}_[dict get $sram_corner $corner].lib
+    }
+    if {[info commands read_lef] ne ""} {
+      read_lef $platform/lef/sg13g2_tech.lef
+      read_lef $platform/lef/sg13g2_stdcell.lef
+      foreach macro $macros { read_lef $sram_dir/lef/$macro.lef }
+    }
+
+    # both levels, linked as one
+    read_verilog $tile_netlist
+    read_verilog $top_netlist
+    if {[info commands read_lef] ne ""} {
+      link_design -hier ebs_top
+    } else {
+      link_design ebs_top
+    }
+    foreach tile $tiles {
+      if {![llength [get_cells -quiet $tile]]} { fail "the top has no instance $tile" }
+      read_spef -path $tile $tile_spef
+    }
+    read_spef $top_spef
+
+    # constraints of the mode, on the built tree
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+
+    # parasitics on every driven net with a load
+    # The timer does not join a net's two SPEF halves at a tile pin, so loads across the boundary from their driver
+    # stay unannotated; those are counted apart, and only a miss within one level fails.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set missing 0
+    set one_side 0
+    set section ""
+    set driver ""
+    foreach line [split $annotation "\n"] {
+      if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+        set section [expr {$partial eq "" ? "none" : "partial"}]
+        continue
+      }
+      if {[regexp {^  (\S+)$} $line -> load] && $section eq "partial"} {
+        if {[level_of $load] eq [level_of $driver]} {
+          incr missing
+          if {$missing <= 5} { puts "NOTE no parasitics from $driver to $load" }
+        } else {
+          incr one_side
+        }
+        continue
+      }
+      if {![regexp {^ (\S+)$} $line -> driver]} continue
+      if {$section ne "none"} continue
+      set pin [get_pins -quiet $driver]
+      if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+      } else {
+        set net [get_nets -quiet $driver]
+      }
+      if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        incr missing
+        if {$missing <= 5} { puts "NOTE no parasitics on $driver" }
+      }
+    }
+    puts "FIGURE unannotated_nets_${mode}_$corner $missing"
+    puts "FIGURE boundary_loads_one_side_${mode}_$corner $one_side"
+
+    # whole design
+    set tag ${mode}_$corner
+    if {[string match slow* $corner]} {
+      puts "FIGURE setup_wns_ns_$tag [format %.3f [worst_slack -max]]"
+      puts "FIGURE setup_tns_ns_$tag [format %.3f [total_negative_slack -max]]"
+    }
+    puts "FIGURE hold_wns_ns_$tag [format %.3f [worst_slack -min]]"
+    puts "FIGURE hold_tns_ns_$tag [format %.3f [total_negative_slack -min]]"
+
+    # boundary paths between hub registers and tile port registers
+    set registers [all_registers -cells]
+    set hub {}
+    set inside {}
+    foreach cell $registers {
+      set name [get_full_name $cell]
+      foreach pattern $hub_patterns { if {[string match $pattern $name] && ![string match */* $name]} { lappend hub $cell; break } }
+      foreach tile $tiles { if {[string match $tile/* $name]} { lappend inside $cell; break } }
+    }
+    puts "FIGURE hub_registers_$tag [llength $hub]"
+    set sides {}
+    if {[llength $hub] && [llength $inside]} {
+      lappend sides hub_to_tile $hub $inside tile_to_hub $inside $hub
+    }
+    set found 0
+    foreach {side from to} $sides {
+      foreach delay [expr {[string match slow* $corner] ? {max min} : {min}}] {
+        set ends [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} continue
+        incr found
+        set worst [lindex $ends 0]
+        foreach end $ends { if {[get_property $end slack] < [get_property $worst slack]} { set worst $end } }
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        puts "FIGURE boundary_${check}_${side}_ns_$tag [format %.3f [get_property $worst slack]]"
+        puts "PATH boundary $check $side $tag [get_full_name [get_property $worst startpoint]] -> [get_full_name [get_property $worst endpoint]]"
+      }
+    }
+    puts "FIGURE boundary_checks_$tag $found"
+    report_checks -path_delay min_max -format end -group_path_count 5
+  } error]} {
+    fail $error
+  }
+  exit 0
+}
+
+# driver: one session for each mode and corner
+set executable [setting FLAT_EXE [info nameofexecutable]]
+if {[file tail $executable] eq "openroad.bin"} { set executable [file join [file dirname $executable] openroad] }
+set out [setting FLAT_OUT build/checks/flat]
+file mkdir $out
+foreach name {FLAT_TOP_NETLIST FLAT_TILE_NETLIST} {
+  if {[setting $name ""] eq ""} { puts $usage; fail "$name is not set" }
+}
+if {[spef_of top slow] eq "" || [spef_of tile slow] eq ""} { puts $usage; fail "no parasitics given" }
+
+set figures [dict create]
+set problems {}
+foreach mode [setting FLAT_MODES {func shift}] {
+  foreach corner $corners {
+    set log $out/$mode.$corner.log
+    set ::env(FLAT_SESSION) [list $mode $corner]
+    set status [catch {exec $executable -no_init -exit [info script] >& $log} error]
+    unset ::env(FLAT_SESSION)
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    foreach line [split $text "\n"] {
+      if {[regexp {^(FIGURE|PATH|NOTE|ERROR) } $line]} { puts $line }
+      if {[regexp {^FIGURE (\S+) (\S+)} $line -> name value]} { dict set figures $name $value }
+    }
+    if {$status} { lappend problems "session $mode $corner failed, see $log" }
+    if {![string match "*FIGURE hold_wns_ns_${mode}_$corner *" $text]} { lappend problems "session $mode $corner gave no hold figure" }
+  }
+}
+
+# targets
+proc target {figures name} {
+  upvar problems problems
+  if {![dict exists $figures $name]} {
+    lappend problems "$name was not measured"
+    return
+  }
+  set value [dict get $figures $name]
+  if {![string is double -strict $value]} {
+    lappend problems "$name is '$value'"
+    return
+  }
+  set verdict [expr {$value >= 0 ? "PASS" : "FAIL"}]
+  puts "$verdict $name $value ns (limit 0)"
+  if {$verdict eq "FAIL"} { lappend problems "$name $value ns" }
+}
+foreach mode [setting FLAT_MODES {func shift}] {
+  set slow ${mode}_slow_1p08V_125C
+  set fast ${mode}_fast_1p32V_m40C
+  foreach name [list setup_wns_ns_$slow hold_wns_ns_$slow hold_wns_ns_$fast] { target $figures $name }
+  foreach tag [list $slow $fast] {
+    if {![dict exists $figures boundary_checks_$tag] || [dict get $figures boundary_checks_$tag] == 0} {
+      lappend problems "no boundary path between hub and tile registers in $tag"
+    }
+    if {[dict exists $figures unannotated_nets_$tag] && [dict get $figures unannotated_nets_$tag] > 0} {
+      lappend problems "[dict get $figures unannotated_nets_$tag] nets without parasitics in $tag"
+    }
+    dict for {name value} $figures {
+      if {[string match boundary_*_ns_$tag $name]} { target $figures $name }
+    }
+  }
+}
+foreach problem $problems { puts "ERROR $problem" }
+if {[llength $problems]} {
+  puts "FAIL flat_timing: [llength $problems] problems"
+  exit 1
+}
+puts "PASS flat_timing: setup and hold met flat across both levels in every mode"
+exit 0

@@ -1,0 +1,69 @@
+#!/bin/bash
+# usage: scripts/selftest.sh   (SELFTEST_BUILD=DIR, default build/checks/selftest; STA=sta)
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases/scripts
+build=${SELFTEST_BUILD:-$root/build/checks/selftest}
+sta=${STA:-sta}
+rm -rf "$build"
+mkdir -p "$build"
+cd "$root" || exit 1
+passed=0
+failed=0
+
+# expect STATUS NAME COMMAND...: the command's exit status must be STATUS (0, or 1 for a miss)
+expect() {
+  local want=$1 name=$2
+  shift 2
+  "$@" > "$build/$name.log" 2>&1
+  local got=$?
+  if [ "$got" -eq "$want" ]; then
+    passed=$((passed + 1))
+    echo "ok   $name (exit $got): $(grep -E '^(PASS|FAIL) ' "$build/$name.log" | tail -1)"
+  else
+    failed=$((failed + 1))
+    echo "MISS $name: exit $got, expected $want; see $build/$name.log"
+  fi
+}
+
+# crossbar latency
+expect 0 xbar_good python3 scripts/xbar_latency.py --top "$cases/xbar/top_good.v" --tile "$cases/xbar/tile.v"
+expect 1 xbar_five_registers python3 scripts/xbar_latency.py --top "$cases/xbar/top_five.v" --tile "$cases/xbar/tile.v"
+expect 1 xbar_missing python3 scripts/xbar_latency.py --top "$cases/xbar/absent.v" --tile "$cases/xbar/tile.v"
+
+# hold-buffer share
+expect 0 hold_good python3 scripts/hold_share.py --def "$cases/hold/good.def"
+expect 1 hold_over python3 scripts/hold_share.py --def "$cases/hold/over.def"
+expect 1 hold_missing python3 scripts/hold_share.py --def "$cases/hold/absent.def"
+
+# channels and utilization
+expect 0 channels_good python3 scripts/channels.py --def "$cases/channels/good.def"
+expect 1 channels_wide python3 scripts/channels.py --def "$cases/channels/wide.def"
+expect 1 channels_missing python3 scripts/channels.py --def "$cases/channels/absent.def"
+
+# electromigration
+expect 0 em_good python3 scripts/em_check.py --def "$cases/em/grid.def" --current "$cases/em/good/VDD.current.csv"
+expect 1 em_over python3 scripts/em_check.py --def "$cases/em/grid.def" --current "$cases/em/over/VDD.current.csv"
+expect 1 em_missing python3 scripts/em_check.py --def "$cases/em/grid.def" --current "$cases/em/absent/VDD.current.csv"
+
+# flat timing and the clock tree, on a four-tile model with one SRAM a tile
+flat() {
+  env FLAT_TOP_NETLIST="$cases/flat/$1.v" FLAT_TOP_SPEF="$cases/flat/$1.spef" \
+    FLAT_TILE_NETLIST="$cases/flat/tile.v" FLAT_TILE_SPEF="$cases/flat/tile.spef" \
+    FLAT_SDC_DIR="$cases/flat" FLAT_OUT="$build/flat_$1" "$sta" -no_init -exit "scripts/$2"
+}
+expect 0 flat_timing_good flat top_good flat_timing.tcl
+expect 1 flat_timing_late_hub flat top_late flat_timing.tcl
+expect 0 clock_report_good flat top_good clock_report.tcl
+expect 1 clock_report_late_hub flat top_late clock_report.tcl
+expect 1 clock_report_missing env FLAT_TOP_NETLIST="$cases/flat/absent.v" "$sta" -no_init -exit scripts/clock_report.tcl
+
+# scan shift
+for name in good broken memory_on scan_enable_off; do
+  status=1
+  [ "$name" = good ] && status=0
+  expect $status scan_$name env SCAN_BUILD="$build/scan_$name" scripts/scan_shift.sh -t scan_block "$cases/scan/$name.v"
+done
+expect 1 scan_missing env SCAN_BUILD="$build/scan_missing" scripts/scan_shift.sh -t scan_block "$cases/scan/absent.v"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
