@@ -1,0 +1,75 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show. A second
+reading of the plan and the requirements added cases S1 to S4, and the
+protocol and reference models added M1 to M4. Each row names the bench run
+(``+test=NAME`` of the top-level testbench), model or flow run that covers it.
+The state of each run is given in the README's results table and in
+``tb/pending``.
+
+Plan review
+-----------
+
+===== =================================================================== ======== ================================================================ ===================================================
+id    failing case                                                        severity fix                                                              covered by
+===== =================================================================== ======== ================================================================ ===================================================
+R1    the stored tag had no room for the flags of every word, so an       critical stored tag of 23 bits within 32 (source, position, first, last,  bench ``errors``: err in each word position of a
+      err on word 2 was lost and a valid CRC written over a corrupted              count, err per word, event low bits); the full event number      cell, checked at egress; tag layout in :doc:`plan`
+      fragment                                                                     travels in word 0
+R2    entry and credit freed at the release decision: with ``tx_ready``   critical entry and credit freed only after the fourth read; a cell is     bench ``backpressure``: ``tx_ready`` low longer
+      low after word 1, cell n+12 overwrote words 2 and 3                          picked only with room for four words                             than the credit loop at every word position;
+                                                                                                                                                    SRAM wrapper assertion; release model
+R3    full rate claimed from ``WINDOW`` 8 for any fragment length         major    full rate needs fragments of at most ``WINDOW``/2 cells; the     reference model sweep; bench ``workload``
+                                                                                   pick takes only a complete fragment or a full window             (throughput figure) and ``lengths`` (fragments of
+                                                                                                                                                    ``WINDOW`` cells and longer, no deadlock)
+R4    tile to tile counted five registers                                 major    three registers a path: tile output, hub, tile input             ``scripts/xbar_latency.py`` on the final netlists
+R5    "a whole number of cells" gave a 6-word fragment no correct         major    any length from 2 to 256 words, the last cell padded and         bench ``lengths``: 2, 3, 5, 6 and 256 words, and a
+      outcome                                                                      carrying its count, pad words dropped at egress                  rejected 1-word fragment
+R6    the APB side could not see the core reset; after ``presetn``        major    a pclk copy of the core reset, pslverr while it is set,         bench ``resets`` and ``reset_sweep``: each reset
+      alone the first access took the old acknowledge                             four-phase handshakes that either reset clears, reset lengths    alone in traffic, at its minimum length, in each
+                                                                                   that cover both synchronizer depths                              cycle of a crossing, and the first access after
+R7    in shift the SRAM ports were driven from scan data                  minor    wrappers hold both memory enables low while ``scan_en`` is 1     ``scripts/scan_shift.sh`` on the routed netlists
+R8    the area budget overstated the placeable area and let the outline  critical die at most 2645.75 um square; tile outline derived from the    ``scripts/check_floorplan.tcl`` and
+      grow past 7 mm2                                                              measured cell area at 62%                                        ``scripts/channels.py`` on the placed levels
+R9    150 um arms could not carry the crossbar wires lengthwise           major    no stations; tile spine pins near the inner corner; TopMetal1     first global route of the top (runs/)
+                                                                                   open over the tiles between straps
+R10   hold between stations and tile port registers failed under OCV      major    no short hops, about 1 mm of wire on every boundary path         ``scripts/flat_timing.tcl`` (slow and fast hold),
+                                                                                                                                                    ``scripts/hold_share.py``
+R11   an SRAM clock advance of 0.5 ns took nearly all the skew limit      major    advance at most 0.3 ns within a written skew budget              ``scripts/clock_report.tcl`` with SRAM clock pins
+===== =================================================================== ======== ================================================================ ===================================================
+
+Second reading
+--------------
+
+===== =================================================================== ======== ================================================================ ===================================================
+id    failing case                                                        severity fix                                                              covered by
+===== =================================================================== ======== ================================================================ ===================================================
+S1    words that arrive after the throttle rises had no stated limit or   major    a source may send 16 words after it sees the throttle; the       bench ``link``: sources that send the full 16
+      buffer, so a slow link could lose words silently                             ingress buffers 32 words and raises the throttle with room for   words after the throttle; counters show no loss
+                                                                                   them and its own input pipeline
+S2    a link that stops inside a fragment longer than the window, after   major    the ingress closes an open fragment with eof and err after       bench ``link``: a link that stops after the
+      its early release has begun, stopped every egress until reset                IDLE_LIMIT idle cycles or at an unexpected sof                   early release began; traffic on other ports goes on
+S3    a table indexed by low event bits let event E take the entry of     major    the table stores the full 16-bit event number; a mismatch is a   bench ``assign``: E and E+64, a fragment ahead of
+      event E+64 and split an event over two destinations                          miss; depth 64, trigger lead rules in :doc:`interface`           its trigger, DEST_ENABLE changes
+S4    the CRC overwrote the last data word, and a one-word fragment       major    the source reserves the last word for its own CRC, the minimum   bench ``errors`` and ``lengths``: CRC mismatches,
+      lost its event number                                                        length is two words, shorter fragments are rejected and          one-word fragments; the reference model's CRC
+                                                                                   counted; the whole-cell statement is gone                        against zlib
+===== =================================================================== ======== ================================================================ ===================================================
+
+Model findings
+--------------
+
+===== =================================================================== ======== ================================================================ ===================================================
+id    failing case                                                        severity fix or reason for none                                           covered by
+===== =================================================================== ======== ================================================================ ===================================================
+M1    with sources out of step and one-cell fragments, two sources can    minor    none in the design: the specified workload has every source      reference model sweep with offset starts; the
+      share a phase of the rotation, so one middle queue gets twice its            send the fragments of one event together; the loss is stated     figures are in model/README.rst
+      drain rate, reaches almost full, and the head cell blocks its                in :doc:`plan` as a limit of the traffic for full rate
+      ingress; throughput falls to 5.7 (``WINDOW`` 4) to 7.3 (12)
+M2    the plan's fall to about ``WINDOW``/8 below a window of 8 does not  minor    the specification states the condition that the model shows      reference model sweep
+      appear in event traffic: full rate holds for fragments of at most            (fragments of at most ``WINDOW``/2 cells) and keeps 8 as the
+      ``WINDOW``/2 cells at every window from 4 to 16                              smallest window chosen
+===== =================================================================== ======== ================================================================ ===================================================

@@ -1,0 +1,254 @@
+Fafnir-EBS interface
+====================
+
+This is what is seen at the ports and registers of ``ebs_top`` and of the
+hardened tile ``ebs_tile``. It is written to be verified from: every rule
+below can be checked at the pins. Word, fragment and cell formats are given in
+:doc:`plan`. A cycle is a cycle of ``clk`` unless it says otherwise.
+
+Top ports
+---------
+
+=================================== ===== ====== ======= ==============================================
+port                                dir   width  edge    timing
+=================================== ===== ====== ======= ==============================================
+``clk``                             in    1      west    core clock, 7.81 ns
+``rst_n``                           in    1      west    asynchronous, active low
+``rx{n}_valid`` (n = 0..7)          in    1      N / S   5.1 ns input delay
+``rx{n}_data``                      in    35     N / S   5.1 ns input delay
+``rx{n}_throttle``                  out   1      N / S   5.1 ns output delay
+``tx{n}_valid``                     out   1      N / S   3.5 ns output delay
+``tx{n}_data``                      out   35     N / S   3.5 ns output delay
+``tx{n}_ready``                     in    1      N / S   3.9 ns input delay
+``trig_valid``                      in    1      west    3.1 ns input delay
+``trig_event``                      in    16     west    3.1 ns input delay
+``pclk``                            in    1      west    APB clock, 25 ns, asynchronous to ``clk``
+``presetn``                         in    1      west    asynchronous, active low
+``apb_paddr``                       in    12     west    10 ns on ``pclk``
+``apb_psel``, ``apb_penable``,
+``apb_pwrite``                      in    1      west    10 ns on ``pclk``
+``apb_pwdata``                      in    32     west    10 ns on ``pclk``
+``apb_prdata``                      out   32     west    10 ns on ``pclk``
+``apb_pready``, ``apb_pslverr``     out   1      west    10 ns on ``pclk``
+``scan_en``, ``test_mode``          in    1      west    shift mode only
+``scan_in``                         in    8      west    shift mode only
+``scan_out``                        out   8      west    shift mode only
+=================================== ===== ====== ======= ==============================================
+
+Ports 0 to 3 lie on the north edge and 4 to 7 on the south edge, in port order
+from west to east.
+
+Ingress
+~~~~~~~
+
+A word is taken in every cycle with ``rx{n}_valid`` at 1. There is no ready:
+the port is valid-only. ``rx{n}_throttle`` at 1 asks the source to stop. A
+source that sees the throttle at 1 in cycle t may still send words up to cycle
+t+15 and sends none from cycle t+16 until it sees the throttle at 0 again. The
+ingress accepts every word that a source sends within this rule. A word that
+a source sends against it can be lost; its fragment then ends with err and
+counts one fragment error. ``rx{n}_throttle`` is 1 during a core reset.
+
+Egress
+~~~~~~
+
+``tx{n}_valid`` and ``tx{n}_data`` come from flops. A word is transferred in a
+cycle with ``tx{n}_valid`` and ``tx{n}_ready`` both at 1. Once ``tx{n}_valid``
+is 1 it stays 1, with ``tx{n}_data`` unchanged, until the word is transferred.
+``tx{n}_ready`` may stay low for any time, and the switch loses nothing: the
+egress stops taking cells from its window, the window fills, and the sources
+for that egress run out of credits and throttle. ``tx{n}_valid`` is 0 during a
+core reset.
+
+Each egress fragment is an ingress fragment of one source, with the same
+words, except that:
+
+* the last word's data is the CRC-32 of the data of the words before it,
+* the last word has err set if any word of the fragment had err,
+* a fragment closed by the ingress (see below) ends at the word where it was
+  closed, with eof and err on that word.
+
+At one egress, the fragments of one source leave in the order in which they
+entered. Fragments of different sources can leave in any order, but never
+interleave: between a fragment's sof and eof only that fragment's words leave.
+
+Ingress fragment handling
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================ ===========================================================================
+received                                         outcome
+================================================ ===========================================================================
+a fragment of 2 to 256 words with a valid CRC    delivered to the destination of its event
+a fragment whose last word holds a wrong CRC     delivered, err on the last word, one CRC error
+a one-word fragment (sof and eof together)       dropped, one fragment error
+a word without sof outside a fragment            dropped, one fragment error per word
+sof while a fragment is open                     the open fragment ends at its last word received, with eof and err, one fragment error; the new fragment starts
+IDLE_LIMIT cycles without a word inside a        the open fragment ends at its last word received, with eof and err, one fragment error
+fragment, throttled cycles not counted
+256 words without eof                            word 256 gets eof and err, one fragment error, words up to the next sof are dropped
+a fragment whose event has no valid entry        dropped whole, one assignment miss
+================================================ ===========================================================================
+
+Assignment and trigger
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each cycle with ``trig_valid`` at 1 carries one event number on
+``trig_event``. It is given the next destination after the previous one among
+the bits set in DEST_ENABLE, in the order 0 to 7 and round again; the first
+trigger after a core reset gets the lowest enabled destination. With
+DEST_ENABLE at 0, triggers are ignored. A change of DEST_ENABLE takes effect
+from the next trigger.
+
+Where requests meet
+-------------------
+
+============================================================ ===================================================================
+case                                                          outcome
+============================================================ ===================================================================
+a trigger and the first word of a fragment of the same        the fragment sees the entry if its first word reaches its rx port
+event                                                         16 or more cycles after the trigger reaches ``trig_*``; earlier,
+                                                              hit or miss is free
+the trigger of event E+64 and a fragment of event E           the trigger overwrites E's entry; a fragment of E whose first word
+                                                              comes after the overwrite misses (assignment miss), never takes
+                                                              E+64's destination
+a credit and a send for one destination in one cycle          the ingress's credit count is unchanged
+a credit and a queue-status change in one cycle               independent: the credit counts at once; the status counts for the
+                                                              slot that it is sampled for
+two egresses returning credits to one source in one cycle     both count (one credit line per destination)
+a cell written and read in one SRAM in one cycle              never on one address: a middle queue reads only complete cells, and
+                                                              a window entry is written only after its credit came back, which
+                                                              follows its last read; the wrappers assert it in simulation
+an APB access to a core register during a core reset          ends at once with ``apb_pslverr``, pending or new; no effect
+an APB access to a core register when ``presetn`` falls        abandoned on the APB side; a write already sent to the core may or
+                                                              may not take effect
+a counter read in the cycle of its increment                  the read returns the count without that increment
+COUNTER_CLEAR and an increment in one cycle                   the counter becomes 0
+============================================================ ===================================================================
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses on ``apb_paddr``. An APB access
+is a setup cycle (``apb_psel`` 1, ``apb_penable`` 0) and an access phase that
+lasts until ``apb_pready`` is 1. Registers of the APB domain answer in the
+first access cycle. Core registers cross to the core clock by a four-phase
+handshake and answer some cycles later.
+
+======================== ========= ====== ======== ============= ===============================================
+address                  name      access domain   reset         content
+======================== ========= ====== ======== ============= ===============================================
+0x000                    ID        RO     pclk     0xEB5C_0100   identification
+0x004                    STATUS    RO     pclk     see content   bit 0: core in reset; bits 12:8: ``WINDOW``
+0x008                    SCRATCH   RW     pclk     0             free for software
+0x100                    DEST_ENA  RW     clk      0x0000_00FF   bits 7:0: destinations the assignment may give
+0x104                    IDLE_LIM  RW     clk      0x0000_0040   bits 7:0: idle timeout in cycles; 0 turns it off, for test only
+0x108                    CNT_CLR   WO     clk      -             writing 1 to bit n clears the counters of port n
+0x200 + 0x20 n + 4 k     COUNT     RO     clk      0             counter k of port n (n = 0..7, k = 0..5)
+======================== ========= ====== ======== ============= ===============================================
+
+Unused bits read 0 and ignore writes. CNT_CLR reads 0. A write to a read-only
+register is ignored without error. An access to any other address ends with
+``apb_pslverr`` at 1, reads 0 and has no effect.
+
+========= ================== ========================================================
+k         counter            counts
+========= ================== ========================================================
+0         cells_in           cells that the ingress of port n sent into the switch
+1         cells_out          cells that the egress of port n released
+2         throttle_cycles    cycles with ``rx{n}_throttle`` at 1, outside reset
+3         frag_errors        fragment errors at the ingress of port n
+4         crc_errors         CRC errors at the ingress of port n
+5         asg_misses         fragments dropped for lack of an assignment
+========= ================== ========================================================
+
+Counters are 32 bits and wrap. They are cleared by a core reset and by
+CNT_CLR.
+
+Resets
+------
+
+Each reset must stay low for at least 100 ns.
+
+========================= ===================================================================================
+event                     outcome
+========================= ===================================================================================
+``rst_n`` low             at once: every ``rx*_throttle`` 1, every ``tx*_valid`` 0, STATUS bit 0 set, core
+                          register accesses end with ``apb_pslverr``; all traffic and buffered words are lost;
+                          credits, positions, tables, counters, DEST_ENA and IDLE_LIM return to reset values
+``rst_n`` high again      the core leaves reset two clk cycles later, STATUS bit 0 clears two pclk cycles
+                          after that; from then core registers answer normally
+``presetn`` low           the APB side returns to idle and SCRATCH to 0; the core, its registers and its
+                          traffic are not affected
+``presetn`` high again    the APB side leaves reset two pclk cycles later; the first access is served in full,
+                          never with an acknowledge left from before the reset
+========================= ===================================================================================
+
+Tile ports
+----------
+
+The tile serves two local ports p = 0 and 1. ``port_id0`` and ``port_id1``,
+tied by the top, give their global numbers. Every input goes into a port
+register and every output comes from one.
+
+======================================= ===== ====== ====================== =====================================================
+port                                    dir   width  edge (local)           content
+======================================= ===== ====== ====================== =====================================================
+``clk``                                 in    1      south, midpoint        core clock
+``rst_n``                               in    1      south                  synchronized core reset
+``scan_en``, ``test_mode``              in    1      south                  test
+``scan_in``, ``scan_out``               in/out 4     south                  scan chains
+``port_id0``, ``port_id1``              in    3      south                  global port numbers
+``rx{p}_*``, ``tx{p}_*``                      as top north                  chip side, port 0 west of port 1
+``xs_out{p}``                           out   46     east and south         spread, ingress to spine
+``xs_in{p}``                            in    46     east and south         spread, spine to middle
+``xd_out{p}``                           out   46     east and south         deliver, middle to spine
+``xd_in{p}``                            in    46     east and south         deliver, spine to egress
+``cr_out{p}``                           out   4      east and south         {valid, source}
+``cr_in{p}``                            in    8      east and south         one credit line per destination
+``vq_out{p}``                           out   8      east and south         almost-full bit per queue
+``vq_in{p}``                            in    8      east and south         status of the middle reached in the next slot
+``slot_num``, ``slot_phase``            in    3, 2   south                  slot broadcast
+``asg_valid``, ``asg_event``,
+``asg_dest``                            in    1, 16, 3 south                assignment broadcast
+``cfg_idle_limit``                      in    8      south                  IDLE_LIM
+``ev_cell_in{p}``, ``ev_cell_out{p}``,
+``ev_throttle{p}``, ``ev_frag_err{p}``,
+``ev_crc_err{p}``, ``ev_asg_miss{p}``   out   1      south                  one-cycle pulses for the counters
+======================================= ===== ====== ====================== =====================================================
+
+Spine-side timing
+~~~~~~~~~~~~~~~~~
+
+Let (S, P) be the value on ``slot_num`` and ``slot_phase`` in a cycle. It
+advances by one phase each cycle (P from 0 to 3, then S + 1 modulo 8) and
+reads (0, 0) in the first cycle after reset at the tile's pins. In the rules
+below, (S, P) + 1 is the cycle after (S, P).
+
+===================== ===================================================================================
+port                  rule
+===================== ===================================================================================
+``xs_out{p}``         in the cycle (S, w), word w of the cell that ingress ``port_id{p}`` sends in slot S,
+                      which goes to middle (``port_id{p}`` + S) mod 8
+``xs_in{p}``          in the cycle (S, w) + 1, word w that ingress (``port_id{p}`` - S) mod 8 drove in (S, w)
+``xd_out{p}``         in the cycle (S, w), word w of the head cell of queue (``port_id{p}`` + S) mod 8
+``xd_in{p}``          in the cycle (S, w) + 1, word w that middle (``port_id{p}`` - S) mod 8 drove in (S, w)
+``cr_out{p}``         {1, src} in a cycle: one credit from this egress to source src
+``cr_in{p}[e]``       1 in the cycle after egress e drove ``cr_out`` = {1, ``port_id{p}``}
+``vq_out{p}[q]``      every cycle, 1 while queue q of this middle holds 13 cells or more
+``vq_in{p}``          in any cycle (S, P), ``vq_out`` of middle (``port_id{p}`` + S + 1) mod 8 as it was in
+                      the cycle before
+===================== ===================================================================================
+
+A crossbar path word is 46 bits: bit 45 valid, bits 44 to 42 the word's sof,
+eof and err, bits 41 to 10 its data and bits 9 to 0 a part of the cell tag. A
+slot that carries a cell has valid at 1 in all four cycles, pad words
+included, whose flags and data are 0.
+
+====== ====================================================
+word   tag bits 9:0
+====== ====================================================
+0      destination (3), source (3), window position (4)
+1      event number bits 7:0 (8), first (1), last (1)
+2      valid words minus one (2), then zeros
+3      zeros
+====== ====================================================

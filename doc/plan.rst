@@ -1,0 +1,422 @@
+Fafnir-EBS specification
+========================
+
+Fafnir-EBS is the event builder of the detector data-aggregation ASIC. It
+takes event fragments from eight 5.12 Gb/s link receivers, one 35-bit word a
+cycle each at 128 MHz, and sends whole fragments to eight output serializers.
+Every fragment of one event leaves through one egress port, so the serializer
+behind that port sees the whole event.
+
+The switch is a two-stage load-balanced design. Each ingress port cuts its
+fragments into cells of four words and spreads them over eight middle stages
+by a rotating permutation. Each middle stage queues the cells by destination
+and delivers them, by a second rotating permutation, to the egress port that
+owns the event. The egress port puts each source's cells back in order and
+sends whole fragments, closed by a CRC-32, to its serializer.
+
+The design is built in IHP SG13G2 at 128 MHz (7.81 ns). It has two levels:
+``ebs_tile``, a hardened partition that serves two ports and is placed four
+times, and ``ebs_top``, which holds the four tiles and the spine between them.
+The port and register behaviour is given in :doc:`interface`, and the tile's
+port budgets in :doc:`tile_budget`.
+
+Data format
+-----------
+
+Word
+~~~~
+
+Every ingress and egress word has 35 bits.
+
+======= ======= ==========================================================
+bits    name    meaning
+======= ======= ==========================================================
+34      sof     first word of a fragment
+33      eof     last word of a fragment
+32      err     the word is known to be in error
+31:0    data    payload; in the first word, bits 15:0 hold the event number
+======= ======= ==========================================================
+
+Fragment
+~~~~~~~~
+
+A fragment is 2 to 256 words long (``MAX_WORDS``). Its first word carries the
+16-bit event number. Its last word is reserved for the CRC: the source writes
+into it the CRC-32 of the data of all earlier words, and the egress writes the
+same CRC, computed afresh, in its place. So a fragment that crossed the switch
+without fault leaves exactly as it entered. A one-word fragment has no room for
+the CRC and is rejected.
+
+The CRC is the IEEE 802.3 CRC-32 (reflected polynomial 0xEDB88320, initial
+value 0xFFFFFFFF, final inversion). Each word's data enters as four bytes,
+least significant byte first. The CRC of the nine bytes "123456789" is
+0xCBF43926.
+
+Cell
+~~~~
+
+A cell is four words. Cell k of a fragment holds words 4k to 4k+3. The last
+cell of a fragment holds one to four valid words and carries their count, and
+its pad words are zero. The egress drops the pad words, so a fragment of any
+length leaves with exactly its own words.
+
+Cell tag
+~~~~~~~~
+
+Each cell carries a tag through both crossbars. The middle stage stores it in
+two 16-bit entries of its tag memory. The destination is implied by the queue,
+and the full event number travels in word 0, so the stored tag fits in 32 bits.
+
+============ ===== ====================================================
+field        bits  meaning
+============ ===== ====================================================
+src          3     source port
+pos          4     window position, the cell's sequence number per flow
+first        1     first cell of a fragment
+last         1     last cell of a fragment
+cnt_m1       2     valid words in the cell, minus one
+err          4     err flag of each word
+evt_lo       8     event number, bits 7:0
+(spare)      9
+============ ===== ====================================================
+
+That is 23 of the 32 stored bits. The sof and eof flags are rebuilt from first,
+last and cnt_m1 when the cell leaves the middle stage.
+
+Units
+-----
+
+Each tile holds two of each unit below, one per port, and one assignment table.
+
+==================== ===================================================================
+unit                 function
+==================== ===================================================================
+``ebs_ingress``      parses fragments, looks up their destination, checks the source's
+                     CRC, buffers words, cuts cells, holds a credit counter per
+                     destination, sends one cell a slot into the spread crossbar, drives
+                     the throttle
+``ebs_middle``       eight virtual output queues of 16 cells in a 512x32 SRAM, their tags
+                     in a 256x16 SRAM, sends the head cell of the queue that the deliver
+                     crossbar reaches in each slot, reports which queues are almost full
+``ebs_reorder``      a window of ``WINDOW`` cells per source in a 512x32 SRAM, tags and the
+                     release logic in flops, one SRAM read a cycle, one credit back per
+                     released cell
+``ebs_framer``       drops pad words, writes the CRC-32 into the last word, sets err on the
+                     last word of a fragment that carried an error, valid/ready output
+``ebs_assign_table`` the tile's copy of the event-to-destination table
+==================== ===================================================================
+
+The spine holds:
+
+================== =====================================================================
+unit               function
+================== =====================================================================
+``ebs_xbar``       an 8x8 crossbar of 46-bit paths with one hub register a path; one for
+                   spread and one for deliver
+``ebs_return``     credit return from egress to source ingress, and queue status from
+                   middle to the ingress that reaches it in the next slot
+``ebs_slot``       the slot counter, the crossbar selects and the slot broadcast
+``ebs_assign``     gives each triggered event the next enabled destination, broadcasts it
+``ebs_counters``   six 32-bit counters per port
+``ebs_apb_regs``   the APB register file and the crossing to the core clock
+``ebs_reset``      reset synchronizers, bypassed by ``test_mode``
+================== =====================================================================
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper
+(``ebs_sram_512x32``, ``ebs_sram_256x16``, ``ebs_clock_gate``, ``ebs_sync``).
+
+Slots and crossbars
+-------------------
+
+A slot is four cycles and carries one cell on every crossbar path, one word a
+cycle. In slot s (0 to 7) the spread crossbar connects ingress i to middle
+(i + s) mod 8, and the deliver crossbar connects middle j to egress (j + s)
+mod 8. Middle j sends in slot s the head cell of its queue (j + s) mod 8, which
+is the queue of exactly that egress. So every middle takes and sends at most
+one cell a slot, every egress receives at most one, and each queue is served
+once in eight slots.
+
+A crossbar path is 46 bits a cycle: valid, the word's three flags, 32 data bits
+and 10 tag bits. Word 0 carries destination, source and window position, which
+both SRAM write addresses need first, and words 1 and 2 carry the rest of the
+tag. Every path holds three registers: the sending tile's output port register,
+one hub register after the 8:1 multiplexer near the spine's centre, and the
+receiving tile's input port register. Tile to tile takes three cycles through
+either crossbar, inside the four-cycle limit. The credit and queue-status
+paths are built alike.
+
+Flow control and ordering
+-------------------------
+
+Credits
+~~~~~~~
+
+Ingress i holds a credit counter for each destination d, which starts at
+``WINDOW``. It sends a cell for d only while it holds a credit, and the cell's
+window position is a per-destination counter modulo ``WINDOW``. Egress d frees
+a window entry and returns one credit naming the source only once the fourth
+word of that cell has been read from its SRAM. So a source's window at an
+egress never overflows, no entry is rewritten while it is still being read,
+and egress always accepts the cell that the deliver crossbar brings. A credit
+and a send for one destination in one cycle leave the counter unchanged.
+
+Queue status
+~~~~~~~~~~~~
+
+Each middle stage reports every cycle one almost-full bit per queue, set while
+the queue holds ``AF_LEVEL`` (13) cells or more, counting a cell from the
+arrival of its first word until its fourth word is read out. Before slot s+1
+the spine gives ingress i the status of middle (i + s + 1) mod 8. An ingress
+whose head cell would enter a queue marked almost full sends nothing in that
+slot, and never passes its head cell. The status is at most two slots old when
+it is used, and each middle takes at most one cell a slot, so at most two
+cells can enter a queue that the status has not yet counted, and a queue of
+16 cells never overflows. Queues always drain, because egress always accepts.
+
+Release
+~~~~~~~
+
+Egress releases each source's cells in window-position order and never sends
+one fragment's cells with a gap filled by another source. When no fragment is
+being released, a source is eligible if its window, read from the next
+position to release, holds a complete fragment (contiguous cells ending in a
+last cell) or is entirely filled with in-order cells. The egress picks among
+eligible sources by round-robin, starting after the last one picked, so a
+fragment longer than the window cannot deadlock. Once a source is picked, its
+cells are released in order as they become valid, until its last cell. A cell
+is picked only when the output buffer has room for all four of its words,
+because ``tx*_ready`` can stop the reads at any word. The room counts the
+words in the output buffer and the word in the read data register.
+
+A released cell takes four SRAM reads, one a cycle, and its window entry is
+freed and its credit returned when the fourth read is issued. The next release
+decision is taken in the following cycle, so it sees the tags as that read
+left them, and it drives the SRAM read address of the picked cell's first word
+in the same cycle. A decision taken while an earlier cell is still being read
+would see that cell's entry as valid and could release it twice. The tag
+compare over the window, the pick and the SRAM read address therefore close in
+one cycle (the release loop), and reads still follow each other every cycle.
+
+Assignment
+~~~~~~~~~~
+
+The trigger stream gives each event number, in order, the next destination
+among those enabled in DEST_ENABLE, in rotation. The spine broadcasts each
+(event, destination) pair to every tile, whose table of 64 entries is indexed
+by the event number's low six bits and stores the full event number. An
+ingress looks up a fragment's destination when its first word arrives. A
+fragment whose event has no entry, or whose entry holds another event number,
+is dropped and counted as an assignment miss, so an event is never split over
+two destinations. A fragment's first word must arrive at least 16 cycles after
+its trigger. The trigger of event E+64 overwrites the entry of event E, so the
+trigger stream may not lead the slowest source's fragments by 64 events.
+
+Fragments at the ingress
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fragment that does not end properly is closed by the ingress, so that the
+egress always receives a last cell and the release can never wait for ever.
+The last word received gets eof and err when one of these happens:
+
+* a new sof arrives while a fragment is open,
+* no word arrives for IDLE_LIMIT cycles (64 after reset), not counting
+  cycles with the throttle raised,
+* the fragment reaches 256 words without eof (later words are dropped up to
+  the next sof).
+
+Each of these, a rejected one-word fragment, a stray word outside a fragment
+and a word lost to overflow counts one fragment error.
+
+IDLE_LIMIT at 0 turns the timeout off, for test only. With it off, a link that
+stops inside a fragment whose release has begun holds its egress for ever: the
+other sources' windows at that egress fill, their credits run out, and their
+head cells block every other destination too. A fragment that ends
+properly but whose last word does not hold the CRC of the earlier words gets
+err on its last word and counts one CRC error.
+
+Throttle
+~~~~~~~~
+
+The ingress is valid-only. ``rx*_throttle`` asks the source to stop, and a
+source may still send up to ``LINK_LAG`` (16) words after it sees the throttle
+raised, which the ingress always accepts. The ingress buffers 32 words in
+flops and raises the throttle while its free space is too small for the words
+that the link and its own input pipeline can still bring.
+
+Full rate
+~~~~~~~~~
+
+Each port sustains one word a cycle, eight in aggregate, under all-to-all
+event traffic of whole-cell fragments of at most ``WINDOW``/2 cells. When all
+sources send the fragments of one event together, each source's window at the
+event's destination must hold two fragments while the credits of the first
+travel back, and the credit loop takes about 13 slots. Full rate therefore
+needs ``WINDOW`` of 8 or more. Below 8 the throughput falls to about
+``WINDOW``/8, and fragments of other lengths are accepted at the rate that the
+reference model gives.
+
+Sizing parameter
+----------------
+
+``WINDOW`` (package ``ebs_pkg``) sets the reorder window, and with it the tag
+flops and release logic of every egress and the credit counters of every
+ingress. Its range is 4 to 16, the plan is 12, and full rate needs 8. The value
+is chosen at the first synthesis to come nearest the estimated 133,000 cells.
+
+Memories
+--------
+
+================ ================================= ======== ===== ===================
+memory           macro                             per tile total size (um)
+================ ================================= ======== ===== ===================
+middle queues    RM_IHPSG13_2P_512x32_c2_bm_bist   2        8     685.49 x 219.77
+middle tags      RM_IHPSG13_2P_256x16_c2_bm_bist   2        8     419.95 x 136.97
+reorder window   RM_IHPSG13_2P_512x32_c2_bm_bist   2        8     685.49 x 219.77
+================ ================================= ======== ===== ===================
+
+Port A of each SRAM only writes and port B only reads. The queue memory is
+addressed by queue, cell slot and word, the tag memory by queue, cell slot and
+half, and the window memory by source, window position and word. The logic
+never reads and writes one address in one cycle, and the wrappers assert it.
+The wrappers hold both memory enables low while ``scan_en`` is 1, tie the BIST
+inputs off, tie ``A_DLY`` and ``B_DLY`` to 1 and set all byte-mask bits.
+
+At the slow corner the 512x32 gives read data 6.56 ns after its clock and the
+256x16 5.07 ns, so read data goes straight into flops placed at the macro's
+pins. Address and data into the macros need 0.85 to 1.03 ns of hold at the
+slow corner and 0.34 to 0.40 ns at the fast one.
+
+Clocks, resets and modes
+------------------------
+
+======== ========= ========== =================== ================== =================================
+clock    port      period     setup uncertainty   hold uncertainty   domain
+======== ========= ========== =================== ================== =================================
+clk      ``clk``   7.81 ns    0.23 ns             0.05 ns            every tile and most of the spine
+pclk     ``pclk``  25 ns      0.75 ns             0.05 ns            APB register file
+======== ========= ========== =================== ================== =================================
+
+The clocks are asynchronous. The modes are functional and scan shift. In
+shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz
+(40 ns). Every flop is on a scan chain, and chains do not mix the two clocks.
+Register banks with an enable are clock-gated, and each clock gate's test
+enable is ``scan_en``.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+asynchronous at the pins and are released through two-stage synchronizers in
+the spine. The tiles get the synchronized core reset on their ``rst_n`` pin.
+The APB domain also keeps its own copy of the core reset, set at once by
+``rst_n`` and released through a pclk synchronizer only after the core has
+left reset. With ``test_mode`` at 1 the synchronizers are bypassed.
+
+Each reset must be held low for at least 100 ns, which covers the two-stage
+synchronizers and handshakes of both domains (four pclk cycles, twelve clk
+cycles). A core reset alone ends all traffic, empties every buffer, and
+returns credits, positions, tables, counters and core configuration to their
+reset values. While it lasts, every ``rx*_throttle`` is 1, every ``tx*_valid``
+is 0, and an APB access to a core register, pending or new, ends with
+``apb_pslverr``. An APB reset alone returns the APB side to idle and leaves
+the core, its configuration and its traffic as they are. Every transfer
+between the clocks is a four-phase handshake that either reset clears.
+
+Floorplan
+---------
+
+The die is a near-square of about 2.63 x 2.63 mm and never more than 2645.75 um
+a side (7 mm2). The four tiles stand in a 2x2 around a cross-shaped spine with
+arms about 150 um wide and a 10 um margin at the die edge. Tile 0 is placed
+R0 in the north-west, tile 1 MY in the north-east, tile 2 MX in the
+south-west and tile 3 R180 in the south-east, so every tile's local east and
+south edges face the spine and its local north edge faces the die edge.
+
+========= ============= ========================
+tile      orientation   ports (local 0, local 1)
+========= ============= ========================
+u_tile0   R0            0, 1
+u_tile1   MY            3, 2
+u_tile2   MX            4, 5
+u_tile3   R180          7, 6
+========= ============= ========================
+
+Inside a tile, the four 512x32 macros stand in a column against the local west
+edge as two facing pairs that share a pin channel about 100 um wide, which also
+holds their capture flops. The middle-stage pair is nearer the spine's
+horizontal arm and the reorder pair nearer the port edge. The two 256x16 sit
+beside the middle-stage pair with their pins towards the logic. The port
+flops, the parser front end and the framer lie in a strip along the north
+edge, within about 50 um of their pins, and the tile's spine pins lie on its
+east and south edges within about 500 um of its inner corner, so crossbar
+wires run across the arms into the hub rather than along them.
+
+In the spine the hub (both crossbars' multiplexers and hub registers, 736
+flops, and the return networks) sits within about 500 um of the centre.
+``ebs_assign``, ``ebs_apb_regs``, ``ebs_reset`` and the trigger registers sit in
+the west arm near their pins. Tiles route signals on Metal1 to Metal5 and
+carry their grid on TopMetal1. The top routes signals up to TopMetal1, over
+the tiles between their straps, and carries its grid on TopMetal1 and
+TopMetal2.
+
+Area
+~~~~
+
+One tile holds 0.718 mm2 of macros. At the specification's 62% utilization of
+the placeable area (standard cells over the area left after macros and their
+keep-outs, with clock tree, repair and scan included), the tile's outline
+follows from the measured cell area. The outline is derived from the first
+placement and fixed at RTL freeze. The die limit of 7 mm2 stands whatever the
+measurement: a derived outline above it is an open miss.
+
+Clock tree and power grid
+-------------------------
+
+A scripted H-tree on Metal5 (horizontal) and TopMetal1 (vertical) runs from
+``clk`` on the west edge along the horizontal arm to the centre, east and west
+by the same length, and north and south to the four tile clock pins at the
+midpoints of the tiles' inner edges. Its branches have equal lengths and equal
+buffers, for an arrival spread of 100 ps or less at the taps. The spine's own
+registers hang on the branch next to them, and their local trees are balanced
+to the tile's insertion delay, so port registers on both sides of a boundary
+see one arrival.
+
+============================ =========== ======================================
+quantity                     limit       share
+============================ =========== ======================================
+tap arrival spread           0.1 ns      H-tree
+SRAM clock advance           0.3 ns      earlier SRAM clock pins in each tile
+tile and spine tree spread   0.2 ns      together
+core-domain skew             0.6 ns      sum of the above
+insertion delay              5.1 ns      to any flop
+============================ =========== ======================================
+
+Each tile has Metal1 rails, Metal5 straps over its SRAMs (whose supply pins
+run upright on Metal4) and TopMetal1 straps, which carry its supply pins. The
+top has TopMetal1 straps in the spine and TopMetal2 straps across the die that
+join the tiles' TopMetal1 pins, fed at both ends on the west and east edges.
+The static drop limit of 3% (36 mV) is shared out: 1.5% for the top's grid and
+1.5% for the tile's, since their drops add.
+
+Timing budgets
+--------------
+
+============================================== =================================================
+path                                           budget at the slow corner with 5% OCV
+============================================== =================================================
+ingress pin to first flop                      7.81 - 5.1 - 0.23 = 2.48 ns
+last flop to ``tx*`` and to ``rx*_throttle``   7.81 - 3.5 - 0.23 = 4.08 ns, and 2.48 ns
+``tx*_ready`` to first flop                    7.81 - 3.9 - 0.23 = 3.68 ns
+trigger pin to first flop                      7.81 - 3.1 - 0.23 = 4.48 ns
+tile port register to hub register and back    one cycle each way, about 1.2 mm of wire
+SRAM read data to capture flop                 about 0.6 to 0.8 ns after the access
+release loop                                   one cycle from the tag flops to ``B_ADDR``
+============================================== =================================================
+
+Budgets count from the mean clock arrival at the port registers. The tile's
+budget is written once, per tile port, and holds in all four placements
+because each tile is a mirror of the first and the hub lies at the same
+distance from each tile's pins.
+
+Hold between hub registers and tile port registers is met by the balanced
+trees and about 1 mm of wire on every boundary path. Under 5% OCV, the
+uncommon clock latency of such a pair, about 3.5 ns at the slow corner, costs
+about 0.18 ns of hold margin, which that wire covers. Hold buffers stay under
+2% of cell area at each level.
