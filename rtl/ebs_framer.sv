@@ -1,0 +1,152 @@
+module ebs_framer
+  import ebs_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic word_valid,
+  input  logic word_pad,
+  input  logic [WORD_W-1:0] word,
+  output logic word_sent,
+  output logic tx_valid,
+  output logic [WORD_W-1:0] tx_data,
+  input  logic tx_ready
+);
+
+  // the reorder holds one buffer credit per word of this buffer and must use the same value
+  localparam int OUTPUT_WORDS = 8;
+  localparam int STORE_WORDS = OUTPUT_WORDS - 1;
+  localparam int INDEX_W = $clog2(STORE_WORDS);
+  localparam int COUNT_W = $clog2(STORE_WORDS + 1);
+
+  // fragment crc and error
+  logic accept;
+  logic [31:0] crc_base;
+  logic [31:0] crc_q;
+  logic error_seen_q;
+  logic error_any;
+  logic [WORD_W-1:0] framed_word;
+  logic fragment_clk;
+
+  assign accept = word_valid & ~word_pad;
+  assign crc_base = word[BIT_SOF] ? CRC_INIT : crc_q;
+  assign error_any = word[BIT_ERR] | (error_seen_q & ~word[BIT_SOF]);
+
+  always_comb begin
+    framed_word = word;
+    if (word[BIT_EOF]) begin
+      framed_word[BIT_ERR] = error_any;
+      framed_word[31:0] = ~crc_base;
+    end
+  end
+
+  ebs_clock_gate u_fragment_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(fragment_clk)
+  );
+
+  always_ff @(posedge fragment_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_q <= CRC_INIT;
+      error_seen_q <= 1'b0;
+    end else begin
+      crc_q <= crc32_word(crc_base, word[31:0]);
+      error_seen_q <= error_any;
+    end
+  end
+
+  // buffer control
+  // tx_ready arrives late in the cycle, so it only reaches clock gate enables and the small counters
+  logic out_load;
+  logic store_empty;
+  logic push;
+  logic pop;
+  logic [INDEX_W-1:0] write_index_q;
+  logic [INDEX_W-1:0] read_index_q;
+  logic [COUNT_W-1:0] count_q;
+
+  assign out_load = ~tx_valid | tx_ready;
+  assign store_empty = (count_q == '0);
+  assign pop = out_load & ~store_empty;
+  assign push = accept & ~(out_load & store_empty);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index_q <= '0;
+      read_index_q <= '0;
+      count_q <= '0;
+      word_sent <= 1'b0;
+    end else begin
+      if (push) begin
+        write_index_q <= (write_index_q == INDEX_W'(STORE_WORDS - 1)) ? '0 : write_index_q + 1'b1;
+      end
+      if (pop) begin
+        read_index_q <= (read_index_q == INDEX_W'(STORE_WORDS - 1)) ? '0 : read_index_q + 1'b1;
+      end
+      count_q <= count_q + COUNT_W'(push) - COUNT_W'(pop);
+      word_sent <= tx_valid & tx_ready;
+    end
+  end
+
+  // buffer entries
+  logic [WORD_W-1:0] store_word [STORE_WORDS];
+
+  for (genvar i = 0; i < STORE_WORDS; i++) begin : g_store
+    logic entry_clk;
+    logic [WORD_W-1:0] entry_q;
+
+    ebs_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push && (write_index_q == INDEX_W'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= framed_word;
+    end
+
+    assign store_word[i] = entry_q;
+  end
+
+  // output register
+  logic out_clk;
+  logic [WORD_W-1:0] head_word;
+
+  always_comb begin
+    head_word = '0;
+    for (int i = 0; i < STORE_WORDS; i++) begin
+      if (read_index_q == INDEX_W'(i)) begin
+        head_word = store_word[i];
+      end
+    end
+  end
+
+  ebs_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_valid <= 1'b0;
+      tx_data <= '0;
+    end else begin
+      tx_valid <= accept | ~store_empty;
+      tx_data <= store_empty ? framed_word : head_word;
+    end
+  end
+
+  // buffer checks
+  always_ff @(posedge clk) begin
+    if (push) begin
+      assert (count_q != COUNT_W'(STORE_WORDS))
+        else $error("ebs_framer: output buffer overflow");
+    end
+  end
+
+endmodule
