@@ -260,8 +260,30 @@ Sizing parameter
 
 ``WINDOW`` (package ``ebs_pkg``) sets the reorder window, and with it the tag
 flops and release logic of every egress and the credit counters of every
-ingress. Its range is 4 to 16, the plan is 12, and full rate needs 8. The value
-is chosen at the first synthesis to come nearest the estimated 133,000 cells.
+ingress. Its accepted range is 4 to 16, and the value is chosen within 8 to
+16. It is 8.
+
+The first synthesis counted the cells at three values (registers kept, before
+scan, clock tree and repair; record *Sizing at the first synthesis*).
+
+======== ============== ================ ================= ================
+WINDOW   cells a tile   registers a tile std-cell area a   whole design
+                                         tile (mm2)
+======== ============== ================ ================= ================
+8        20,613         7,089            0.492             97,100
+12       23,024         7,665            0.538             106,700
+16       25,288         8,257            0.584             115,800
+======== ============== ================ ================= ================
+
+The spine adds 14,643 cells at every value. No value comes near the
+estimated 133,000 cells, and 16 comes nearest. The cells are larger than the
+estimate assumed, because three quarters of a tile's area is flops (the
+ingress buffers, the window tags and the assignment table), and at 12 the
+placed tile already needs 0.73 mm2 of cells against about 0.80 mm2 of
+placeable area in the largest tile that fits the 7 mm2 die. The area limit
+binds before the cell estimate, so the window takes the smallest value that
+keeps full rate, 8. The planned size is corrected to 97,100 cells at
+synthesis.
 
 Memories
 --------

@@ -1,7 +1,7 @@
 package ebs_pkg;
 
   // sizing
-  localparam int WINDOW = 12;
+  localparam int WINDOW = 8;
   localparam int POS_W = 4;
   localparam int PORTS = 8;
   localparam int MAX_WORDS = 256;
