@@ -1,0 +1,30 @@
+# synthesis: gatesyn runs tools/synth.tcl, which takes its settings from the environment
+SYNTHESIS_EXE ?= $(shell command -v gatesyn)
+SYNTHESIS_THREADS ?= 8
+
+# synthesize TOP, OUT, FILES, SDC, BLACKBOXES, LIBS, LEFS, RESETS
+synthesize = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' \
+  SYNTH_BLACKBOXES='$(5)' SYNTH_LIBS='$(6)' SYNTH_LEFS='$(7)' SYNTH_RESETS='$(8)' \
+  SYNTH_INCLUDE='$(ROOT)/rtl' SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(SYNTHESIS_THREADS) \
+  $(SYNTHESIS_EXE) --run-record $(2)/run.json $(ROOT)/tools/synth.tcl
+
+# the lines of a synthesis log that give cells, area, slack and the self-check
+synthesis_summary = grep -E 'FLOW-040|PROOF-001' $(1)
+
+# reference for the equivalence check: TOP, OUT, FILES, BLACKBOXES, LIBS, REMOVED_PORTS
+reference = $(SYNTHESIS_EXE) ref --top $(1) -o $(2) --findings $(2).findings \
+  $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(4),--blackbox $(box)) \
+  $(foreach port,$(6),--remove-port $(port)) --ignore-assertions -I $(ROOT)/rtl $(3)
+
+# place and route: laypnr takes OpenROAD's command line and the stock flow's scripts
+PNR_EXE ?= $(shell command -v laypnr)
+FLOW_THREADS ?= 8
+
+# simulation: poppy, four-state; sim FILELIST, TOP, SEED
+SIMULATOR_EXE ?= $(shell command -v poppy)
+simulate = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3)
+simulate_random_start = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4)
+
+# equivalence: eqcheck on a job file, run in its own folder
+EQUIVALENCE_EXE ?= $(shell command -v eqcheck)
+equivalence = cd $(1) && $(EQUIVALENCE_EXE) --config $(2)
