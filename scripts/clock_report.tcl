@@ -1,5 +1,5 @@
 set usage {usage: FLAT_TOP_NETLIST=top.v FLAT_TILE_NETLIST=tile.v FLAT_TOP_PARASITICS=DIR FLAT_TILE_PARASITICS=DIR
-       [CLOCK_CORNER=slow_1p08V_125C] [FLAT_SDC_DIR=constraints] sta|laypnr -no_init -exit scripts/clock_report.tcl
+       [CLOCK_CORNER=slow_1p08V_125C] [FLAT_SDC_DIR=constraints] sta -no_init -exit scripts/clock_report.tcl
        DIR holds CORNER.spef; FLAT_TOP_SPEF and FLAT_TILE_SPEF name the files instead.}
 
 set root [file dirname [file dirname [file normalize [info script]]]]

@@ -1,5 +1,5 @@
 set usage {usage: FLAT_TOP_NETLIST=top.v FLAT_TILE_NETLIST=tile.v FLAT_TOP_PARASITICS=DIR FLAT_TILE_PARASITICS=DIR
-       [FLAT_MODES="func shift"] [FLAT_SDC_DIR=constraints] [FLAT_OUT=DIR] sta|laypnr -no_init -exit scripts/flat_timing.tcl
+       [FLAT_MODES="func shift"] [FLAT_SDC_DIR=constraints] [FLAT_OUT=DIR] sta -no_init -exit scripts/flat_timing.tcl
        DIR holds CORNER.spef for slow_1p08V_125C and fast_1p32V_m40C; FLAT_TOP_SPEF and FLAT_TILE_SPEF name one file for both.}
 
 set root [file dirname [file dirname [file normalize [info script]]]]
