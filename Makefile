@@ -1,0 +1,185 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(ROOT)/build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+include $(ROOT)/tools/tools.mk
+
+.PHONY: all synth-tile synth-top model sim ci signoff views clean FORCE
+.DELETE_ON_ERROR:
+
+all: tile-route
+
+# content stamps
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@( sha256sum $(2) ; echo '$(1)' | sha256sum ) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# libraries and layouts of the cells
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+        $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
+
+# sources
+PACKAGE := $(ROOT)/rtl/ebs_pkg.sv
+TOP_ONLY_RTL := $(addprefix $(ROOT)/rtl/,ebs_top.sv ebs_xbar.sv ebs_return.sv ebs_slot.sv \
+                ebs_assign.sv ebs_counters.sv ebs_apb_regs.sv ebs_reset.sv)
+ALL_RTL = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+TILE_RTL = $(filter-out $(TOP_ONLY_RTL),$(ALL_RTL))
+
+# tile: synthesis
+TILE := $(BUILD)/ebs_tile
+TILE_SYNTH := $(TILE)/synth
+TILE_SDC := $(ROOT)/constraints/ebs_tile.func.sdc
+TILE_NETLIST := $(TILE_SYNTH)/ebs_tile.v
+
+$(TILE)/stamps/synth.sum: FORCE
+	$(call stamp,$(SYNTHESIS_EXE) $(SYNTHESIS_THREADS),$(TILE_RTL) $(TILE_SDC) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(SLOW_LIBS))
+
+$(TILE_NETLIST): $(TILE)/stamps/synth.sum
+	rm -rf $(TILE_SYNTH) && mkdir -p $(TILE_SYNTH)
+	$(call synthesize,ebs_tile,$(TILE_SYNTH),$(TILE_RTL),$(TILE_SDC),,$(SLOW_LIBS),$(LEFS),rst_n) \
+	  > $(TILE_SYNTH)/synth.log 2>&1 || (tail -20 $(TILE_SYNTH)/synth.log; exit 1)
+	$(call synthesis_summary,$(TILE_SYNTH)/synth.log)
+
+synth-tile: $(TILE_NETLIST)
+
+# tile: floorplan, place, clock tree, route and final, each in the stock flow
+TILE_FLOW := $(ROOT)/flow/ebs_tile
+TILE_WORK := $(TILE)
+TILE_RESULTS := $(TILE_WORK)/results/ihp-sg13g2/ebs_tile/base
+TILE_LOGS := $(TILE_WORK)/logs/ihp-sg13g2/ebs_tile/base
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK) FLOW_VARIANT=base \
+  TILE_NETLIST=$(TILE_NETLIST) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
+TILE_SETTINGS = $(PNR_EXE) $(FLOW_THREADS)
+write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+
+$(TILE)/stamps/floorplan.sum: $(TILE_NETLIST) FORCE
+	$(call stamp,$(TILE_SETTINGS),$(TILE_NETLIST) $(TILE_SDC) $(TILE_FLOW)/config.mk \
+	  $(addprefix $(TILE_FLOW)/,plan.tcl outline.tcl tracks.tcl fastroute.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl))
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE)/stamps/floorplan.sum
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_ORFS) do-1_synth do-floorplan
+
+$(TILE)/stamps/place.sum: $(TILE_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/2_floorplan.odb $(TILE_FLOW)/config.mk $(addprefix $(TILE_FLOW)/,anchors.tcl scan_stitch.tcl place_report.tcl))
+
+$(TILE_RESULTS)/3_place.odb: $(TILE)/stamps/place.sum
+	$(TILE_ORFS) do-place
+	$(call write_def,$@,$(TILE_RESULTS)/3_place.def)
+
+$(TILE)/stamps/cts.sum: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/3_place.odb $(TILE_FLOW)/config.mk $(TILE_SDC) $(TILE_FLOW)/cts.tcl)
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE)/stamps/cts.sum
+	$(TILE_ORFS) do-cts
+
+$(TILE)/stamps/route.sum: $(TILE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/4_cts.odb $(TILE_FLOW)/config.mk $(TILE_FLOW)/global_route.tcl $(TILE_FLOW)/fastroute.tcl)
+
+$(TILE_RESULTS)/5_route.odb: $(TILE)/stamps/route.sum
+	$(TILE_ORFS) do-route
+	$(call write_def,$@,$(TILE_RESULTS)/5_route.def)
+
+$(TILE)/stamps/final.sum: $(TILE_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/5_route.odb $(TILE_FLOW)/config.mk)
+
+$(TILE_RESULTS)/6_final.odb: $(TILE)/stamps/final.sum
+	$(TILE_ORFS) do-final do-gds
+
+.PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-check
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.odb
+
+# floorplan and scan targets of the placed tile
+tile-check: $(TILE_RESULTS)/3_place.odb
+	CHECK_LEVEL=tile CHECK_ODB=$(TILE_RESULTS)/3_place.odb CHECK_CONFIG=$(TILE_FLOW)/config.mk \
+	  $(PNR_EXE) -exit -no_init $(ROOT)/scripts/check_floorplan.tcl
+
+# top: synthesis with the tile as a black box, timed by its views
+TOP_SYNTH_CMD = $(call synthesize,ebs_top,$(dir $(TOP_NETLIST)),$(TOP_RTL),$(TOP_SDC_FUNC),ebs_tile,\
+  $(SLOW_LIBS) $(TILE_LIB_SLOW),$(LEFS) $(TILE_LEF),rst_n presetn)
+
+# top: the flow's targets, in the same build folder and on the tile's views
+TOP_WORK = $(BUILD)/ebs_top
+TILE_VIEWS = $(TILE_RESULTS)
+-include $(ROOT)/flow/ebs_top/top.mk
+
+synth-top:
+	$(if $(wildcard $(ROOT)/flow/ebs_top/top.mk),$(MAKE) top-synth,@echo "synth-top: flow/ebs_top/top.mk is missing"; exit 1)
+
+# protocol models
+model:
+	MODEL_BUILD_DIR=$(BUILD)/model $(ROOT)/model/murphi/run.sh
+
+# testbench of the top, with the tile simulated where it stands
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(SRAM_DIR)/verilog
+SIM_BUILD := $(BUILD)/sim
+SIM_SEED ?= 1
+SIM_FILES = $(ALL_RTL) $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+  $(foreach m,$(MACROS),$(SRAM_MODELS)/$(m).v) $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(ROOT)/tb/ebs_tb_pkg.sv $(ROOT)/tb/ebs_tb.sv
+sim:
+	mkdir -p $(SIM_BUILD)
+	( echo '+define+FUNCTIONAL' ; echo '+incdir+$(ROOT)/tb' ; printf '%s\n' $(SIM_FILES) ) > $(SIM_BUILD)/files.f
+	cd $(SIM_BUILD) && $(call simulate,$(SIM_BUILD)/files.f,ebs_tb,$(SIM_SEED))
+
+# continuous integration: sign-off's early groups, both flows and the floorplan check
+ci:
+	signoff run signoff/ebs_tile.toml --only lock,design,bench
+	signoff run signoff/ebs_top.toml --only lock,design,bench
+	$(MAKE) tile-route tile-check
+	signoff run signoff/ebs_tile.toml --early $(TILE_RESULTS)/3_place.def
+	$(if $(wildcard $(ROOT)/flow/ebs_top/top.mk),$(MAKE) top-grt,@echo "ci: flow/ebs_top/top.mk is missing"; exit 1)
+
+# sign-off from a clean build of every level
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) tile-final
+	$(MAKE) views
+	$(if $(wildcard $(ROOT)/flow/ebs_top/top.mk),$(MAKE) top-final,@echo "signoff: the top has no flow yet"; exit 1)
+	signoff run signoff/ebs_tile.toml
+	signoff run signoff/ebs_top.toml
+
+# tile views
+# Each corner's timing view is written in a session of its own, from
+# constraints without the driving cells, which would count the clock port's
+# driver into every arc. TILE_VIEW_SOURCE=3_place gives early views.
+TILE_VIEW_SOURCE ?= 6_final
+TILE_VIEW_STEM = $(firstword $(subst _, ,$(TILE_VIEW_SOURCE)))_views
+TILE_VIEW_FILES = $(TILE_RESULTS)/ebs_tile.lef $(TILE_RESULTS)/ebs_tile_slow.lib $(TILE_RESULTS)/ebs_tile_fast.lib
+
+$(TILE_VIEW_FILES) &: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb
+	cp $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb $(TILE_RESULTS)/$(TILE_VIEW_STEM).odb
+	grep -v '^set_driving_cell' $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).sdc > $(TILE_RESULTS)/$(TILE_VIEW_STEM).sdc
+	if [ -f $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).spef ]; then \
+	  cp $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).spef $(TILE_RESULTS)/$(TILE_VIEW_STEM).spef; fi
+	for corner in fast slow; do \
+	  $(TILE_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(TILE_VIEW_STEM) || exit 1; \
+	done
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEW_FILES)
+
+# hand-off views of both levels
+views: $(TILE_VIEW_FILES) $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/views
+	cp $(TILE_VIEW_FILES) $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.sdc \
+	  $(TILE_RESULTS)/6_final.spef $(BUILD)/views/
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,138 @@
+Tile port budget
+================
+
+Every port of ``ebs_tile`` has one budget, written once in the tile's
+constraints and counted from the mean clock arrival at the tile's port
+registers. The spine's registers are balanced to that arrival, so the budget
+is the share of the cycle that the logic outside the tile may take. The same
+budget serves all four placements (R0, MY, MX and R180): each tile is a mirror
+of tile 0, its spine pins lie within 500 um of its inner corner, and the hub
+lies within 500 um of the die's centre, so every hop has the same bound on
+its wire in every placement.
+
+The clock is 7.81 ns with 0.23 ns of setup and 0.05 ns of hold uncertainty.
+A path between two registers therefore has 7.58 ns, less what the 5% derates
+take at the slow corner (1.08 V, 125 C).
+
+Basis
+-----
+
+One crossbar hop was timed as a placed path in the place-and-route tool, with
+the flow's wire resistance and capacitance and the 5% derates (record
+*Tile budget: a measured crossbar hop*). A scan flop launches into 1.2 mm of
+wire with four ``sg13g2_buf_4`` repeaters 300 um apart, then through the
+hub's ``sg13g2_mux4_1`` and ``sg13g2_mux2_1`` into a scan flop.
+
+===================================== ============ ============
+part of the hop                        slow, max    fast, min
+===================================== ============ ============
+clock to output of a scan flop         0.30 ns      0.12 ns
+1.2 mm of buffered wire                0.98 ns      0.33 ns
+8:1 multiplexer                        0.46 ns      0.19 ns
+setup of a scan flop                   0.33 ns
+===================================== ============ ============
+
+Two further terms apply to every boundary path at the slow corner:
+
+- The uncommon part of the clock tree, about 3.5 ns from the H-tree's split
+  to the registers, costs 5% of its length on each side of a setup check,
+  0.35 ns in all.
+- The skew budget outside the SRAM advance is 0.3 ns: 0.1 ns of tap spread and
+  0.2 ns for the spread of the tile's and the spine's trees.
+
+Spine side
+----------
+
+A crossbar, credit or queue-status path runs from a tile port register to a
+hub register, or from a hub register to a tile port register, in one cycle.
+Its worst case, from a tile output through the wire and the multiplexer, needs
+0.5 ns inside the tile (clock to output, an output buffer and at most 50 um of
+wire), 1.77 ns in the spine (wire, multiplexer and the hub register's setup),
+0.35 ns of derated clock and 0.3 ns of skew: 2.92 ns of the 7.58 ns. The
+cycle is split so that the tile keeps 2.0 ns, about four times what its port
+paths need, and the spine gets the remaining 5.58 ns, about twice its need.
+The spine's longer wires (the broadcast from the west arm reaches tile 1 and
+tile 3 over about 2 mm, 1.95 ns with its launch flop) stay inside that share.
+
+================================= ===== ================ ================ ===========================
+ports                             dir   delay, max       delay, min       the tile must meet
+================================= ===== ================ ================ ===========================
+``xs_in*``, ``xd_in*``            in    5.58 ns          0.30 ns          2.0 ns from pin to register
+``cr_in*``, ``vq_in*``            in    5.58 ns          0.30 ns          2.0 ns from pin to register
+``xs_out*``, ``xd_out*``          out   5.58 ns          0.30 ns          2.0 ns from register to pin
+``cr_out*``, ``vq_out*``          out   5.58 ns          0.30 ns          2.0 ns from register to pin
+================================= ===== ================ ================ ===========================
+
+What the spine must meet follows from the same numbers: 5.58 ns from a tile
+pin to the hub register's setup, or from the hub register's clock to a tile
+pin, with the derates and the skew above counted in.
+
+Broadcast, identity and events
+------------------------------
+
+The broadcast and configuration registers sit in the spine's west arm and
+the counters along the arms. They take the spine's share of the cycle too.
+
+================================================= ===== ========== ========== ===========================
+ports                                             dir   max        min        the tile must meet
+================================================= ===== ========== ========== ===========================
+``slot_num``, ``slot_phase``, ``asg_*``           in    5.58 ns    0.30 ns    2.0 ns from pin to register
+``cfg_idle_limit``, ``port_id0``, ``port_id1``    in    5.58 ns    0.30 ns    2.0 ns from pin to register
+``ev_*``                                          out   5.58 ns    0.30 ns    2.0 ns from register to pin
+================================================= ===== ========== ========== ===========================
+
+Chip side
+---------
+
+The chip-side ports take the top's budgets unchanged, because the tile's
+north edge lies 10 um from the die edge and its port registers are the
+registers that the top's budgets count from.
+
+===================== ===== ========== ========== ============================
+ports                 dir   max        min        the tile must meet
+===================== ===== ========== ========== ============================
+``rx*_valid``,        in    5.1 ns     0.0 ns     2.48 ns from pin to register
+``rx*_data``
+``rx*_throttle``      out   5.1 ns     0.0 ns     2.48 ns from register to pin
+``tx*_valid``,        out   3.5 ns     0.0 ns     4.08 ns from register to pin
+``tx*_data``
+``tx*_ready``         in    3.9 ns     0.0 ns     3.68 ns from pin to registers
+===================== ===== ========== ========== ============================
+
+Reset and test
+--------------
+
+``rst_n`` leaves the spine's synchronizer in the west arm on the clock. Its
+path to tile 1 or tile 3 is about 2 mm, 1.95 ns with the launch flop and 2.6 ns
+with the derated clock and the skew, so the spine gets 3.0 ns and the tile
+keeps 4.58 ns for its reset tree and the recovery check. In the functional
+mode the scan ports and ``scan_en`` only carry static values; their 2.0 ns keeps
+the flow's repair off them. Sign-off holds ``scan_en`` at 0 in that mode.
+``test_mode`` has no load in the tile, so no mode holds it.
+
+===================== ===== ========== ========== ===========================
+ports                 dir   max        min        the tile must meet
+===================== ===== ========== ========== ===========================
+``rst_n``             in    3.0 ns     0.30 ns    4.58 ns to every reset pin
+``scan_en``,          in    2.0 ns     0.30 ns    5.58 ns
+``test_mode``,
+``scan_in``
+``scan_out``          out   2.0 ns     0.30 ns    5.58 ns
+===================== ===== ========== ========== ===========================
+
+In the shift mode (40 ns) every port other than ``clk`` and ``scan_en``
+takes 10 ns on the outside, a quarter of the period, and ``scan_en`` is held
+at 1.
+
+Hold
+----
+
+The shortest hop from a hub register to a tile pin is the hub register's
+clock to output and the wire beyond it. At the fast corner a 1.2 mm hop takes
+0.45 ns, and the plan gives every boundary path about 1 mm of wire, so the
+spine guarantees at least 0.30 ns after the mean clock arrival at a tile input
+(the -min input delay). The same 0.30 ns of wire and multiplexer stands
+between a tile output and the hub register's hold check (the -min output
+delay), so neither side of a boundary pads its port paths for hold. The
+derated uncommon clock at the slow corner takes about 0.18 ns of that margin,
+and the hold uncertainty 0.05 ns.

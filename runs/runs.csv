@@ -1,0 +1,23 @@
+run,level,stage,worst_setup_ns,tns_ns,worst_hold_ns,overflow_tracks,drc,cell_area_um2,record
+top-grt-hub-registers,ebs_top,global route,-,-,-,170497,-,-,ebs_top-first-global-route.rst
+top-grt-hub-cones,ebs_top,global route,-,-,-,143832,-,240606,ebs_top-first-global-route.rst
+top-grt-counter-region,ebs_top,global route,-,-,-,6850,-,263856,ebs_top-first-global-route.rst
+top-grt-pin-order-b,ebs_top,global route,-,-,-,6207,-,264502,ebs_top-first-global-route.rst
+top-grt-first,ebs_top,global route,0.71,0.00,-1.06,13147,-,287113,ebs_top-first-global-route.rst
+top-grt-rtl-ready,ebs_top,global route,-1.67,-1.95,-0.84,27288,-,287617,ebs_top-first-global-route.rst
+tile-synth,ebs_tile,synthesis,0.05,-,-,-,-,537839,tile-01-first-placement.rst
+tile-place-rebuffered,ebs_tile,placement,-5.65,-1038.99,-,-,-,704345,tile-01-first-placement.rst
+tile-place-timing-driven,ebs_tile,placement,-4.17,-3432.67,-,-,-,-,tile-02-timing-driven-placement.rst
+tile-place-wirelength,ebs_tile,placement,-0.47,-14.93,-,-,-,-,tile-03-sram-capture.rst
+tile-place-anchored,ebs_tile,placement,-0.32,-3.46,-0.66,-,-,693616,tile-04-placed.rst
+tile-cts-trial,ebs_tile,clock tree,0.30,0.00,0.07,-,-,725101,tile-04-placed.rst
+tile-grt-trial,ebs_tile,global route,-,-,-,2692,-,726870,tile-04-placed.rst
+tile-place-corridor-80,ebs_tile,placement,0.00,0.00,-,-,-,-,tile-05-corridor.rst
+tile-grt-corridor-80,ebs_tile,global route,-,-,-,2232,-,-,tile-05-corridor.rst
+tile-place-reset-to-1,ebs_tile,placement,-1.03,-13.01,-,-,-,-,tile-06-window-8.rst
+tile-place-window-8,ebs_tile,placement,-1.47,-44.17,-,-,-,642370,tile-06-window-8.rst
+tile-cts-window-8,ebs_tile,clock tree,0.23,0.00,0.08,-,-,675205,tile-06-window-8.rst
+tile-grt-window-8,ebs_tile,global route,-,-,-,3925,-,-,tile-06-window-8.rst
+tile-place-shared-corridor,ebs_tile,placement,-0.90,-26.35,-0.45,-,-,641421,tile-06-window-8.rst
+tile-cts-shared-corridor,ebs_tile,clock tree,0.27,0.00,0.09,-,-,672226,tile-06-window-8.rst
+tile-grt-shared-corridor,ebs_tile,global route,-,-,-,2424,-,-,tile-06-window-8.rst
