@@ -61,28 +61,45 @@ module ebs_assign_table
   end
 
   // lookup, one port per ingress
+  // The indexed entry and the event's upper bits are registered, and the
+  // compare is made from them in the next cycle, the cycle in which the
+  // parser takes the result. The entry is read in the same cycle as a direct
+  // compare would read it, so the trigger lead is unchanged.
   logic [INDEX_W-1:0] index0;
   logic [INDEX_W-1:0] index1;
-  logic hit0;
-  logic hit1;
+  logic entry_valid0_q;
+  logic entry_valid1_q;
+  logic [HIGH_W-1:0] entry_event0_q;
+  logic [HIGH_W-1:0] entry_event1_q;
+  logic [HIGH_W-1:0] lookup_high0_q;
+  logic [HIGH_W-1:0] lookup_high1_q;
 
   assign index0 = lookup_event0[INDEX_W-1:0];
   assign index1 = lookup_event1[INDEX_W-1:0];
-  assign hit0 = entry_valid[index0] && (entry_event[index0] == lookup_event0[15:INDEX_W]);
-  assign hit1 = entry_valid[index1] && (entry_event[index1] == lookup_event1[15:INDEX_W]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_hit0 <= 1'b0;
+      entry_valid0_q <= 1'b0;
+      entry_event0_q <= '0;
+      lookup_high0_q <= '0;
       lookup_dest0 <= '0;
-      lookup_hit1 <= 1'b0;
+      entry_valid1_q <= 1'b0;
+      entry_event1_q <= '0;
+      lookup_high1_q <= '0;
       lookup_dest1 <= '0;
     end else begin
-      lookup_hit0 <= hit0;
+      entry_valid0_q <= entry_valid[index0];
+      entry_event0_q <= entry_event[index0];
+      lookup_high0_q <= lookup_event0[15:INDEX_W];
       lookup_dest0 <= entry_dest[index0];
-      lookup_hit1 <= hit1;
+      entry_valid1_q <= entry_valid[index1];
+      entry_event1_q <= entry_event[index1];
+      lookup_high1_q <= lookup_event1[15:INDEX_W];
       lookup_dest1 <= entry_dest[index1];
     end
   end
+
+  assign lookup_hit0 = entry_valid0_q && (entry_event0_q == lookup_high0_q);
+  assign lookup_hit1 = entry_valid1_q && (entry_event1_q == lookup_high1_q);
 
 endmodule

@@ -19,10 +19,31 @@ module ebs_framer
   localparam int INDEX_W = $clog2(STORE_WORDS);
   localparam int COUNT_W = $clog2(STORE_WORDS + 1);
 
+  // crc step as two xor matrices, one row an output bit, so that each bit is a balanced tree
+  function automatic logic [31:0][31:0] crc_rows(input logic data_side);
+    logic [31:0][31:0] rows;
+    logic [31:0] column;
+    rows = '0;
+    for (int i = 0; i < 32; i++) begin
+      column = data_side ? crc32_word(32'h0, 32'h1 << i) : crc32_word(32'h1 << i, 32'h0);
+      for (int k = 0; k < 32; k++) begin
+        rows[k][i] = column[k];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [31:0][31:0] DATA_ROWS = crc_rows(1'b1);
+  localparam logic [31:0][31:0] STATE_ROWS = crc_rows(1'b0);
+  localparam logic [31:0] START_TERM = crc32_word(CRC_INIT, 32'h0);
+
   // fragment crc and error
   logic accept;
   logic [31:0] crc_base;
   logic [31:0] crc_q;
+  logic [31:0] data_term;
+  logic [31:0] state_term;
+  logic [31:0] crc_next;
   logic error_seen_q;
   logic error_any;
   logic [WORD_W-1:0] framed_word;
@@ -40,6 +61,15 @@ module ebs_framer
     end
   end
 
+  // The crc step is linear, so the state's share is taken from crc_q alone and
+  // the start of a fragment only picks a constant in its place, late in the cone.
+  for (genvar k = 0; k < 32; k++) begin : g_crc_step
+    assign data_term[k] = ^(word[31:0] & DATA_ROWS[k]);
+    assign state_term[k] = ^(crc_q & STATE_ROWS[k]);
+  end
+
+  assign crc_next = data_term ^ (word[BIT_SOF] ? START_TERM : state_term);
+
   ebs_clock_gate u_fragment_gate (
     .clk(clk),
     .enable(accept),
@@ -52,7 +82,7 @@ module ebs_framer
       crc_q <= CRC_INIT;
       error_seen_q <= 1'b0;
     end else begin
-      crc_q <= crc32_word(crc_base, word[31:0]);
+      crc_q <= crc_next;
       error_seen_q <= error_any;
     end
   end

@@ -9,6 +9,8 @@ module ebs_ingress
   import ebs_pkg::BIT_EOF;
   import ebs_pkg::BIT_ERR;
   import ebs_pkg::PATH_W;
+  import ebs_pkg::PATH_VALID;
+  import ebs_pkg::PATH_DATA_LSB;
   import ebs_pkg::TAG_W;
   import ebs_pkg::CRC_INIT;
   import ebs_pkg::crc32_word;
@@ -507,7 +509,6 @@ module ebs_ingress
 
   // window positions and the cell in flight
   logic send_clk;
-  logic [PTR_W-1:0] cell_base_q;
   logic [1:0] cell_cnt_m1_q;
   logic cell_first_q;
   logic cell_last_q;
@@ -534,7 +535,6 @@ module ebs_ingress
   always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_ptr_q <= '0;
-      cell_base_q <= '0;
       cell_cnt_m1_q <= '0;
       cell_first_q <= 1'b0;
       cell_last_q <= 1'b0;
@@ -542,7 +542,6 @@ module ebs_ingress
       cell_pos_q <= '0;
     end else begin
       head_ptr_q <= head_ptr_q + (PTR_W + 1)'(head_cnt_m1_q) + (PTR_W + 1)'(1);
-      cell_base_q <= head_ptr_q[PTR_W-1:0];
       cell_cnt_m1_q <= head_cnt_m1_q;
       cell_first_q <= head_first_q;
       cell_last_q <= head_last_q;
@@ -551,18 +550,7 @@ module ebs_ingress
     end
   end
 
-  // reads, one word a cycle into the output flop
   logic sending_q;
-  logic [1:0] read_word;
-  logic [PTR_W-1:0] read_index;
-  logic read_real;
-  logic [7:0] evt_lo_q;
-  logic [TAG_W-1:0] tag;
-  logic [PATH_W-1:0] path_next;
-
-  assign read_word = slot_phase + 2'd2;
-  assign read_index = cell_base_q + PTR_W'(read_word);
-  assign read_real = sending_q && (read_word <= cell_cnt_m1_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -572,10 +560,53 @@ module ebs_ingress
     end
   end
 
+  // word fetch, a cycle ahead of the output flop
+  // Each path word is built one cycle early into path_q, so that the buffer
+  // multiplexer and the wire to the port register at the edge have a cycle
+  // each. The fetch index is loaded from the head at phase 0, when the head is
+  // final, so the multiplexer select comes from a flop.
+  logic [PTR_W-1:0] fetch_index_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index_q <= '0;
+    end else if (slot_phase == 2'd0) begin
+      fetch_index_q <= head_ptr_q[PTR_W-1:0];
+    end else begin
+      fetch_index_q <= fetch_index_q + PTR_W'(1);
+    end
+  end
+
+  // the cell as it stands in the next cycle
+  logic fetch_sending;
+  logic [1:0] fetch_word;
+  logic [1:0] fetch_cnt_m1;
+  logic fetch_first;
+  logic fetch_last;
+  logic [2:0] fetch_dest;
+  logic [POS_W-1:0] fetch_pos;
+  logic fetch_real;
+
+  assign fetch_sending = decide ? send : sending_q;
+  assign fetch_word = slot_phase + 2'd3;
+  assign fetch_cnt_m1 = decide ? head_cnt_m1_q : cell_cnt_m1_q;
+  assign fetch_first = decide ? head_first_q : cell_first_q;
+  assign fetch_last = decide ? head_last_q : cell_last_q;
+  assign fetch_dest = decide ? head_dest_q : cell_dest_q;
+  assign fetch_pos = decide ? pos_q[head_dest_q] : cell_pos_q;
+  assign fetch_real = fetch_sending && (fetch_word <= fetch_cnt_m1);
+
+  // event number's low byte, taken from word 0 of a first cell
+  logic [PATH_W-1:0] path_q;
+  logic [1:0] read_word;
+  logic [7:0] evt_lo_q;
+  logic [7:0] evt_lo;
   logic evt_lo_load;
   logic evt_lo_clk;
 
+  assign read_word = slot_phase + 2'd2;
   assign evt_lo_load = sending_q && cell_first_q && (read_word == 2'd0);
+  assign evt_lo = evt_lo_load ? path_q[PATH_DATA_LSB +: 8] : evt_lo_q;
 
   ebs_clock_gate u_evt_lo_gate (
     .clk(clk),
@@ -588,37 +619,52 @@ module ebs_ingress
     if (!rst_n) begin
       evt_lo_q <= '0;
     end else begin
-      evt_lo_q <= entry_data[read_index][7:0];
+      evt_lo_q <= path_q[PATH_DATA_LSB +: 8];
     end
   end
 
+  // path word
+  logic [TAG_W-1:0] tag;
+  logic [PATH_W-1:0] path_next;
+  logic read_real_q;
+
   always_comb begin
-    case (read_word)
-      2'd0: tag = {cell_dest_q, port_id, cell_pos_q};
-      2'd1: tag = {evt_lo_q, cell_first_q, cell_last_q};
-      2'd2: tag = {cell_cnt_m1_q, 8'd0};
+    case (fetch_word)
+      2'd0: tag = {fetch_dest, port_id, fetch_pos};
+      2'd1: tag = {evt_lo, fetch_first, fetch_last};
+      2'd2: tag = {fetch_cnt_m1, 8'd0};
       default: tag = '0;
     endcase
   end
 
   always_comb begin
     path_next = '0;
-    if (sending_q) begin
-      path_next[PATH_W-1] = 1'b1;
+    if (fetch_sending) begin
+      path_next[PATH_VALID] = 1'b1;
       path_next[TAG_W-1:0] = tag;
-      if (read_real) begin
-        path_next[PATH_W-2:TAG_W] = {entry_sof[read_index], entry_eof[read_index], entry_err[read_index],
-                                     entry_data[read_index]};
+      if (fetch_real) begin
+        path_next[PATH_W-2:TAG_W] = {entry_sof[fetch_index_q], entry_eof[fetch_index_q], entry_err[fetch_index_q],
+                                     entry_data[fetch_index_q]};
       end
     end
   end
 
-  // words leave the buffer as they are read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path_q <= '0;
+      read_real_q <= 1'b0;
+    end else begin
+      path_q <= path_next;
+      read_real_q <= fetch_real;
+    end
+  end
+
+  // words leave the buffer as they go to the output flop
   logic free_ptr_clk;
 
   ebs_clock_gate u_free_ptr_gate (
     .clk(clk),
-    .enable(read_real),
+    .enable(read_real_q),
     .test_enable(scan_en),
     .gated_clk(free_ptr_clk)
   );
@@ -654,7 +700,7 @@ module ebs_ingress
       ev_frag_err <= frag_err_pulse;
       ev_crc_err <= crc_fail;
       ev_asg_miss <= asg_miss;
-      xs_out <= path_next;
+      xs_out <= path_q;
     end
   end
 

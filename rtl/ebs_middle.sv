@@ -196,14 +196,46 @@ module ebs_middle
   end
 
   // delivery decision, four cycles ahead of word 0 at the pins
+  // The queue of the decision depends only on port_id and the slot number,
+  // which holds from phase 0 to phase 3, so it is registered a cycle ahead
+  // with its one-hot.
+  logic [2:0] decide_queue_q;
+  logic [7:0] decide_onehot_q;
+  logic [2:0] next_queue;
+
+  assign next_queue = port_id + slot_num + 3'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_queue_q <= '0;
+      decide_onehot_q <= '0;
+    end else begin
+      decide_queue_q <= next_queue;
+      decide_onehot_q <= 8'b1 << next_queue;
+    end
+  end
+
   logic decide;
   logic [2:0] decide_queue;
+  logic [7:0] queue_ready;
   logic decide_ready;
+  logic [SLOT_W-1:0] decide_slot;
   logic select;
 
+  for (genvar q = 0; q < 8; q++) begin : g_ready
+    assign queue_ready[q] = (write_ptr_q[q] != read_ptr_q[q]);
+  end
+
+  always_comb begin
+    decide_slot = '0;
+    for (int q = 0; q < 8; q++) begin
+      decide_slot = decide_slot | (decide_onehot_q[q] ? read_ptr_q[q][SLOT_W-1:0] : '0);
+    end
+  end
+
   assign decide = (slot_phase == 2'd3);
-  assign decide_queue = port_id + slot_num + 3'd2;
-  assign decide_ready = (write_ptr_q[decide_queue] != read_ptr_q[decide_queue]);
+  assign decide_queue = decide_queue_q;
+  assign decide_ready = ((queue_ready & decide_onehot_q) != 8'd0);
   assign select = decide && decide_ready;
 
   logic read_valid_q;
@@ -232,7 +264,7 @@ module ebs_middle
       read_slot_q <= '0;
     end else begin
       read_queue_q <= decide_queue;
-      read_slot_q <= read_ptr_q[decide_queue][SLOT_W-1:0];
+      read_slot_q <= decide_slot;
     end
   end
 
@@ -252,7 +284,7 @@ module ebs_middle
   assign request_word = slot_phase + 2'd1;
   assign request = decide ? decide_ready : read_valid_q;
   assign request_queue = decide ? decide_queue : read_queue_q;
-  assign request_slot = decide ? read_ptr_q[decide_queue][SLOT_W-1:0] : read_slot_q;
+  assign request_slot = decide ? decide_slot : read_slot_q;
   assign tag_request = request && (request_word <= 2'd1);
 
   ebs_clock_gate u_data_read_gate (
@@ -357,7 +389,7 @@ module ebs_middle
         if (arrive_last_word && (cell_queue_q == 3'(q))) begin
           write_ptr_q[q] <= write_ptr_q[q] + (SLOT_W + 1)'(1);
         end
-        if (select && (decide_queue == 3'(q))) begin
+        if (select && decide_onehot_q[q]) begin
           read_ptr_q[q] <= read_ptr_q[q] + (SLOT_W + 1)'(1);
         end
         if (inc && !dec) begin

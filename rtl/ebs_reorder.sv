@@ -442,7 +442,17 @@ module ebs_reorder
 
 `ifndef SYNTHESIS
   // design checks, simulation only
+  // positions below WINDOW index the window arrays with their low bits alone
+  localparam int INDEX_W = $clog2(WINDOW);
+
   logic checks_on;
+  logic [INDEX_W-1:0] cell_index;
+  logic [INDEX_W-1:0] select_index;
+  logic [INDEX_W-1:0] read_index;
+
+  assign cell_index = cell_position[INDEX_W-1:0];
+  assign select_index = select_position[INDEX_W-1:0];
+  assign read_index = read_position_q[INDEX_W-1:0];
   logic [WINDOW-1:0] entry_last_now [SOURCES];
   logic [2:0] window_now [SOURCES];
 
@@ -495,7 +505,7 @@ module ebs_reorder
           else $error("ebs_reorder: cell position %0d outside the window", xd_in[3:0]);
       end
       if (arrival_q) begin
-        assert (!entry_valid_q[cell_source][cell_position])
+        assert (!entry_valid_q[cell_source][cell_index])
           else $error("ebs_reorder: cell arrived on the valid entry %0d.%0d", cell_source, cell_position);
       end
 
@@ -512,11 +522,11 @@ module ebs_reorder
       end
 
       if (release_cell) begin
-        assert (entry_valid_q[select_source][select_position])
+        assert (entry_valid_q[select_source][select_index])
           else $error("ebs_reorder: release of the invalid entry %0d.%0d", select_source, select_position);
         assert (!read_valid_q)
           else $error("ebs_reorder: release while a cell is being read");
-        assert (entry_tag[select_source][select_position][TAG_FIRST] == !lock_q)
+        assert (entry_tag[select_source][select_index][TAG_FIRST] == !lock_q)
           else $error("ebs_reorder: release of %0d.%0d breaks its fragment", select_source, select_position);
         if (!lock_q) begin
           assert (eligible_q[select_source])
@@ -531,7 +541,7 @@ module ebs_reorder
         end
       end
       if (free_cell) begin
-        assert (entry_valid_q[read_source_q][read_position_q])
+        assert (entry_valid_q[read_source_q][read_index])
           else $error("ebs_reorder: credit for source %0d with nothing freed", read_source_q);
       end
       assert (advance_q == (free_cell ? (SOURCES'(1) << read_source_q) : '0))
