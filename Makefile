@@ -79,16 +79,24 @@ $(TILE_RESULTS)/3_place.odb: $(TILE)/stamps/place.sum
 	$(call write_def,$@,$(TILE_RESULTS)/3_place.def)
 
 $(TILE)/stamps/cts.sum: $(TILE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/3_place.odb $(TILE_FLOW)/config.mk $(TILE_SDC) $(TILE_FLOW)/cts.tcl)
+	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/3_place.odb $(TILE_FLOW)/config.mk $(TILE_SDC) $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/sram_clock.tcl)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE)/stamps/cts.sum
 	$(TILE_ORFS) do-cts
+	$(call write_def,$@,$(TILE_RESULTS)/4_cts.def)
 
-$(TILE)/stamps/route.sum: $(TILE_RESULTS)/4_cts.odb FORCE
+$(TILE)/stamps/grt.sum: $(TILE_RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/4_cts.odb $(TILE_FLOW)/config.mk $(TILE_FLOW)/global_route.tcl $(TILE_FLOW)/fastroute.tcl)
 
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE)/stamps/grt.sum
+	$(TILE_ORFS) do-grt
+	$(call write_def,$@,$(TILE_RESULTS)/5_1_grt.def)
+
+$(TILE)/stamps/route.sum: $(TILE_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/5_1_grt.odb $(TILE_FLOW)/config.mk)
+
 $(TILE_RESULTS)/5_route.odb: $(TILE)/stamps/route.sum
-	$(TILE_ORFS) do-route
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,$@,$(TILE_RESULTS)/5_route.def)
 
 $(TILE)/stamps/final.sum: $(TILE_RESULTS)/5_route.odb FORCE
@@ -97,12 +105,25 @@ $(TILE)/stamps/final.sum: $(TILE_RESULTS)/5_route.odb FORCE
 $(TILE_RESULTS)/6_final.odb: $(TILE)/stamps/final.sum
 	$(TILE_ORFS) do-final do-gds
 
-.PHONY: tile-floorplan tile-place tile-cts tile-route tile-final tile-check
+.PHONY: tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-check
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
 tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.odb
+
+# pictures of the global route and the routed tile
+TILE_PICTURES := $(TILE)/pictures
+TILE_REPORTS := $(TILE_WORK)/reports/ihp-sg13g2/ebs_tile/base
+draw_tile = cd $(TILE_PICTURES) && QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEFS)' LAYOUT_DEF=$(1) \
+  PICTURE_STEM=$(TILE_PICTURES)/$(2) CONGESTION=$(3) openroad -no_splash -exit $(TILE_FLOW)/pictures.tcl
+
+.PHONY: tile-pictures
+tile-pictures: $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_PICTURES)
+	$(call draw_tile,$(TILE_RESULTS)/5_1_grt.def,ebs_tile_grt,$(TILE_REPORTS)/congestion.rpt)
+	$(call draw_tile,$(TILE_RESULTS)/6_final.def,ebs_tile_routed,)
 
 # floorplan and scan targets of the placed tile
 tile-check: $(TILE_RESULTS)/3_place.odb
@@ -115,7 +136,8 @@ TOP_SYNTH_CMD = $(call synthesize,ebs_top,$(dir $(TOP_NETLIST)),$(TOP_RTL),$(TOP
 
 # top: the flow's targets, in the same build folder and on the tile's views
 TOP_WORK = $(BUILD)/ebs_top
-TILE_VIEWS = $(TILE_RESULTS)
+TILE_VIEW_DIR := $(TILE)/views
+TILE_VIEWS = $(TILE_VIEW_DIR)
 -include $(ROOT)/flow/ebs_top/top.mk
 
 synth-top:
@@ -156,14 +178,19 @@ signoff:
 	signoff run signoff/ebs_top.toml
 
 # tile views
-# Each corner's timing view is written in a session of its own, from
-# constraints without the driving cells, which would count the clock port's
-# driver into every arc. TILE_VIEW_SOURCE=3_place gives early views.
+# Each corner's timing view is written in a session of its own, fast first,
+# from constraints without the driving cells, which would count the clock
+# port's driver into every arc. The abstract blocks Metal1 to Metal5 over the
+# whole tile and TopMetal1 only at the straps. TILE_VIEW_SOURCE=3_place gives
+# early views.
 TILE_VIEW_SOURCE ?= 6_final
 TILE_VIEW_STEM = $(firstword $(subst _, ,$(TILE_VIEW_SOURCE)))_views
-TILE_VIEW_FILES = $(TILE_RESULTS)/ebs_tile.lef $(TILE_RESULTS)/ebs_tile_slow.lib $(TILE_RESULTS)/ebs_tile_fast.lib
+TILE_VIEW_FILES = $(TILE_VIEW_DIR)/ebs_tile.lef $(TILE_VIEW_DIR)/ebs_tile_slow.lib $(TILE_VIEW_DIR)/ebs_tile_fast.lib
 
-$(TILE_VIEW_FILES) &: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb
+# The views leave the results folder, because the layout merge reads every
+# LEF beside the DEF and would take the tile's own abstract as a second cell.
+$(TILE_VIEW_FILES) &: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb $(TILE_FLOW)/abstract_straps.tcl
+	mkdir -p $(TILE_VIEW_DIR)
 	cp $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb $(TILE_RESULTS)/$(TILE_VIEW_STEM).odb
 	grep -v '^set_driving_cell' $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).sdc > $(TILE_RESULTS)/$(TILE_VIEW_STEM).sdc
 	if [ -f $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).spef ]; then \
@@ -171,6 +198,9 @@ $(TILE_VIEW_FILES) &: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb
 	for corner in fast slow; do \
 	  $(TILE_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(TILE_VIEW_STEM) || exit 1; \
 	done
+	mv $(TILE_RESULTS)/ebs_tile_fast.lib $(TILE_RESULTS)/ebs_tile_slow.lib $(TILE_VIEW_DIR)/
+	mv $(TILE_RESULTS)/ebs_tile.lef $(TILE_VIEW_DIR)/ebs_tile_blocked.lef
+	tclsh $(TILE_FLOW)/abstract_straps.tcl $(TILE_VIEW_DIR)/ebs_tile_blocked.lef $(TILE_VIEW_DIR)/ebs_tile.lef
 
 .PHONY: tile-views
 tile-views: $(TILE_VIEW_FILES)

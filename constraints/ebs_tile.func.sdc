@@ -18,10 +18,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # drivers and loads
-# Spine repeaters drive every input, the tree's tap buffer drives clk, and each
-# output sees its pin wire and the first repeater outside.
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [delete_from_list [all_inputs] [get_ports clk]]
+# Spine repeaters drive every input and each output sees its pin wire and the
+# first repeater outside. The tree's tap buffer on clk is stronger, but every
+# input, clk included, takes the specification's port driver.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # budgets against the mean clock arrival at the port registers

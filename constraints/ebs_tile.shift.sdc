@@ -14,8 +14,7 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [delete_from_list [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # budgets against the mean clock arrival at the port registers

@@ -21,3 +21,12 @@ tile-grt-window-8,ebs_tile,global route,-,-,-,3925,-,-,tile-06-window-8.rst
 tile-place-shared-corridor,ebs_tile,placement,-0.90,-26.35,-0.45,-,-,641421,tile-06-window-8.rst
 tile-cts-shared-corridor,ebs_tile,clock tree,0.27,0.00,0.09,-,-,672226,tile-06-window-8.rst
 tile-grt-shared-corridor,ebs_tile,global route,-,-,-,2424,-,-,tile-06-window-8.rst
+top-grt-crossbar-arms,ebs_top,global route,-,-,-,15502,-,-,ebs_top-first-global-route.rst
+top-grt-record,ebs_top,global route,0.36,0.00,-0.82,9937,-,283965,ebs_top-first-global-route.rst
+tile-place-outline-7mm2,ebs_tile,placement,-1.42,-37.06,-,-,-,640608,tile-07-outline.rst
+tile-cts-outline-7mm2,ebs_tile,clock tree,0.02,0.00,0.10,-,-,680542,tile-07-outline.rst
+tile-grt-outline-7mm2,ebs_tile,global route,-,-,-,15133,-,-,tile-07-outline.rst
+tile-place-outline-derived,ebs_tile,placement,-0.90,-26.35,-,-,-,641421,tile-07-outline.rst
+tile-cts-outline-derived,ebs_tile,clock tree,0.27,0.00,0.10,-,-,672226,tile-07-outline.rst
+tile-grt-outline-derived,ebs_tile,global route,-,-,-,3019,-,-,tile-07-outline.rst
+top-grt-pin-order-c,ebs_top,global route,-,-,-,24358,-,-,ebs_top-first-global-route.rst

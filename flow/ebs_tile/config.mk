@@ -23,7 +23,21 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-# The outline is derived in the floorplan hook from the synthesized cell area.
+# The outline of record is derived from the synthesized cells at the
+# specification's 62% (record Tile: outline at the 7 mm2 share of the die):
+# 507,529 um2 of cells and 106,121 um2 of scan swap, grown by 1.15 to the
+# routed tile, are 705,698 um2. At 62% they need 1,138,222 um2 of placeable
+# area, and the macros with their keep-outs take 760,995 um2 more. The square
+# root of the sum, on the site (0.48 um) and row (3.78 um) grid, is a core of
+# 1378.56 x 1379.70 um, inset by ten sites and one row in the die.
+# The 7 mm2 die (2645.75 um a side) leaves a tile 1237.88 um square beside a
+# 150 um spine and 10 um margins, 1237.44 x 1232.28 um on the top's grid. That
+# outline was placed and did not route, so the die area stays an open miss.
+export TILE_DIE_WIDTH = 1388.16
+export TILE_DIE_HEIGHT = 1387.26
+
+# The floorplan hook derives the outline again from the netlist and warns when
+# it moves from the one above; with both settings empty it builds that one.
 # TILE_AREA_GROWTH is the growth from the scan netlist to the routed tile
 # (tree, repair and hold cells); placements at both window sizes reached 1.12
 # after a trial clock tree with its repair (runs tile-cts-trial and
@@ -62,7 +76,15 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/place_report.tcl
 
 # repair
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAMs' data inputs lost 0.09 ns of a 0.1 ns repair margin
+# between the global route's estimate and extraction (+0.01 ns at the fast
+# corner), so the margin is 0.15 ns.
+# Capacitance and slew keep 20% in hand at placement and global route, since
+# detailed routing's detours lengthened a flop's wire to an SRAM input past
+# its limit (0.35 pF against 0.30) without one.
+export HOLD_SLACK_MARGIN = 0.15
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 0

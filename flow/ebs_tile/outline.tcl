@@ -37,8 +37,30 @@ set width [tile_plan::snap $width $tile_plan::site_width]
 
 set mx $tile_plan::margin_x
 set my $tile_plan::margin_y
-set die_width [expr {$width + 2 * $mx}]
-set die_height [expr {$height + 2 * $my}]
+set derived_width [expr {$width + 2 * $mx}]
+set derived_height [expr {$height + 2 * $my}]
+
+# outline of record, where the settings give one
+set die_width $derived_width
+set die_height $derived_height
+if {[info exists ::env(TILE_DIE_WIDTH)] && $::env(TILE_DIE_WIDTH) ne ""} {
+  set die_width $::env(TILE_DIE_WIDTH)
+  set die_height $::env(TILE_DIE_HEIGHT)
+  set width [expr {$die_width - 2 * $mx}]
+  set height [expr {$die_height - 2 * $my}]
+  if {abs($width / $tile_plan::site_width - round($width / $tile_plan::site_width)) > 1e-6 ||
+      abs($height / $tile_plan::row_height - round($height / $tile_plan::row_height)) > 1e-6} {
+    error "outline: core $width x $height um is off the site and row grid"
+  }
+  if {abs($die_width - $derived_width) > 0.01 || abs($die_height - $derived_height) > 0.01} {
+    utl::warn FLW 902 [format "outline %.2f x %.2f um differs from the one derived from this netlist, %.2f x %.2f um" \
+      $die_width $die_height $derived_width $derived_height]
+  }
+  if {$width < $least_width || $height < $least_height} {
+    error [format "outline: core %.2f x %.2f um is smaller than the least core %.2f x %.2f um" \
+      $width $height $least_width $least_height]
+  }
+}
 set ::env(CORE_AREA) [list $mx $my [expr {$mx + $width}] [expr {$my + $height}]]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 
@@ -52,6 +74,7 @@ foreach {label value} [list \
     "macros and keep-outs (um2)" $blocked \
     "utilization" $::env(TILE_UTILIZATION) \
     "least core (um)" [format "%.2f x %.2f" $least_width $least_height] \
+    "die, derived (um)" [format "%.2f x %.2f" $derived_width $derived_height] \
     "core (um)" [format "%.2f x %.2f" $width $height] \
     "die (um)" [format "%.2f x %.2f" $die_width $die_height] \
     "placeable (um2)" [expr {$width * $height - $blocked}] \
