@@ -1,0 +1,91 @@
+{
+  "top": "ebs_tile",
+  "files": [
+    "rtl/ebs_pkg.sv",
+    "rtl/ebs_clock_gate.sv",
+    "rtl/ebs_sram_512x32.sv",
+    "rtl/ebs_sram_256x16.sv",
+    "rtl/ebs_assign_table.sv",
+    "rtl/ebs_ingress.sv",
+    "rtl/ebs_middle.sv",
+    "rtl/ebs_reorder.sv",
+    "rtl/ebs_framer.sv",
+    "rtl/ebs_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.81,
+      "target_ns": 7.81
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ebs_tb",
+    "instance": "dut.u_tile0",
+    "files": [
+      "rtl/ebs_sync.sv",
+      "rtl/ebs_xbar.sv",
+      "rtl/ebs_return.sv",
+      "rtl/ebs_slot.sv",
+      "rtl/ebs_assign.sv",
+      "rtl/ebs_counters.sv",
+      "rtl/ebs_apb_regs.sv",
+      "rtl/ebs_reset.sv",
+      "rtl/ebs_top.sv",
+      "tb/ebs_tb_pkg.sv",
+      "tb/ebs_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_sweep +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=backpressure +seed=4",
+      "+test=lengths +seed=5",
+      "+test=errors +seed=6",
+      "+test=assign +seed=7",
+      "+test=link +seed=8",
+      "+test=apb +seed=9",
+      "+test=random +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=cases +seed=11",
+      "+test=random +seed=12"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ebs_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ebs_tile/config.mk",
+    "sdc": [
+      "constraints/ebs_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

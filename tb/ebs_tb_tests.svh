@@ -1,0 +1,1032 @@
+  // reset edges kept clear of both clocks' edges, so that the reference and the switch agree on the cycle
+  real pclk_phase;
+
+  function automatic bit near_edge(real at);
+    real half;
+    real rest;
+    half = period_ns / 2.0;
+    rest = at - half * $floor(at / half);
+    if (rest < 0.4 || rest > half - 0.4) return 1'b1;
+    if (at > pclk_phase) begin
+      half = pclk_period_ns / 2.0;
+      rest = (at - pclk_phase) - half * $floor((at - pclk_phase) / half);
+      if (rest < 0.4 || rest > half - 0.4) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic clear_of_edges(real length_ns);
+    real delay;
+    delay = 0.0;
+    while (near_edge($realtime + delay) || near_edge($realtime + delay + length_ns)) delay = delay + 0.29;
+    #(delay);
+  endtask
+
+  // both resets fall from the state that the simulator started with, after three pclk cycles
+  // with both high: a two-state simulator sees no reset edge behind a synchronizer that starts at 0
+  task automatic begin_run();
+    #75.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #100.0;
+    clear_of_edges(0.0);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    resets_applied++;
+    power_on_done = 1'b1;
+    wait_core_ready("first reset");
+    wait_apb_core_ready("first reset");
+    check_identity();
+    apb_expect_config("reset values");
+    check_counters("after the first reset");
+  endtask
+
+  // rst_n alone; apb_checks tries a core register during the reset and in the first pclk cycle after it
+  task automatic core_reset(real length_ns, bit apb_checks, string what);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int access_cycles;
+    logic [31:0] scratch_before;
+    scratch_before = scratch_model;
+    clear_of_edges(length_ns);
+    rst_n = 1'b0;
+    fork
+      begin
+        #(length_ns);
+        rst_n = 1'b1;
+      end
+      if (apb_checks) begin
+        apb_access(1'b0, ADDR_IDLE_LIMIT, 32'h0, data, error, aborted, access_cycles);
+        checks++;
+        if (!error) fail($sformatf("%s: IDLE_LIMIT read during the core reset ended without pslverr", what));
+        if (access_cycles > 2) fail($sformatf("%s: core register access during the core reset took %0d access cycles", what, access_cycles));
+        if (length_ns >= 200.0) begin
+          apb_read(ADDR_STATUS, data);
+          if (data[0] !== 1'b1) fail($sformatf("%s: STATUS bit 0 is 0 during the core reset", what));
+          apb_expect(ADDR_SCRATCH, scratch_before, {what, ": SCRATCH during the core reset"});
+          apb_access(1'b1, ADDR_DEST_ENABLE, 32'h0000_0003, data, error, aborted, access_cycles);
+          if (!error) fail($sformatf("%s: DEST_ENABLE write during the core reset ended without pslverr", what));
+        end
+      end
+    join
+    resets_applied++;
+    if (apb_checks) begin
+      // first pclk cycle after rst_n rises: the copy of the core reset may still be set
+      apb_access(1'b0, ADDR_IDLE_LIMIT, 32'h0, data, error, aborted, access_cycles);
+      checks++;
+      if (!error && data !== 32'(IDLE_LIMIT_RESET))
+        fail($sformatf("%s: first IDLE_LIMIT read after the core reset returned %08h without pslverr", what, data));
+      wait_apb_core_ready(what);
+      apb_expect(ADDR_DEST_ENABLE, 32'h0000_00FF, {what, ": DEST_ENABLE after the core reset"});
+      apb_expect(ADDR_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET), {what, ": IDLE_LIMIT after the core reset"});
+      apb_expect(ADDR_SCRATCH, scratch_before, {what, ": SCRATCH kept over the core reset"});
+    end
+    wait_core_ready(what);
+  endtask
+
+  // presetn alone, with a core register read left pending when it falls
+  task automatic apb_reset(real length_ns, bit pending_read, string what);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int access_cycles;
+    fork
+      if (pending_read) apb_access(1'b0, ADDR_IDLE_LIMIT, 32'h0, data, error, aborted, access_cycles);
+      begin
+        if (pending_read) begin
+          @(posedge apb_psel);
+          #(real'(random_range(10, 60)));
+        end
+        clear_of_edges(length_ns);
+        presetn = 1'b0;
+        #(length_ns);
+        presetn = 1'b1;
+      end
+    join
+    resets_applied++;
+    // first pclk cycle after presetn rises
+    apb_write(ADDR_SCRATCH, 32'h5EED_0000 | 32'(resets_applied));
+    apb_expect(ADDR_SCRATCH, scratch_model, {what, ": SCRATCH written in the first cycle after presetn"});
+    apb_expect(ADDR_DEST_ENABLE, {24'h0, dest_enable_model}, {what, ": DEST_ENABLE after presetn"});
+    apb_expect(ADDR_IDLE_LIMIT, {24'h0, idle_limit_model}, {what, ": IDLE_LIMIT after presetn"});
+  endtask
+
+  // both resets, the apb one shifted by offset_ns
+  task automatic both_resets(real core_ns, real apb_ns, real offset_ns, string what);
+    real start_delay;
+    clear_of_edges(core_ns);
+    fork
+      begin
+        if (offset_ns < 0.0) #(-offset_ns);
+        rst_n = 1'b0;
+        #(core_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        if (offset_ns > 0.0) #(offset_ns);
+        presetn = 1'b0;
+        #(apb_ns);
+        presetn = 1'b1;
+      end
+    join
+    resets_applied++;
+    wait_apb_core_ready(what);
+    apb_expect(ADDR_SCRATCH, 32'h0, {what, ": SCRATCH after both resets"});
+    apb_expect(ADDR_DEST_ENABLE, 32'h0000_00FF, {what, ": DEST_ENABLE after both resets"});
+    apb_expect(ADDR_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET), {what, ": IDLE_LIMIT after both resets"});
+    wait_core_ready(what);
+  endtask
+
+  function automatic void random_traffic_mix();
+    traffic_defaults();
+    traffic_length_low = 2;
+    traffic_length_high = 48;
+    traffic_gap_percent = 5;
+    traffic_error_percent = 5;
+    traffic_lead_events = 4;
+  endfunction
+
+  // sources that restart from their own reset: queues emptied, a fresh fragment next
+  function automatic void flush_sources();
+    for (int p = 0; p < PORTS; p++) begin
+      source_queue[p].delete();
+      source_head_loaded[p] = 1'b0;
+    end
+    trigger_queue.delete();
+  endfunction
+
+  // an access of each port right after the core reset: a trigger, a fragment that must hit and one that must miss
+  function automatic MarkSet first_cycle_stimulus();
+    MarkSet marks;
+    shape_t shape;
+    int mark;
+    logic [15:0] event_number;
+    marks = new();
+    event_number = next_event + 16'd1000;
+    source_queue[7].delete();
+    source_head_loaded[7] = 1'b0;
+    shape = plain_shape(6);
+    marks.tags.push_back(push_fragment(7, event_number, shape, mark));
+    event_number = next_event;
+    next_event++;
+    source_queue[6].delete();
+    source_head_loaded[6] = 1'b0;
+    begin
+      trigger_item_t item;
+      item.event_number = event_number;
+      item.dependency = -1;
+      item.offset = 0;
+      item.mark = new_mark();
+      trigger_queue.push_front(item);
+      marks.trigger = item.mark;
+    end
+    shape = plain_shape(9);
+    shape.dependency = marks.trigger;
+    shape.offset = TRIG_LEAD_MIN;
+    marks.tags.push_back(push_fragment(6, event_number, shape, mark));
+    return marks;
+  endfunction
+
+  // the directed sources wait out the reset, so their first word goes in the first cycle after it
+  task automatic held_first_cycle_stimulus(output MarkSet marks);
+    wait (rst_n === 1'b0);
+    source_hold[6] = 1'b1;
+    source_hold[7] = 1'b1;
+    marks = first_cycle_stimulus();
+    wait (rst_n === 1'b1);
+    source_hold[6] = 1'b0;
+    source_hold[7] = 1'b0;
+  endtask
+
+  task automatic check_first_cycle(MarkSet marks, string what);
+    wait_cycles(TRIG_LEAD_MIN + 4);
+    checks++;
+    if (!mark_time.exists(marks.trigger)) fail($sformatf("%s: the trigger was not sent after the reset", what));
+    else if (mark_time[marks.trigger] != core_ready_cycle + 1)
+      fail($sformatf("bench: %s: the trigger went %0d cycles after the reset ended, not in the first", what, mark_time[marks.trigger] - core_ready_cycle));
+  endtask
+
+  task automatic check_first_outcomes(MarkSet marks, string what);
+    expect_outcome(marks.tags[0], OUTCOME_MISS, -1, {what, ": untriggered fragment in the first cycle after the core reset"});
+    expect_outcome(marks.tags[1], OUTCOME_HIT, 0, {what, ": fragment of the first trigger after the core reset"});
+  endtask
+
+  task automatic test_resets();
+    MarkSet marks;
+    begin_run();
+    set_lag_random();
+    set_ready_all(READY_RANDOM, 85);
+    random_traffic_mix();
+    traffic_on = 1'b1;
+    wait_cycles(600);
+    apb_write(ADDR_DEST_ENABLE, 32'h0000_007E);
+    apb_write(ADDR_IDLE_LIMIT, 32'h0000_0050);
+    apb_write(ADDR_SCRATCH, 32'hA5A5_0001);
+    wait_cycles(400);
+
+    // core reset alone in mid-traffic, long enough for every check inside it
+    traffic_stop();
+    fork
+      core_reset(250.0, 1'b1, "rst_n alone in mid-traffic");
+      held_first_cycle_stimulus(marks);
+    join
+    check_first_cycle(marks, "rst_n alone in mid-traffic");
+    traffic_on = 1'b1;
+    wait_cycles(800);
+    check_first_outcomes(marks, "rst_n alone in mid-traffic");
+
+    // core reset alone at its minimum length
+    traffic_stop();
+    fork
+      core_reset(100.0, 1'b1, "rst_n alone at 100 ns");
+      held_first_cycle_stimulus(marks);
+    join
+    check_first_cycle(marks, "rst_n alone at 100 ns");
+    traffic_on = 1'b1;
+    wait_cycles(800);
+    check_first_outcomes(marks, "rst_n alone at 100 ns");
+
+    // apb reset alone at its minimum length, traffic goes on untouched
+    apb_write(ADDR_DEST_ENABLE, 32'h0000_00DB);
+    wait_cycles(300);
+    apb_reset(100.0, 1'b1, "presetn alone at 100 ns in mid-traffic");
+    wait_cycles(500);
+    apb_reset(100.0, 1'b0, "presetn alone at 100 ns, idle bus");
+    wait_cycles(500);
+    apb_reset(300.0, 1'b1, "presetn alone at 300 ns in mid-traffic");
+    wait_cycles(500);
+
+    // both at their minimum length, together and shifted
+    traffic_stop();
+    both_resets(100.0, 100.0, 0.0, "both resets together at 100 ns");
+    traffic_on = 1'b1;
+    wait_cycles(600);
+    traffic_stop();
+    both_resets(100.0, 100.0, 40.0, "rst_n 40 ns ahead of presetn");
+    traffic_on = 1'b1;
+    wait_cycles(600);
+    traffic_stop();
+    both_resets(100.0, 100.0, -40.0, "presetn 40 ns ahead of rst_n");
+    traffic_on = 1'b1;
+    wait_cycles(600);
+
+    // core resets at random moments of the traffic, sources still in their fragments
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(random_range(100, 500));
+      core_reset(real'(random_range(100, 180)), 1'b0, "rst_n at a random moment");
+      wait_cycles(300);
+    end
+    traffic_stop();
+    drain("resets");
+    check_counters("resets");
+  endtask
+
+  // each reset at every clk cycle of a core register access
+  task automatic sweep_iteration(int mode, int k, real step_ns, string what);
+    logic [31:0] before_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int access_cycles;
+    bit core;
+    bit apb;
+    bit write;
+    core = (mode == 0 || mode == 1 || mode == 4 || mode == 5);
+    apb = (mode == 2 || mode == 3 || mode == 4 || mode == 5);
+    write = (mode == 1 || mode == 3 || mode == 5);
+    before_value = {24'h0, idle_limit_model};
+    do new_value = 32'(random_range(1, 255)); while (new_value == before_value || new_value == 32'(IDLE_LIMIT_RESET));
+    fork
+      apb_access(write, ADDR_IDLE_LIMIT, new_value, data, error, aborted, access_cycles);
+      begin
+        @(posedge apb_psel);
+        #(real'(k) * step_ns);
+        clear_of_edges(100.0);
+        if (core) rst_n = 1'b0;
+        if (apb) presetn = 1'b0;
+        #(100.0);
+        if (core) rst_n = 1'b1;
+        if (apb) presetn = 1'b1;
+      end
+    join
+    resets_applied++;
+    checks++;
+    if (!apb && aborted) fail($sformatf("%s: the access was not answered", what));
+    if (!write && !aborted && !error && data !== before_value)
+      fail($sformatf("%s: IDLE_LIMIT read returned %08h without pslverr, expected %08h", what, data, before_value));
+
+    // first access after the resets
+    if (apb) begin
+      apb_access(1'b0, ADDR_DEST_ENABLE, 32'h0, data, error, aborted, access_cycles);
+      checks++;
+      if (aborted) fail($sformatf("%s: first access after presetn was not answered", what));
+      else if (core) begin
+        if (!error && data !== 32'h0000_00FF) fail($sformatf("%s: first DEST_ENABLE read after both resets returned %08h", what, data));
+      end else begin
+        if (error) fail($sformatf("%s: first DEST_ENABLE read after presetn ended with pslverr", what));
+        else if (data !== {24'h0, dest_enable_model}) fail($sformatf("%s: first DEST_ENABLE read after presetn returned %08h, expected %02h", what, data, dest_enable_model));
+      end
+    end else begin
+      apb_access(1'b0, ADDR_DEST_ENABLE, 32'h0, data, error, aborted, access_cycles);
+      checks++;
+      if (!error && data !== 32'h0000_00FF) fail($sformatf("%s: first DEST_ENABLE read after rst_n returned %08h", what, data));
+    end
+    if (core) wait_apb_core_ready(what);
+    apb_read(ADDR_IDLE_LIMIT, data);
+    if (core) begin
+      if (data !== 32'(IDLE_LIMIT_RESET)) fail($sformatf("%s: IDLE_LIMIT reads %08h after the core reset", what, data));
+    end else if (write) begin
+      if (data !== before_value && data !== new_value)
+        fail($sformatf("%s: IDLE_LIMIT reads %08h, neither the old %08h nor the new %08h", what, data, before_value, new_value));
+      idle_limit_model = data[7:0];
+    end else begin
+      if (data !== before_value) fail($sformatf("%s: IDLE_LIMIT reads %08h after presetn, expected %08h", what, data, before_value));
+    end
+    if (apb) apb_expect(ADDR_SCRATCH, 32'h0, {what, ": SCRATCH after presetn"});
+    if (core) wait_core_ready(what);
+    new_value = 32'(random_range(1, 255));
+    apb_write(ADDR_IDLE_LIMIT, new_value);
+    apb_expect(ADDR_IDLE_LIMIT, new_value, {what, ": IDLE_LIMIT written after the resets"});
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int access_cycles;
+    realtime started_at;
+    real duration;
+    int steps;
+    string names [6];
+    names = '{"rst_n in a read", "rst_n in a write", "presetn in a read", "presetn in a write",
+              "both in a read", "both in a write"};
+    begin_run();
+    apb_write(ADDR_IDLE_LIMIT, 32'h0000_0021);
+    started_at = $realtime;
+    apb_access(1'b0, ADDR_IDLE_LIMIT, 32'h0, data, error, aborted, access_cycles);
+    duration = $realtime - started_at;
+    steps = int'((duration + 4.0 * pclk_period_ns) / period_ns) + 2;
+    note($sformatf("a core register read takes %0.1f ns; the resets sweep %0d clk cycles", duration, steps));
+    for (int mode = 0; mode < 6; mode++) begin
+      for (int k = 0; k <= steps; k++) begin
+        sweep_iteration(mode, k, period_ns, $sformatf("%s at cycle %0d", names[mode], k));
+      end
+    end
+    // a light load of traffic checks that nothing was left behind
+    set_lag_random();
+    traffic_defaults();
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    traffic_stop();
+    drain("reset sweep");
+    check_counters("reset sweep");
+  endtask
+
+  task automatic test_workload();
+    int length;
+    longint words_start;
+    longint words_end;
+    longint cycle_start;
+    longint cycle_end;
+    realtime time_start;
+    realtime time_end;
+    real throughput;
+    longint throttled;
+    begin_run();
+    set_lag_all(LINK_LAG);
+    set_ready_all(READY_ALWAYS, 100);
+    length = (window / 2) * 4;
+    traffic_defaults();
+    traffic_length_low = length;
+    traffic_length_high = length;
+    traffic_lead_events = 3;
+    traffic_on = 1'b1;
+    wait_cycles(1200);
+    words_start = 0;
+    for (int p = 0; p < PORTS; p++) words_start += words_accepted[p];
+    cycle_start = cycle;
+    time_start = $realtime;
+    throttled = 0;
+    for (int p = 0; p < PORTS; p++) throttled -= count_high[p][THROTTLE_CYCLES];
+    wait_cycles(5000);
+    words_end = 0;
+    for (int p = 0; p < PORTS; p++) words_end += words_accepted[p];
+    for (int p = 0; p < PORTS; p++) throttled += count_high[p][THROTTLE_CYCLES];
+    cycle_end = cycle;
+    time_end = $realtime;
+    traffic_stop();
+    throughput = real'(words_end - words_start) / real'(cycle_end - cycle_start);
+    note($sformatf("steady window %0d cycles, %0d words accepted, %0d throttled port-cycles, fragments of %0d words",
+                   cycle_end - cycle_start, words_end - words_start, throttled, length));
+    $display("FIGURE throughput_words_per_cycle %0.4f", throughput);
+    $display("FIGURE steady_start_ns %0.1f", time_start);
+    $display("FIGURE steady_end_ns %0.1f", time_end);
+    drain("workload");
+    check_counters("workload");
+  endtask
+
+  // tx_ready held low past the credit loop at every word position of a cell
+  task automatic test_backpressure();
+    int hot;
+    longint start;
+    begin_run();
+    set_lag_all(LINK_LAG);
+    traffic_defaults();
+    traffic_length_low = 8;
+    traffic_length_high = 60;
+    traffic_on = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        stall_position[p] = (p + round) % 4;
+        stall_length[p] = random_range(100, 160);
+        stall_count[p] = 2;
+      end
+      start = cycle;
+      forever begin
+        int remaining;
+        wait_cycles(10);
+        remaining = 0;
+        for (int p = 0; p < PORTS; p++) remaining += stall_count[p];
+        if (remaining == 0) break;
+        if (cycle - start > 12000) begin
+          fail($sformatf("backpressure round %0d: stalls not reached in 12000 cycles", round));
+          break;
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        checks++;
+        if (stalls_done[p][q] == 0) fail($sformatf("bench: no stall of tx%0d before word position %0d", p, q));
+      end
+    end
+
+    // random and bursty ready
+    set_ready_all(READY_RANDOM, 40);
+    wait_cycles(1500);
+    set_ready_all(READY_BURSTS, 60);
+    wait_cycles(1500);
+
+    // one hot destination: queues and then windows fill
+    traffic_stop();
+    drain("backpressure random ready");
+    hot = random_range(0, PORTS - 1);
+    apb_write(ADDR_DEST_ENABLE, 32'(1 << hot));
+    traffic_length_low = 4;
+    traffic_length_high = 64;
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+    ready_force[hot] = 0;
+    wait_cycles(700);
+    checks++;
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_throttle[p] !== 1'b1) fail($sformatf("hot egress %0d stopped 700 cycles: rx%0d_throttle is not 1", hot, p));
+    end
+    ready_force[hot] = -1;
+    ready_mode[hot] = READY_RANDOM;
+    ready_percent[hot] = 50;
+    wait_cycles(1500);
+    traffic_stop();
+    drain("hot destination");
+    apb_write(ADDR_DEST_ENABLE, 32'h0000_00FF);
+    check_counters("backpressure");
+  endtask
+
+  // fragment lengths, the window and beyond
+  task automatic test_lengths();
+    int lengths [$];
+    MarkSet marks;
+    begin_run();
+    set_lag_random();
+    lengths = '{2, 3, 5, 6, 1, 4, 7, 8, 9, 255, 256, 257, 300, 2, 1, 3};
+    foreach (lengths[i]) begin
+      marks = push_event(next_event, 8'hFF, lengths[i]);
+      next_event++;
+    end
+    drain("lengths in turn");
+    foreach (marks.tags[i]) expect_outcome(marks.tags[i], OUTCOME_HIT, -1, "3-word fragment after the longest");
+    check_counters("lengths in turn");
+
+    // every source sends one event together: as long as the window, longer, and the maximum
+    lengths = '{4 * window, 4 * window + 4, 4 * window + 1, 8 * window, MAX_WORDS};
+    foreach (lengths[i]) begin
+      marks = push_event(next_event, 8'hFF, lengths[i]);
+      next_event++;
+      drain($sformatf("all sources together, %0d words", lengths[i]), 20000);
+      foreach (marks.tags[j]) expect_outcome(marks.tags[j], OUTCOME_HIT, -1, $sformatf("%0d-word fragment", lengths[i]));
+    end
+    // two such events back to back
+    void'(push_event(next_event, 8'hFF, 4 * window));
+    next_event++;
+    void'(push_event(next_event, 8'hFF, 4 * window));
+    next_event++;
+    drain("two window-long events", 20000);
+
+    // one-word fragments among the rest
+    set_ready_all(READY_RANDOM, 70);
+    traffic_defaults();
+    traffic_length_low = 1;
+    traffic_length_high = 7;
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+    traffic_length_low = 2;
+    traffic_length_high = MAX_WORDS;
+    traffic_lead_events = 2;
+    wait_cycles(3000);
+    traffic_stop();
+    drain("random lengths", 30000);
+    check_counters("lengths");
+  endtask
+
+  // error words and crc
+  task automatic test_errors();
+    int lengths [$];
+    shape_t shape;
+    int mark;
+    int trigger_mark;
+    int tag;
+    begin_run();
+    set_lag_random();
+    lengths = '{2, 3, 4, 5, 7, 8, 9, 12, 13, 16, 17};
+    foreach (lengths[i]) begin
+      for (int group = 0; group * PORTS < lengths[i]; group++) begin
+        trigger_mark = push_trigger(next_event);
+        for (int s = 0; s < PORTS; s++) begin
+          int position;
+          position = group * PORTS + s;
+          if (position >= lengths[i]) break;
+          shape = plain_shape(lengths[i]);
+          shape.dependency = trigger_mark;
+          shape.offset = TRIG_LEAD_MIN;
+          shape.error_mask[position] = 1'b1;
+          void'(push_fragment(s, next_event, shape, mark));
+        end
+        next_event++;
+      end
+    end
+    drain("one error word at each position");
+    check_counters("one error word at each position");
+
+    // crc mismatches, alone and with error words; every word in error
+    for (int i = 0; i < 4; i++) begin
+      trigger_mark = push_trigger(next_event);
+      for (int s = 0; s < PORTS; s++) begin
+        shape = plain_shape(random_range(2, 40));
+        shape.dependency = trigger_mark;
+        shape.offset = TRIG_LEAD_MIN;
+        shape.bad_crc = (s % 2 == i % 2);
+        if (s == 3) shape.error_mask[random_range(0, shape.length - 1)] = 1'b1;
+        if (s == 5) shape.error_mask = {MAX_WORDS+64{1'b1}};
+        void'(push_fragment(s, next_event, shape, mark));
+      end
+      next_event++;
+    end
+    drain("crc mismatches");
+    check_counters("crc mismatches");
+
+    // fragments without eof closed by the next sof, and stray words
+    for (int s = 0; s < PORTS; s++) begin
+      int lengths_open [4];
+      lengths_open = '{1, 2, 5, 8};
+      for (int i = 0; i < 4; i++) begin
+        trigger_mark = push_trigger(next_event);
+        shape = plain_shape(lengths_open[(i + s) % 4]);
+        shape.omit_eof = 1'b1;
+        shape.dependency = trigger_mark;
+        shape.offset = TRIG_LEAD_MIN;
+        if (i == 2) shape.error_mask[0] = 1'b1;
+        void'(push_fragment(s, next_event, shape, mark));
+        next_event++;
+      end
+      trigger_mark = push_trigger(next_event);
+      shape = plain_shape(6);
+      shape.dependency = trigger_mark;
+      shape.offset = TRIG_LEAD_MIN;
+      void'(push_fragment(s, next_event, shape, mark));
+      next_event++;
+      push_stray(s, 1 + s % 3, 1'b0);
+      push_stray(s, 2, 1'b1);
+      push_stray(s, 1, 1'b1);
+    end
+    drain("open fragments and stray words");
+    check_counters("open fragments and stray words");
+
+    // errors at random among random traffic
+    set_ready_all(READY_RANDOM, 80);
+    traffic_defaults();
+    traffic_error_percent = 30;
+    traffic_length_high = 70;
+    traffic_on = 1'b1;
+    wait_cycles(3000);
+    traffic_stop();
+    drain("random errors");
+    check_counters("errors");
+  endtask
+
+  // assignment misses, aliasing of E and E+64, late triggers, DEST_ENABLE
+  task automatic test_assign();
+    shape_t shape;
+    int mark;
+    int trigger_e;
+    int trigger_alias;
+    int tags [$];
+    int late_tags [$];
+    int offsets [$];
+    logic [15:0] event_e;
+    int masks [$];
+    MarkSet marks;
+    begin_run();
+    set_lag_random();
+
+    // untriggered events
+    for (int s = 0; s < PORTS; s++) begin
+      shape = plain_shape(random_range(2, 20));
+      tags.push_back(push_fragment(s, next_event + 16'(s), shape, mark));
+    end
+    next_event += 16'd8;
+    drain("untriggered fragments");
+    foreach (tags[i]) expect_outcome(tags[i], OUTCOME_MISS, -1, "untriggered fragment");
+    check_counters("untriggered fragments");
+
+    // E and E+64
+    tags.delete();
+    event_e = next_event;
+    next_event += 16'd1;
+    trigger_e = push_trigger(event_e);
+    for (int s = 0; s < 3; s++) begin
+      shape = plain_shape(12);
+      shape.dependency = trigger_e;
+      shape.offset = TRIG_LEAD_MIN;
+      tags.push_back(push_fragment(s, event_e, shape, mark));
+    end
+    trigger_alias = push_trigger(event_e + 16'd64, trigger_e, 40);
+    shape = plain_shape(10);
+    shape.dependency = trigger_alias;
+    shape.offset = TRIG_LEAD_MIN;
+    tags.push_back(push_fragment(3, event_e, shape, mark));
+    shape.offset = 3 * TRIG_LEAD_MIN;
+    tags.push_back(push_fragment(4, event_e, shape, mark));
+    shape.offset = TRIG_LEAD_MIN;
+    tags.push_back(push_fragment(5, event_e + 16'd64, shape, mark));
+    tags.push_back(push_fragment(6, event_e + 16'd64, shape, mark));
+    drain("event E and E+64");
+    for (int i = 0; i < 3; i++) expect_outcome(tags[i], OUTCOME_HIT, -1, "fragment of E before E+64's trigger");
+    expect_outcome(tags[3], OUTCOME_MISS, -1, "fragment of E 16 cycles after E+64's trigger");
+    expect_outcome(tags[4], OUTCOME_MISS, -1, "fragment of E 48 cycles after E+64's trigger");
+    expect_outcome(tags[5], OUTCOME_HIT, -1, "fragment of E+64");
+    expect_outcome(tags[6], OUTCOME_HIT, -1, "fragment of E+64");
+    check_counters("event E and E+64");
+    next_event += 16'd128;
+
+    // triggers around the first word: negative offsets lead the fragment
+    offsets = '{-16, -17, -15, -8, -1, 0, 1, 8, 15, 16, 40};
+    late_tags.delete();
+    foreach (offsets[i]) begin
+      logic [15:0] event_late;
+      int source;
+      event_late = next_event;
+      next_event++;
+      source = i % PORTS;
+      shape = plain_shape(random_range(2, 24));
+      if (offsets[i] < 0) begin
+        trigger_e = push_trigger(event_late);
+        shape.dependency = trigger_e;
+        shape.offset = -offsets[i];
+        late_tags.push_back(push_fragment(source, event_late, shape, mark));
+      end else begin
+        late_tags.push_back(push_fragment(source, event_late, shape, mark));
+        void'(push_trigger(event_late, mark, offsets[i]));
+      end
+      drain($sformatf("trigger %0d cycles from the first word", offsets[i]));
+    end
+    foreach (offsets[i]) begin
+      outcome_t expected;
+      if (offsets[i] <= -TRIG_LEAD_MIN) expected = OUTCOME_HIT;
+      else if (offsets[i] >= TRIG_LEAD_MIN) expected = OUTCOME_MISS;
+      else expected = OUTCOME_OPTIONAL;
+      expect_outcome(late_tags[i], expected, -1, $sformatf("trigger %0d cycles from the first word", offsets[i]));
+    end
+    check_counters("late triggers");
+
+    // DEST_ENABLE patterns, none enabled, and a burst of triggers
+    masks = '{8'h01, 8'h80, 8'h81, 8'h5A, 8'h3C, 8'h00, 8'hFF};
+    foreach (masks[i]) begin
+      apb_write(ADDR_DEST_ENABLE, 32'(masks[i]));
+      tags.delete();
+      for (int e = 0; e < 10; e++) begin
+        marks = push_event(next_event, 8'(random32()) | 8'h01, random_range(2, 12));
+        next_event++;
+        foreach (marks.tags[j]) tags.push_back(marks.tags[j]);
+      end
+      drain($sformatf("DEST_ENABLE %02h", masks[i]));
+      if (masks[i] == 0) foreach (tags[j]) expect_outcome(tags[j], OUTCOME_MISS, -1, "DEST_ENABLE 0");
+    end
+    for (int e = 0; e < 40; e++) begin
+      void'(push_event(next_event, 8'hFF, random_range(2, 8)));
+      next_event++;
+    end
+    drain("burst of triggers");
+    check_counters("DEST_ENABLE");
+
+    // random traffic with misses
+    set_ready_all(READY_RANDOM, 80);
+    traffic_defaults();
+    traffic_miss_percent = 15;
+    traffic_on = 1'b1;
+    wait_cycles(2500);
+    traffic_stop();
+    drain("random misses");
+    check_counters("assign");
+  endtask
+
+  // link behaviour: LINK_LAG after throttle, a link that stops, the idle timeout
+  task automatic test_link();
+    shape_t shape;
+    int mark;
+    int trigger_mark;
+    int tag;
+    int hold_mark;
+    int hot;
+    int source;
+    int dest;
+    longint start;
+    int pauses [$];
+    int limits [$];
+    begin_run();
+
+    // sources that use the whole LINK_LAG against a stopped egress
+    set_lag_all(LINK_LAG);
+    hot = random_range(0, PORTS - 1);
+    apb_write(ADDR_DEST_ENABLE, 32'(1 << hot));
+    traffic_defaults();
+    traffic_length_low = 16;
+    traffic_length_high = 80;
+    traffic_on = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      ready_force[hot] = 0;
+      wait_cycles(400);
+      ready_force[hot] = 1;
+      wait_cycles(300);
+    end
+    ready_force[hot] = -1;
+    traffic_stop();
+    drain("LINK_LAG after throttle");
+    checks++;
+    if (most_words_after_throttle < LINK_LAG)
+      fail($sformatf("bench: sources sent at most %0d words after throttle, not LINK_LAG", most_words_after_throttle));
+    note($sformatf("most words sent after throttle rose: %0d", most_words_after_throttle));
+    apb_write(ADDR_DEST_ENABLE, 32'h0000_00FF);
+    check_counters("LINK_LAG after throttle");
+
+    // a link that stops inside a fragment longer than the window, after its release has begun
+    source = random_range(0, PORTS - 1);
+    hold_mark = new_mark();
+    trigger_mark = push_trigger(next_event);
+    shape = plain_shape(200);
+    shape.dependency = trigger_mark;
+    shape.offset = TRIG_LEAD_MIN;
+    shape.hold_word = 120;
+    shape.hold_mark = hold_mark;
+    tag = push_fragment(source, next_event, shape, mark);
+    next_event++;
+    traffic_defaults();
+    traffic_sources = ~(8'(1) << source);
+    traffic_length_high = 40;
+    traffic_on = 1'b1;
+    start = cycle;
+    while (source_queue[source].size() > 80 || driven_mark[source] >= 0 || rx_valid[source]) begin
+      wait_cycles(1);
+      if (cycle - start > 5000) break;
+    end
+    wait_cycles(4);
+    dest = -1;
+    if (ingress_fragment[source] != null && ingress_fragment[source].tag == tag && ingress_fragment[source].dests.size() == 1)
+      dest = ingress_fragment[source].dests[0];
+    checks++;
+    if (dest < 0 || !(egress_open[dest] && egress_started_tag[dest] == tag))
+      fail($sformatf("bench: the long fragment's release had not begun when its link stopped (egress %0d open %0b tag %0d, expected %0d, %0d words left)",
+                     dest, dest >= 0 ? egress_open[dest] : 0, dest >= 0 ? egress_started_tag[dest] : -1, tag, source_queue[source].size()));
+    wait_cycles(300);
+    mark_time[hold_mark] = cycle;
+    wait_cycles(500);
+    traffic_stop();
+    drain("link stopped in a long fragment");
+    expect_outcome(tag, OUTCOME_HIT, dest, "fragment closed by the idle timeout");
+    check_counters("link stopped in a long fragment");
+    traffic_on = 1'b1;
+    wait_cycles(800);
+    traffic_stop();
+    drain("after the idle timeout");
+
+    // the idle timeout at its limit and one cycle short of it
+    limits = '{20, 1, 255, 0, 64};
+    pauses = '{19, 20, 0, 1, 254, 255, 300, 63, 64};
+    foreach (limits[l]) begin
+      apb_write(ADDR_IDLE_LIMIT, 32'(limits[l]));
+      foreach (pauses[i]) begin
+        if (limits[l] == 20 && i > 1) break;
+        if (limits[l] == 1 && (i < 2 || i > 3)) continue;
+        if (limits[l] == 255 && (i < 4 || i > 5)) continue;
+        if (limits[l] == 0 && i != 6) continue;
+        if (limits[l] == 64 && i < 7) continue;
+        source = random_range(0, PORTS - 1);
+        trigger_mark = push_trigger(next_event);
+        shape = plain_shape(random_range(8, 30));
+        shape.dependency = trigger_mark;
+        shape.offset = TRIG_LEAD_MIN;
+        shape.pause_word = random_range(1, shape.length - 1);
+        shape.pause_cycles = pauses[i];
+        void'(push_fragment(source, next_event, shape, mark));
+        next_event++;
+        drain($sformatf("pause of %0d cycles with IDLE_LIMIT %0d", pauses[i], limits[l]));
+      end
+      check_counters($sformatf("idle timeout %0d", limits[l]));
+    end
+  endtask
+
+  // every register, unmapped addresses, counters read while they count
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] patterns [$];
+    logic [11:0] unmapped [$];
+    bit error;
+    bit aborted;
+    int access_cycles;
+    int hot;
+    longint low_bound;
+    longint previous;
+    begin_run();
+
+    apb_write(ADDR_ID, 32'h1234_5678);
+    apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_read(ADDR_STATUS, data);
+    if (data !== {19'h0, 5'(window), 8'h00}) fail($sformatf("STATUS reads %08h after a write", data));
+    patterns = '{32'h0000_0000, 32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    for (int b = 0; b < 32; b++) patterns.push_back(32'h1 << b);
+    foreach (patterns[i]) begin
+      apb_write(ADDR_SCRATCH, patterns[i]);
+      apb_expect(ADDR_SCRATCH, patterns[i], "SCRATCH");
+    end
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] value;
+      value = random32();
+      apb_write(ADDR_DEST_ENABLE, value);
+      apb_expect(ADDR_DEST_ENABLE, {24'h0, value[7:0]}, "DEST_ENABLE");
+      value = random32();
+      apb_write(ADDR_IDLE_LIMIT, value);
+      apb_expect(ADDR_IDLE_LIMIT, {24'h0, value[7:0]}, "IDLE_LIMIT");
+    end
+    apb_write(ADDR_DEST_ENABLE, 32'hFFFF_FFFF);
+    apb_write(ADDR_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
+    apb_expect(ADDR_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR reads 0");
+    for (int p = 0; p < PORTS; p++) apb_write(count_address(p, p % COUNTERS), random32());
+    check_counters("counters after writes to them");
+
+    // unmapped addresses
+    unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h001, 12'h002, 12'h003, 12'h005, 12'h00B, 12'h10C, 12'h110,
+                 12'h1FC, 12'h101, 12'h106, 12'h218, 12'h21C, 12'h23C, 12'h2F8, 12'h2FC, 12'h201, 12'h2E2,
+                 12'h300, 12'h400, 12'h800, 12'hFFC, 12'hFFF, 12'h0F0, 12'h180};
+    for (int i = 0; i < 12; i++) begin
+      logic [11:0] address;
+      address = 12'(random32());
+      if (!address_mapped(address)) unmapped.push_back(address);
+    end
+    apb_write(ADDR_SCRATCH, 32'hC0DE_0001);
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, 1'b1);
+      apb_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    apb_expect_config("registers after accesses to unmapped addresses");
+    check_counters("counters after accesses to unmapped addresses");
+
+    // back-to-back accesses, each setup phase right after the last access cycle
+    begin
+      int ids [$];
+      logic [31:0] expected [$];
+      for (int i = 0; i < 8; i++) begin
+        ids.push_back(apb_post(1'b1, ADDR_SCRATCH, 32'(i) * 32'h1111_1111));
+        expected.push_back(32'h0);
+        ids.push_back(apb_post(1'b0, ADDR_SCRATCH, 32'h0));
+        expected.push_back(32'(i) * 32'h1111_1111);
+        ids.push_back(apb_post(1'b0, ADDR_IDLE_LIMIT, 32'h0));
+        expected.push_back({24'h0, idle_limit_model});
+        ids.push_back(apb_post(1'b0, ADDR_ID, 32'h0));
+        expected.push_back(ID_VALUE);
+        ids.push_back(apb_post(1'b1, ADDR_IDLE_LIMIT, 32'(idle_limit_model)));
+        expected.push_back(32'h0);
+      end
+      foreach (ids[i]) begin
+        apb_wait(ids[i], data, error, aborted, access_cycles);
+        checks++;
+        if (error || aborted) fail($sformatf("back-to-back access %0d ended with pslverr %0b, aborted %0b", i, error, aborted));
+        else if (i % 5 != 0 && i % 5 != 4 && data !== expected[i])
+          fail($sformatf("back-to-back access %0d read %08h, expected %08h", i, data, expected[i]));
+      end
+      scratch_model = 32'h7777_7777;
+    end
+
+    // counters read while they count
+    set_lag_all(LINK_LAG);
+    hot = random_range(0, PORTS - 1);
+    apb_write(ADDR_DEST_ENABLE, 32'(1 << hot));
+    traffic_defaults();
+    traffic_length_low = 16;
+    traffic_length_high = 64;
+    traffic_on = 1'b1;
+    ready_force[hot] = 0;
+    wait_cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      previous = -1;
+      for (int i = 0; i < 3; i++) begin
+        longint high_bound;
+        low_bound = count_low[p][THROTTLE_CYCLES];
+        apb_read(count_address(p, THROTTLE_CYCLES), data);
+        high_bound = count_high[p][THROTTLE_CYCLES];
+        checks++;
+        if (longint'(data) < low_bound - 8 || longint'(data) > high_bound)
+          fail($sformatf("throttle_cycles of port %0d read while counting: %0d, expected %0d to %0d", p, data, low_bound - 8, high_bound));
+        if (longint'(data) < previous) fail($sformatf("throttle_cycles of port %0d went back from %0d to %0d", p, previous, data));
+        previous = longint'(data);
+      end
+    end
+    ready_force[hot] = -1;
+    previous = -1;
+    for (int i = 0; i < 8; i++) begin
+      apb_read(count_address(hot, CELLS_OUT), data);
+      checks++;
+      if (longint'(data) < previous) fail($sformatf("cells_out of port %0d went back from %0d to %0d", hot, previous, data));
+      if (longint'(data) > count_high[hot][CELLS_OUT] + 64) fail($sformatf("cells_out of port %0d read %0d while counting, more than sent", hot, data));
+      previous = longint'(data);
+    end
+    traffic_stop();
+    drain("counters while counting");
+    apb_write(ADDR_DEST_ENABLE, 32'h0000_00FF);
+    check_counters("counters after the load");
+
+    // counter clear by port
+    clear_counters(8'h08);
+    check_counters("after clearing port 3");
+    clear_counters(8'hF0);
+    check_counters("after clearing ports 4 to 7");
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    traffic_stop();
+    drain("after clears");
+    check_counters("counting again after clears");
+    clear_counters(8'hFF);
+    check_counters("after clearing all");
+  endtask
+
+  // a long random mix of everything that needs no reset
+  task automatic test_random();
+    int cycles_left;
+    begin_run();
+    traffic_defaults();
+    traffic_on = 1'b1;
+    for (int phase = 0; phase < 6; phase++) begin
+      set_lag_random();
+      for (int p = 0; p < PORTS; p++) begin
+        ready_mode[p] = ready_mode_t'(random_range(0, 2));
+        ready_percent[p] = random_range(30, 95);
+      end
+      traffic_length_low = random_range(1, 6);
+      traffic_length_high = random_range(8, phase == 3 ? MAX_WORDS : 64);
+      traffic_gap_percent = random_range(0, 20);
+      traffic_error_percent = random_range(0, 15);
+      traffic_miss_percent = random_range(0, 8);
+      traffic_sources = 8'(random32()) | 8'(1 << phase);
+      traffic_lead_events = random_range(1, 6);
+      wait_cycles(1500);
+      if (phase == 2) begin
+        traffic_stop();
+        drain("random mix before a DEST_ENABLE change");
+        apb_write(ADDR_DEST_ENABLE, 32'(8'(random32()) | 8'h10));
+        traffic_on = 1'b1;
+      end
+    end
+    traffic_stop();
+    drain("random mix", 60000);
+    check_counters("random mix");
+  endtask
+
+  `include "ebs_tb_cases.svh"
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "backpressure": test_backpressure();
+      "lengths": test_lengths();
+      "errors": test_errors();
+      "assign": test_assign();
+      "link": test_link();
+      "apb": test_apb();
+      "random": test_random();
+      "cases": test_cases();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
