@@ -124,6 +124,19 @@ In the shift mode (40 ns) every port other than ``clk`` and ``scan_en``
 takes 10 ns on the outside, a quarter of the period, and ``scan_en`` is held
 at 1.
 
+Clock at the registers
+----------------------
+
+Every budget counts from the mean clock arrival at the tile's registers, which
+the tile's own tree sets. On the routed tile (run *tile-route-record*, record
+*Tile: clock tree and routing*) that arrival is 1.44 ns after the ``clk`` pin
+at the slow corner and 0.63 ns at the fast one, and all but 42 registers lie
+within 0.15 ns of it at the slow corner. The SRAM clock pins are tapped 0.20 to
+0.24 ns ahead of it at the slow corner and 0.08 to 0.10 ns at the fast one.
+The spine's trees are balanced to this arrival. Every input, ``clk`` included,
+is driven by an ``sg13g2_buf_4`` in the constraints, and every output sees
+10 fF.
+
 Hold
 ----
 

@@ -30,3 +30,12 @@ tile-place-outline-derived,ebs_tile,placement,-0.90,-26.35,-,-,-,641421,tile-07-
 tile-cts-outline-derived,ebs_tile,clock tree,0.27,0.00,0.10,-,-,672226,tile-07-outline.rst
 tile-grt-outline-derived,ebs_tile,global route,-,-,-,3019,-,-,tile-07-outline.rst
 top-grt-pin-order-c,ebs_top,global route,-,-,-,24358,-,-,ebs_top-first-global-route.rst
+tile-place-record,ebs_tile,placement,-0.46,-2.00,-,-,-,655234,tile-08-routed.rst
+tile-cts-record,ebs_tile,clock tree,0.40,0.00,0.10,-,-,-,tile-08-routed.rst
+tile-grt-record,ebs_tile,global route,0.45,0.00,-,2918,-,-,tile-08-routed.rst
+tile-cts-hold-margin-15,ebs_tile,clock tree,0.40,0.00,0.15,-,-,-,tile-08-routed.rst
+tile-route-record,ebs_tile,detailed route,0.44,0.00,0.01,0,0,697942,tile-08-routed.rst
+top-place-tile-1377,ebs_top,placement,-2.75,-131.45,-,-,-,284704,top-02-real-tile.rst
+top-grt-tile-1377,ebs_top,global route,-2.90,-9.56,-0.86,27744,-,267235,top-02-real-tile.rst
+top-place-real-tile,ebs_top,placement,-4.69,-289.13,-,-,-,282965,top-02-real-tile.rst
+top-grt-real-tile,ebs_top,global route,-2.18,-107.53,-0.76,47290,-,296640,top-02-real-tile.rst

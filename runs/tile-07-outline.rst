@@ -42,7 +42,7 @@ utilization after tree and repair            91.6%              60.5%
 setup WNS after repair                       +0.02 ns           +0.27 ns
 hold WNS after repair (margin 0.1 ns)        +0.10 ns           +0.10 ns
 hold buffers                                 579                441
-global route                                 failed (GRT-0116)  finished
+global route                                 stopped, congested finished
 demand over the adjusted capacity            15,133 tracks      3,019 tracks
 share of the tile above 100%                 10.1%              1.5%
 tightest gcell                               204%               135%
@@ -51,14 +51,10 @@ tightest gcell                               204%               135%
 The 7 mm2 share fails all three conditions for an outline of record. It
 placed legally, but the placer had to raise its density from 0.70 to 0.83, and
 the placed slack fell by 0.52 ns against the derived outline, more than the
-0.39 ns allowed. The global route failed:
-
-::
-
-   [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 204% near (244.8, 230.4) um.
-   [INFO GRT-9011] Tightest area (244.8, 230.4) (273.6, 259.2) um: 204% of what detailed routing can fill; 10.1% of the die is above 100%.
-   [WARNING GRT-1285] 689 nets must cross the edge of the area from (0.0, 0.0) to (1237.4, 252.0) um, but at these settings the router counts 321 tracks across it
-   [ERROR GRT-0116] Global routing finished with congestion.
+0.39 ns allowed. The global route stopped with congestion: 10.1% of the tile
+asked for more than detailed routing can fill, up to 204% at (245, 230) um,
+and 689 nets had to leave the band from the south edge to y = 252 um across
+only 321 tracks.
 
 Cause
 -----
@@ -77,14 +73,18 @@ still has free tracks.
 Decision
 --------
 
-The derived outline, 1377.60 x 1375.92 um, stays the tile's outline of
-record, and is now a setting of the flow (``TILE_DIE_WIDTH`` and
-``TILE_DIE_HEIGHT``) with its derivation beside it. The floorplan hook still
-derives the outline from each new netlist and warns when the two differ. The
-die area stays an open miss: four tiles of this outline, the 150 um spine and
-the margins give a die of about 2.93 mm a side, 8.6 mm2 against 7 mm2. The
-utilization at the 7 mm2 outline would be about 92% after the clock tree and
-repair, against 62%.
+The derived outline stays the tile's outline of record, and is now a setting
+of the flow (``TILE_DIE_WIDTH`` and ``TILE_DIE_HEIGHT``) with its derivation
+beside it. The floorplan hook still derives the outline from each new netlist
+and warns when the two differ. For the netlist of this comparison the outline
+is 1377.60 x 1375.92 um. The RTL grew to 21,230 cells before the routed run,
+and the setting follows it at 1388.16 x 1387.26 um (record *Tile: clock tree
+and routing*).
+
+The die area stays an open miss: four tiles of 1388.16 x 1387.26 um, the
+150 um spine and the margins give a die of about 2.95 mm a side, 8.7 mm2
+against 7 mm2. The utilization at the 7 mm2 outline would be about 92% after
+the clock tree and repair, against 62%.
 
 Pictures
 --------

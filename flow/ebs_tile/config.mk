@@ -76,13 +76,13 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/place_report.tcl
 
 # repair
-# Hold into the SRAMs' data inputs lost 0.09 ns of a 0.1 ns repair margin
-# between the global route's estimate and extraction (+0.01 ns at the fast
-# corner), so the margin is 0.15 ns.
+# Hold into IHP's SRAMs needs a margin of 0.1 ns. A margin of 0.15 ns took
+# 1,730 hold cells (2.4% of the cell area, over the 2% limit), because it
+# reaches the scan shift paths too (record Tile: clock tree and routing).
 # Capacitance and slew keep 20% in hand at placement and global route, since
 # detailed routing's detours lengthened a flop's wire to an SRAM input past
 # its limit (0.35 pF against 0.30) without one.
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.1
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0

@@ -169,8 +169,7 @@ foreach macro [$block getInsts] {
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 911 "sram_clock: no tap within $reach um gives [$macro getName] an advance between $advance_least and $advance_most ns"
-    continue
+    utl::error FLW 911 "sram_clock: no tap within $reach um gives [$macro getName] an advance between $advance_least and $advance_most ns"
   }
   lassign $best gap tap sense x y
   hang $macro $clock_pins $tap $sense $x $y
