@@ -1,0 +1,85 @@
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = ebs_top
+export DESIGN_NICKNAME = ebs_top
+export PLATFORM = ihp-sg13g2
+
+# constraints
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ebs_top.func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# tile abstract
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/ebs_tile/results/ihp-sg13g2/ebs_tile/base
+export TILE_LEF ?= $(TILE_VIEWS)/ebs_tile.lef
+export TILE_LIB_SLOW ?= $(TILE_VIEWS)/ebs_tile_slow.lib
+export TILE_LIB_FAST ?= $(TILE_VIEWS)/ebs_tile_fast.lib
+export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_SLOW_LIBS = $(TILE_LIB_SLOW)
+export ADDITIONAL_FAST_LIBS = $(TILE_LIB_FAST)
+export LOAD_ADDITIONAL_FILES = 0
+
+# corners
+export CORNERS = slow fast
+
+# floorplan
+export SPINE_ARM_WIDTH = 150
+export SPINE_ARM_LIMIT = 166
+export DIE_MARGIN = 10
+export DIE_AREA_LIMIT = 7.0
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/tiles.tcl
+# A narrow halo keeps the spine's cells clear of the tile pins along the tile edges.
+export MACRO_PLACE_HALO = 2 2
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_done.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MIN_CLOCK_ROUTING_LAYER = Metal5
+export MAX_CLOCK_ROUTING_LAYER = TopMetal1
+
+# place
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/hub.tcl
+export HUB_RADIUS = 350
+export HUB_INSTANCES = u_spread u_deliver
+export HUB_CENTRE_INSTANCES = u_slot u_return
+export SPINE_INSTANCES = u_counters u_apb_regs u_assign u_reset
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl
+export PORT_BUFFER = sg13g2_buf_2
+export PLACE_DENSITY = 0.50
+# Timing-driven global placement buffers nets while the regions still close the arms, and those buffers can
+# only land in the free ends of the vertical arm, far from their nets. The top's paths have room for setup,
+# so global placement goes by wire length alone.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
+export HTREE_BUFFER = sg13g2_buf_16
+export HTREE_TAP_BUFFER = sg13g2_buf_8
+export HTREE_SEGMENT = 700
+export HTREE_SPINE_STEPS = 3
+export HTREE_SPINE_MIN_SINKS = 40
+export HTREE_SPREAD_LIMIT = 0.1
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_MAX_SKEW = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+# The first routes judge the hub's congestion on the placement as it stands, before any repair moves it, and
+# their database is kept where overflow remains, so that the crowded places can be looked at.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/taps.tcl
+
+# detailed route
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
