@@ -388,6 +388,15 @@ follows from the measured cell area. The outline is derived from the first
 placement and fixed at RTL freeze. The die limit of 7 mm2 stands whatever the
 measurement: a derived outline above it is an open miss.
 
+The first placements measured it. The routed tile holds 697,942 um2 of cells
+at 61.2% of its placeable area in an outline of 1388.16 x 1387.26 um, and the
+die with 150 um arms is 2946.72 x 2948.40 um (8.69 mm2). The tile that fits
+7 mm2 (1237 um) placed at 86% and failed global routing at 91.6% after the
+clock tree (record *Tile: outline at the 7 mm2 share of the die*). So the
+derived outline is the outline of record and the die area is an open miss.
+Flops are 70% of the tile's cell area: the two 32-word ingress buffers, the
+window tags and the 64-entry assignment table.
+
 Clock tree and power grid
 -------------------------
 

@@ -1,0 +1,17 @@
+Layout pictures
+===============
+
+These pictures are generated. ``make tile-pictures`` and ``make
+top-pictures`` draw them into ``build/ebs_tile/pictures`` and
+``build/ebs_top/pictures`` (``flow/ebs_tile/pictures.tcl`` and
+``flow/ebs_top/pictures.tcl``), and ``make doc-pictures`` scales the copies
+kept here.
+
+=============================== ==============================================================
+file                            content
+=============================== ==============================================================
+``ebs_top_layout.png``          the top after its first global route (run top-grt-real-tile)
+``ebs_top_hub_congestion.png``  the router's congestion marks around the hub, same run
+``ebs_tile_routed.png``         the routed tile (run tile-route-record)
+``ebs_tile_grt_congestion.png`` the tile's global-route congestion, same run
+=============================== ==============================================================

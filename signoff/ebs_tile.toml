@@ -1,0 +1,135 @@
+include = "signoff/ebs_tile.limits.toml"
+design = "designs/ebs_tile.json"
+
+[files]
+synth = "build/ebs_tile/synth/ebs_tile.v"
+def = "build/ebs_tile/results/ihp-sg13g2/ebs_tile/base/6_final.def"
+gds = "build/ebs_tile/results/ihp-sg13g2/ebs_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ebs_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ebs_tile.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# tile budget, per tile port, against the mean clock arrival at its port registers
+[[timing.port]]
+name = "rx*"
+modes = ["func"]
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+against = "mean"
+
+[[timing.port]]
+name = "tx*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.5]
+against = "mean"
+
+# spine side: the spine takes 5.58 ns of each cycle, the tile keeps 2.0 ns
+[[timing.port]]
+name = "xs_*"
+modes = ["func"]
+input_ns = [0.3, 5.58]
+output_ns = [0.3, 5.58]
+against = "mean"
+
+[[timing.port]]
+name = "xd_*"
+modes = ["func"]
+input_ns = [0.3, 5.58]
+output_ns = [0.3, 5.58]
+against = "mean"
+
+[[timing.port]]
+name = "cr_*"
+modes = ["func"]
+input_ns = [0.3, 5.58]
+output_ns = [0.3, 5.58]
+against = "mean"
+
+[[timing.port]]
+name = "vq_*"
+modes = ["func"]
+input_ns = [0.3, 5.58]
+output_ns = [0.3, 5.58]
+against = "mean"
+
+[[timing.port]]
+name = "slot_*"
+modes = ["func"]
+input_ns = [0.3, 5.58]
+against = "mean"
+
+[[timing.port]]
+name = "asg_*"
+modes = ["func"]
+input_ns = [0.3, 5.58]
+against = "mean"
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.3, 5.58]
+against = "mean"
+
+[[timing.port]]
+name = "port_id*"
+modes = ["func"]
+input_ns = [0.3, 5.58]
+against = "mean"
+
+[[timing.port]]
+name = "ev_*"
+modes = ["func"]
+output_ns = [0.3, 5.58]
+against = "mean"
+
+# the spine's reset synchronizer in the west arm takes 3.0 ns
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.3, 3.0]
+against = "mean"
+
+# static in the functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.3, 2.0]
+output_ns = [0.3, 2.0]
+against = "mean"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.3, 2.0]
+against = "mean"
+
+# shift at 40 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.3, 10.0]
+output_ns = [0.3, 10.0]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
