@@ -98,8 +98,11 @@ module ebs_apb_regs
   end
 
   // transfer control
-  // Core registers are answered through the handshake. A request is raised
-  // only while the synchronized acknowledge is low, and the acknowledge
+  // An access phase whose setup cycle fell in the last cycles of the APB
+  // reset is decoded in its access phase, so the first access after presetn
+  // rises is served in full. Core registers are answered through the
+  // handshake. A request is raised only while the synchronized acknowledge is
+  // low, and the acknowledge
   // synchronizer resets high, so that an acknowledge left over from before a
   // reset is never taken for the new one.
   always_comb begin
@@ -110,7 +113,7 @@ module ebs_apb_regs
     load = 1'b0;
     case (state)
       IDLE: begin
-        if (setup) begin
+        if (setup || (access && !apb_pready)) begin
           if (is_local) begin
             respond = 1'b1;
             respond_data = apb_pwrite ? '0 : local_data;
@@ -121,9 +124,6 @@ module ebs_apb_regs
             respond = 1'b1;
             respond_error = 1'b1;
           end
-        end else if (access && !apb_pready) begin
-          respond = 1'b1;
-          respond_error = 1'b1;
         end
       end
       REQUEST: begin
