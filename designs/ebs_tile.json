@@ -51,7 +51,7 @@
       "FUNCTIONAL"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",

@@ -8,10 +8,10 @@ rtl=$root/rtl
 netlists=()
 while [ $# -gt 0 ]; do
   case $1 in
-    --out) out=$2; shift 2 ;;
-    --rtl) rtl=$2; shift 2 ;;
+    --out) out=$(realpath -m "$2"); shift 2 ;;
+    --rtl) rtl=$(realpath -m "$2"); shift 2 ;;
     -*) echo "xprop: unknown option $1"; echo "XPROP FAIL"; exit 2 ;;
-    *) netlists+=("$1"); shift ;;
+    *) netlists+=("$(realpath -m "$1")"); shift ;;
   esac
 done
 

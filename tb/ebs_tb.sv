@@ -13,6 +13,7 @@ module ebs_tb;
   logic [63:0] random_state;
   int window;
   int errors;
+  int max_errors;
   int checks;
   longint cycle;
   bit started;
@@ -104,7 +105,7 @@ module ebs_tb;
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d (%0t): %s", cycle, $time, message);
-    if (errors >= 25 && !finishing) begin
+    if (errors >= max_errors && !finishing) begin
       finishing = 1'b1;
       $display("test %s: too many errors", test_name);
       $display("BENCH FAIL");
@@ -254,7 +255,6 @@ module ebs_tb;
   endtask
 
   // asynchronous reset outcome at the pins
-  // a two-state simulator starts the reset synchronizers at 0, so the power-on reset acts only at the first clock edge
   always @(negedge rst_n) begin
     if (started && power_on_done) begin
       #0.5;
@@ -1188,12 +1188,16 @@ module ebs_tb;
       end
       if (cycle - start > limit_cycles) begin
         string open;
+        int shown;
         open = "";
+        shown = 0;
         for (int p = 0; p < PORTS; p++) begin
           for (int d = 0; d < PORTS; d++) begin
-            for (int j = 0; j < flow[p][d].size(); j++) begin
-              if (!flow[p][d][j].done && !flow[p][d][j].optional)
+            for (int j = 0; j < flow[p][d].size() && shown < 12; j++) begin
+              if (!flow[p][d][j].done && !flow[p][d][j].optional) begin
                 open = {open, $sformatf(" %0d->%0d(event %0d, %0d words)", p, d, flow[p][d][j].event_number, flow[p][d][j].received.size())};
+                shown++;
+              end
             end
           end
         end
@@ -1367,6 +1371,7 @@ module ebs_tb;
   // run
   initial begin
     errors = 0;
+    max_errors = 25;
     checks = 0;
     started = 1'b0;
     finishing = 1'b0;
@@ -1374,7 +1379,7 @@ module ebs_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    test_mode = 1'b1;
     scan_in = '0;
     trig_valid = 1'b0;
     trig_event = '0;
@@ -1435,6 +1440,7 @@ module ebs_tb;
     apb_access_cycles = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 25;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.81;
     pclk_period_ns = 25.0;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);

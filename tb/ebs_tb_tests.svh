@@ -22,18 +22,22 @@
     #(delay);
   endtask
 
-  // both resets fall from the state that the simulator started with, after three pclk cycles
-  // with both high: a two-state simulator sees no reset edge behind a synchronizer that starts at 0
+
+  // power-on: with test_mode at 1 the pins drive the reset nets, so the fall of both resets before the first
+  // clock edge reaches every flop, also where a two-state simulator started a synchronizer at 0; test_mode
+  // then returns to 0 while the resets are held, and they end through the synchronizers at minimum length
   task automatic begin_run();
-    #75.0;
+    power_on_done = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     presetn = 1'b0;
-    #100.0;
+    #0.1;
+    test_mode = 1'b0;
+    #99.8;
     clear_of_edges(0.0);
     rst_n = 1'b1;
     presetn = 1'b1;
     resets_applied++;
-    power_on_done = 1'b1;
     wait_core_ready("first reset");
     wait_apb_core_ready("first reset");
     check_identity();
