@@ -167,7 +167,7 @@ CHECK_LISTED := ^FAIL outline
 ci:
 	scripts/selftest.sh
 	signoff run signoff/ebs_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tile
-	signoff run signoff/ebs_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top
+	signoff run signoff/ebs_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
 	$(MAKE) tile-route
 	$(MAKE) tile-check > $(BUILD)/tile_check.log 2>&1 || true
 	cat $(BUILD)/tile_check.log
