@@ -8,7 +8,7 @@ reading of the plan and the requirements added cases S1 to S4, and the
 protocol and reference models added M1 to M4. Each row names the bench run
 (``+test=NAME`` of the top-level testbench), model or flow run that covers it.
 The state of each run is given in the README's results table and in
-``tb/pending``.
+``signoff/pending``.
 
 Plan review
 -----------
