@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show. A second
 reading of the plan and the requirements added cases S1 to S4, and the
-protocol and reference models added M1 to M4. Each row names the bench run
+protocol and reference models added M1 and M2. Each row names the bench run
 (``+test=NAME`` of the top-level testbench), model or flow run that covers it.
 The state of each run is given in the README's results table and in
 ``signoff/pending``.
