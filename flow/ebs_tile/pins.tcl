@@ -39,8 +39,8 @@ set groups [dict create]
 foreach port $ports {
   switch -regexp -matchvar match -- $port {
     {^(rx|tx)([01])_} { dict lappend groups chip[lindex $match 2] $port }
-    {^(xs_in|xd_out|vq_out)[01]\[} { dict lappend groups spine_south $port }
-    {^(xs_out|xd_in|cr_out|cr_in|vq_in)[01]\[} { dict lappend groups spine_east $port }
+    {^(xs_in|xs_out|vq_in|vq_out)[01]\[} { dict lappend groups spine_south $port }
+    {^(xd_in|xd_out|cr_in|cr_out)[01]\[} { dict lappend groups spine_east $port }
     {^clk$} { dict lappend groups clock $port }
     {^(slot_|asg_|cfg_|port_id|ev_|rst_n$|scan_|test_mode$)} { dict lappend groups south $port }
     default { error "pins: port $port belongs to no pin group" }
@@ -55,24 +55,25 @@ foreach p {0 1} {
   place_along $pins north [tile_plan::snap [expr {$centre - $step * [llength $pins] / 2}] 0.48] $step
 }
 
-# spine, south edge: the middle stages' crossbar ports and queue status
-# Spine pins stay within 500 um of the inner corner, so that crossbar wires
-# cross the arms into the hub instead of running along them.
-set pins [dict get $groups spine_south]
+# Each crossbar keeps its pins on one edge, so that its wires cross one arm
+# into the hub and none turns round the tile's inner corner: the spread
+# crossbar and the queue status on the south edge, which faces the
+# horizontal arm in every placement, and the deliver crossbar and the credits
+# on the east edge, which faces the vertical arm. Every spine pin stays within
+# 500 um of the inner corner, the crossbar pins nearest to it, the
+# assignment, configuration, event and test pins beyond them.
+
+# spine, south edge
+set pins [concat [dict get $groups south] [dict get $groups spine_south]]
 set step [step_for [llength $pins] [expr {$corner_reach - $edge_clearance}] 0.48 2.4]
 set start [tile_plan::snap [expr {$die_width - $edge_clearance - $step * [llength $pins]}] 0.48]
 place_along $pins south $start $step
-set spine_south_start $start
 
-# spine, east edge: ingress and egress crossbar ports and credits
+# spine, east edge
 set pins [dict get $groups spine_east]
 set step [step_for [llength $pins] [expr {$corner_reach - $edge_clearance}] 0.42 2.1]
 place_along $pins east [tile_plan::snap $edge_clearance 0.42] $step
 
-# clock at the midpoint, the rest of the south group between it and the spine ports
+# clock at the midpoint of the south edge
 set middle [tile_plan::snap [expr {$die_width / 2}] 0.48]
 place_along [dict get $groups clock] south $middle 0.0
-set pins [dict get $groups south]
-set span [expr {$spine_south_start - $middle - 2 * 0.96}]
-set step [step_for [llength $pins] $span 0.48 1.92]
-place_along $pins south [expr {$middle + 1.92}] $step
