@@ -29,7 +29,7 @@ LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.l
 # sources
 PACKAGE := $(ROOT)/rtl/ebs_pkg.sv
 TOP_ONLY_RTL := $(addprefix $(ROOT)/rtl/,ebs_top.sv ebs_xbar.sv ebs_return.sv ebs_slot.sv \
-                ebs_assign.sv ebs_counters.sv ebs_apb_regs.sv ebs_reset.sv)
+                ebs_assign.sv ebs_counters.sv ebs_apb_regs.sv ebs_reset.sv ebs_reset_branch.sv)
 ALL_RTL = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 TILE_RTL = $(filter-out $(TOP_ONLY_RTL),$(ALL_RTL))
 

@@ -76,10 +76,11 @@ set_max_delay 25.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # clock crossings
-# The register file holds address, direction and write data from before its request rises until the
-# acknowledge returns, and the core uses them only after the request has passed its synchronizer, so these
-# paths need only arrive within one core period and cannot break hold.
-set_max_delay 7.81 -ignore_clock_latency -from [get_cells {u_apb_regs.hold_*}] -to [get_clocks clk]
+# The register file loads address, direction and write data one pclk period before its request rises and
+# holds them until the acknowledge returns. The core uses them only after the request has passed its
+# two-stage synchronizer, at least 25 + 2 x 7.81 ns after they load, so these paths are bounded by one pclk
+# period, which also covers the read multiplexer over the counters along the arms, and cannot break hold.
+set_max_delay 25.0 -ignore_clock_latency -from [get_cells {u_apb_regs.hold_*}] -to [get_clocks clk]
 # The held request cannot change while the core reads it, so its hold is not checked.
 set_false_path -hold -from [get_cells {u_apb_regs.hold_*}] -to [get_clocks clk]
 

@@ -12,6 +12,7 @@
     "rtl/ebs_framer.sv",
     "rtl/ebs_tile.sv",
     "rtl/ebs_sync.sv",
+    "rtl/ebs_reset_branch.sv",
     "rtl/ebs_xbar.sv",
     "rtl/ebs_return.sv",
     "rtl/ebs_slot.sv",

@@ -175,8 +175,9 @@ event                     outcome
 ``rst_n`` low             at once: every ``rx*_throttle`` 1, every ``tx*_valid`` 0, STATUS bit 0 set, core
                           register accesses end with ``apb_pslverr``; all traffic and buffered words are lost;
                           credits, positions, tables, counters, DEST_ENA and IDLE_LIM return to reset values
-``rst_n`` high again      the core leaves reset two clk cycles later, STATUS bit 0 clears two pclk cycles
-                          after that; from then core registers answer normally
+``rst_n`` high again      the core leaves reset four clk cycles later (its synchronizer, then its branch);
+                          STATUS bit 0 clears two pclk cycles after the synchronizer, when the core has
+                          left reset; from then core registers answer normally
 ``presetn`` low           the APB side returns to idle and SCRATCH to 0; the core, its registers and its
                           traffic are not affected
 ``presetn`` high again    the APB side leaves reset two pclk cycles later; the first access is served in full,
@@ -194,7 +195,7 @@ register and every output comes from one.
 port                                    dir   width  edge (local)           content
 ======================================= ===== ====== ====================== =====================================================
 ``clk``                                 in    1      south, midpoint        core clock
-``rst_n``                               in    1      south                  synchronized core reset
+``rst_n``                               in    1      south                  core reset from its branch
 ``scan_en``, ``test_mode``              in    1      south                  test
 ``scan_in``, ``scan_out``               in/out 4     south                  scan chains
 ``port_id0``, ``port_id1``              in    3      south                  global port numbers

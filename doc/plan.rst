@@ -108,19 +108,20 @@ unit                 function
 
 The spine holds:
 
-================== =====================================================================
-unit               function
-================== =====================================================================
-``ebs_xbar``       an 8x8 crossbar of 46-bit paths with one hub register a path; one for
-                   spread and one for deliver
-``ebs_return``     credit return from egress to source ingress, and queue status from
-                   middle to the ingress that reaches it in the next slot
-``ebs_slot``       the slot counter, the crossbar selects and the slot broadcast
-``ebs_assign``     gives each triggered event the next enabled destination, broadcasts it
-``ebs_counters``   six 32-bit counters per port
-``ebs_apb_regs``   the APB register file and the crossing to the core clock
-``ebs_reset``      reset synchronizers, bypassed by ``test_mode``
-================== =====================================================================
+==================== =====================================================================
+unit                 function
+==================== =====================================================================
+``ebs_xbar``         an 8x8 crossbar of 46-bit paths with one hub register a path; one for
+                     spread and one for deliver
+``ebs_return``       credit return from egress to source ingress, and queue status from
+                     middle to the ingress that reaches it in the next slot
+``ebs_slot``         the slot counter, the crossbar selects and the slot broadcast
+``ebs_assign``       gives each triggered event the next enabled destination, broadcasts it
+``ebs_counters``     six 32-bit counters per port
+``ebs_apb_regs``     the APB register file and the crossing to the core clock
+``ebs_reset``        reset synchronizers, bypassed by ``test_mode``
+``ebs_reset_branch`` one branch of the core reset, resynchronized beside its registers
+==================== =====================================================================
 
 Every SRAM, clock gate and synchronizer stands behind a wrapper
 (``ebs_sram_512x32``, ``ebs_sram_256x16``, ``ebs_clock_gate``, ``ebs_sync``).
@@ -326,10 +327,19 @@ enable is ``scan_en``.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 asynchronous at the pins and are released through two-stage synchronizers in
-the spine. The tiles get the synchronized core reset on their ``rst_n`` pin.
-The APB domain also keeps its own copy of the core reset, set at once by
-``rst_n`` and released through a pclk synchronizer only after the core has
-left reset. With ``test_mode`` at 1 the synchronizers are bypassed.
+the spine. The synchronized core reset then feeds sixteen branches
+(``ebs_reset_branch``), one for each tile, each port's counters, each
+crossbar, the centre of the hub (slot counter and returns) and the control
+logic (assignment and the register file's core side). Each branch
+resynchronizes the release with a two-stage synchronizer of its own, placed
+beside its registers, so that no single reset net spans the die and the
+recovery paths stay short. All branches have the same depth, so every core
+register leaves reset in the same cycle, four clk cycles after ``rst_n``
+rises. The tiles get their branch on their ``rst_n`` pin. The APB domain
+also keeps its own copy of the core reset, set at once by ``rst_n`` and
+released through a pclk synchronizer two pclk cycles after the core
+synchronizer, which is after the branches have released the core. With
+``test_mode`` at 1 every synchronizer and branch is bypassed.
 
 Each reset must be held low for at least 100 ns, which covers the two-stage
 synchronizers and handshakes of both domains (four pclk cycles, twelve clk

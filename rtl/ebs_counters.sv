@@ -2,7 +2,7 @@ module ebs_counters
   import ebs_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,
+  input  logic [PORTS-1:0] rst_n,
   input  logic scan_en,
   input  logic [PORTS-1:0][5:0] events,
   input  logic [PORTS-1:0] clear,
@@ -42,8 +42,8 @@ module ebs_counters
         .gated_clk(high_clk)
       );
 
-      always_ff @(posedge low_clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge low_clk or negedge rst_n[port]) begin
+        if (!rst_n[port]) begin
           low <= '0;
         end else if (clear[port]) begin
           low <= '0;
@@ -52,8 +52,8 @@ module ebs_counters
         end
       end
 
-      always_ff @(posedge high_clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge high_clk or negedge rst_n[port]) begin
+        if (!rst_n[port]) begin
           high <= '0;
         end else if (clear[port]) begin
           high <= '0;

@@ -72,6 +72,12 @@ module ebs_top
   logic core_rst_n;
   logic apb_rst_n;
   logic core_reset_pclk_n;
+  logic [3:0] tile_rst_n;
+  logic spread_rst_n;
+  logic deliver_rst_n;
+  logic centre_rst_n;
+  logic control_rst_n;
+  logic [PORTS-1:0] counter_rst_n;
 
   logic [2:0] slot_num;
   logic [1:0] slot_phase;
@@ -121,10 +127,61 @@ module ebs_top
     .core_reset_pclk_n(core_reset_pclk_n)
   );
 
+  // reset branches
+  // Each group of core registers takes its reset from a branch of its own,
+  // whose release is resynchronized beside them, so that no single reset net
+  // spans the die. Every branch has the same depth, so all core registers
+  // leave reset in the same cycle.
+  for (genvar tile = 0; tile < 4; tile++) begin : gen_tile_reset
+    ebs_reset_branch u_branch (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .test_mode(test_mode),
+      .branch_rst_n(tile_rst_n[tile])
+    );
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : gen_counter_reset
+    ebs_reset_branch u_branch (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .test_mode(test_mode),
+      .branch_rst_n(counter_rst_n[port])
+    );
+  end
+
+  ebs_reset_branch u_spread_reset (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .branch_rst_n(spread_rst_n)
+  );
+
+  ebs_reset_branch u_deliver_reset (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .branch_rst_n(deliver_rst_n)
+  );
+
+  ebs_reset_branch u_centre_reset (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .branch_rst_n(centre_rst_n)
+  );
+
+  ebs_reset_branch u_control_reset (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .branch_rst_n(control_rst_n)
+  );
+
   // slot counter and selects
   ebs_slot u_slot (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(centre_rst_n),
     .slot_num(slot_num),
     .slot_phase(slot_phase),
     .spread_select(spread_select),
@@ -135,7 +192,7 @@ module ebs_top
   // crossbars
   ebs_xbar u_spread (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(spread_rst_n),
     .select(spread_select),
     .path_in(spread_out),
     .path_out(spread_in)
@@ -143,7 +200,7 @@ module ebs_top
 
   ebs_xbar u_deliver (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(deliver_rst_n),
     .select(deliver_select),
     .path_in(deliver_out),
     .path_out(deliver_in)
@@ -152,7 +209,7 @@ module ebs_top
   // credit and queue status return
   ebs_return u_return (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(centre_rst_n),
     .credit_out(credit_out),
     .credit_in(credit_in),
     .status_select(status_select),
@@ -163,7 +220,7 @@ module ebs_top
   // event assignment
   ebs_assign u_assign (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(control_rst_n),
     .scan_en(scan_en),
     .trig_valid(trig_valid),
     .trig_event(trig_event),
@@ -180,7 +237,7 @@ module ebs_top
 
   ebs_counters u_counters (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(counter_rst_n),
     .scan_en(scan_en),
     .events(events),
     .clear(counter_clear),
@@ -195,7 +252,7 @@ module ebs_top
     .apb_rst_n(apb_rst_n),
     .core_reset_pclk_n(core_reset_pclk_n),
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(control_rst_n),
     .scan_en(scan_en),
     .apb_paddr(apb_paddr),
     .apb_psel(apb_psel),
@@ -227,7 +284,7 @@ module ebs_top
   // tile 0, ports 0 and 1
   ebs_tile u_tile0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[0]),
@@ -285,7 +342,7 @@ module ebs_top
   // tile 1, ports 3 and 2
   ebs_tile u_tile1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[1]),
@@ -343,7 +400,7 @@ module ebs_top
   // tile 2, ports 4 and 5
   ebs_tile u_tile2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[2]),
@@ -401,7 +458,7 @@ module ebs_top
   // tile 3, ports 7 and 6
   ebs_tile u_tile3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(tile_scan_in[3]),

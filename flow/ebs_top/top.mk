@@ -12,7 +12,7 @@ TOP_SDC_SHIFT = $(TOP_ROOT)/constraints/ebs_top.shift.sdc
 # The tile's own file only declares the black box, so the top is synthesized again only when the spine
 # or the tile's ports change.
 TOP_RTL ?= $(addprefix $(TOP_ROOT)/rtl/,ebs_pkg.sv ebs_top.sv ebs_xbar.sv ebs_return.sv ebs_slot.sv \
-  ebs_assign.sv ebs_counters.sv ebs_apb_regs.sv ebs_reset.sv ebs_sync.sv ebs_clock_gate.sv ebs_tile.sv)
+  ebs_assign.sv ebs_counters.sv ebs_apb_regs.sv ebs_reset.sv ebs_sync.sv ebs_reset_branch.sv ebs_clock_gate.sv ebs_tile.sv)
 TOP_NETLIST = $(TOP_WORK)/synth/ebs_top.v
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ebs_top/base
 TOP_PICTURES = $(TOP_WORK)/pictures
