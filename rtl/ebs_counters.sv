@@ -66,11 +66,25 @@ module ebs_counters
     end
   end
 
-  // read port, before this cycle's increments
+  // read port, registered beside the counters
+  // The register file holds the selects for several cycles before it takes the
+  // value, so the registered count is always that of the selected counter,
+  // one cycle old. The register keeps the wide read multiplexer among the
+  // counters, so only its 32 bits travel to the register file.
+  logic [31:0] selected;
+
   always_comb begin
-    read_data = '0;
+    selected = '0;
     if (read_counter < 3'd6) begin
-      read_data = counts[read_port][read_counter];
+      selected = counts[read_port][read_counter];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      read_data <= '0;
+    end else begin
+      read_data <= selected;
     end
   end
 
