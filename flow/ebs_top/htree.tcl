@@ -128,19 +128,21 @@ foreach quadrant {nw ne sw se} {
   connect_pin htree_leaf_$quadrant [$tap_pin($quadrant) getName /]
 }
 
-# spine taps along the branches
-# The spine's registers hang on tap buffers that the branch net drives at even steps from the centre to the
-# leaves, in the rows beside the leaf buffers, so each register is clocked from the branch next to it at the
-# same level of the tree as the tiles.
+# spine taps along the arm
+# The spine's registers hang on tap buffers at even steps along the horizontal arm, from the centre out past
+# the leaves to the ends of the arm, in the rows beside the leaf buffers.
 set tap_steps $::env(HTREE_SPINE_STEPS)
+set tap_pitch [expr { $reach / $tap_steps }]
+set core_east [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set outer_steps [expr { int(floor(($core_east - 40.0 - $centre_x) / $tap_pitch)) }]
 set candidates {}
-for {set step_index [expr { -$tap_steps }]} {$step_index <= $tap_steps} {incr step_index} {
-  set x [expr { $centre_x + $step_index * $reach / $tap_steps }]
+for {set step_index [expr { -$outer_steps }]} {$step_index <= $outer_steps} {incr step_index} {
+  set x [expr { $centre_x + $step_index * $tap_pitch }]
   if { abs($step_index) == $tap_steps } {
     set x [expr { $x - ($step_index > 0 ? 1 : -1) * 20.0 }]
   }
   foreach side {n s} row [list $north_row $south_row] {
-    lappend candidates [list htree_spine_${side}[expr { $step_index + $tap_steps }] $x $row [expr { $step_index > 0 }]]
+    lappend candidates [list htree_spine_${side}[expr { $step_index + $outer_steps }] $x $row [expr { $step_index > 0 }]]
   }
 }
 
@@ -183,11 +185,37 @@ while { 1 } {
   set candidates [lsearch -all -inline -not -index 0 $candidates $fewest]
 }
 
+# delay ahead of each tap
+# A tile's registers see its clock pin's arrival plus the tile's own insertion delay, so each spine tap is fed
+# through a chain of buffers that brings the spine's registers to about the same arrival. The chain starts
+# on the branch and runs out to its tap, so it also drives the wire to the taps beyond the leaves. Each
+# chain has rows of its own, away from the middle of the arm, clear of the branch, leaf and trunk buffers.
+set delay_cell $::env(HTREE_DELAY_BUFFER)
+set delay_stages $::env(HTREE_SPINE_DELAY_STAGES)
+set delay_width [ord::dbu_to_microns [[[ord::get_db] findMaster $delay_cell] getWidth]]
 set spine_taps {}
+set chain_nets {}
 foreach tap $candidates {
   lassign $tap name x row east
+  set index [string range $name [string length htree_spine_n] end]
+  set away [expr { ($row == $north_row ? 1 : -1) * (3 + $index % 4) * $row_height }]
+  set chain_row [expr { $row + $away }]
+  set start [expr { min(max($x, $centre_x - $reach), $centre_x + $reach) }]
+  set heading [expr { $x >= $centre_x ? 1 : -1 }]
+  set in_net htree_branch
+  for {set stage 0} {$stage < $delay_stages} {incr stage} {
+    set stage_x [expr { $start + ($x - $start) * ($stage + 1) / ($delay_stages + 1) }]
+    if { abs($x - $start) < ($delay_stages + 1) * 3 * $delay_width } {
+      set stage_x [expr { $x - $heading * ($delay_stages - $stage) * 3 * $delay_width }]
+    }
+    set out_net ${name}_delay$stage
+    make_net $out_net
+    place_tree_buffer ${name}_delay$stage $delay_cell $stage_x $chain_row $east X $in_net $out_net
+    lappend chain_nets $out_net
+    set in_net $out_net
+  }
   make_net $name
-  place_tree_buffer $name $tap_cell $x $row $east A htree_branch $name
+  place_tree_buffer $name $tap_cell $x $row $east A $in_net $name
   lappend spine_taps $name
 }
 foreach {iterm tap} $assignment {
@@ -197,7 +225,7 @@ set htree_nets [list $source_name]
 for {set level 0} {$level < $segments} {incr level} {
   lappend htree_nets htree_trunk$level
 }
-lappend htree_nets htree_branch htree_leaf_nw htree_leaf_ne htree_leaf_sw htree_leaf_se
+lappend htree_nets htree_branch htree_leaf_nw htree_leaf_ne htree_leaf_sw htree_leaf_se {*}$chain_nets
 set_dont_touch $htree_nets
 
 # layers of the tree

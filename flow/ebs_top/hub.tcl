@@ -15,9 +15,10 @@ set radius [ord::microns_to_dbu $::env(HUB_RADIUS)]
 # Each crossbar, with its multiplexers and hub registers, is held within the hub radius of the centre, in the
 # arm that its tile pins face, so that its wires cross the arm into the hub and never turn round a tile
 # corner into the other arm; a crossbar whose pins face both arms is held in both. The slot counter, which
-# selects both crossbars, and the return networks take the centre square where the arms cross. The counters
-# and the register file are held in the horizontal arm beyond the hub, so that their read path runs
-# straight along the arm to the apb pins. The placer closes a region to every other cell, so the regions
+# selects both crossbars, and the return networks take the centre square where the arms cross. The
+# assignment, the register file and the reset synchronizers are held at the west end of the horizontal arm
+# next to their pins, so that no reset or trigger net spans the die, and the counters in the rest of the
+# horizontal arm beyond the hub. The placer closes a region to every other cell, so the regions
 # guide global placement only and are released once it is done.
 set core [$block getCoreArea]
 set arm_boxes(centre) [list [list $arm_west $arm_south $arm_east $arm_north]]
@@ -27,9 +28,11 @@ set arm_boxes(horizontal) [list \
 set arm_boxes(vertical) [list \
   [list $arm_west [expr { $centre_y - $radius }] $arm_east $arm_south] \
   [list $arm_west $arm_north $arm_east [expr { $centre_y + $radius }]]]
+set west_end [expr { [$core xMin] + [ord::microns_to_dbu $::env(SPINE_WEST_LENGTH)] }]
 set arm_boxes(outer) [list \
-  [list [$core xMin] $arm_south [expr { $centre_x - $radius }] $arm_north] \
+  [list $west_end $arm_south [expr { $centre_x - $radius }] $arm_north] \
   [list [expr { $centre_x + $radius }] $arm_south [$core xMax] $arm_north]]
+set arm_boxes(west) [list [list [$core xMin] $arm_south $west_end $arm_north]]
 
 # Synthesis names only the registers, so the logic in front of them is found by walking back from their
 # data inputs through combinational cells, up to registers, ports and tile pins. Clock and reset pins are
@@ -106,7 +109,7 @@ proc facing_arm { members arm_south arm_north margin } {
 
 set claimed {}
 set margin [ord::microns_to_dbu 5.0]
-foreach part {centre horizontal vertical both outer} {
+foreach part {centre horizontal vertical both outer west} {
   set held($part) {}
 }
 set arm_boxes(both) [concat $arm_boxes(horizontal) $arm_boxes(vertical)]
@@ -126,6 +129,13 @@ foreach instance $::env(HUB_INSTANCES) {
   lappend held($arm) {*}$members
   puts "hub: $instance takes the $arm arm with [llength $members] cells"
 }
+foreach instance $::env(SPINE_WEST_INSTANCES) {
+  set members [cone $block $instance $claimed]
+  foreach inst $members {
+    dict set claimed $inst $instance
+  }
+  lappend held(west) {*}$members
+}
 foreach instance $::env(SPINE_INSTANCES) {
   set members [cone $block $instance $claimed]
   foreach inst $members {
@@ -141,7 +151,7 @@ if { [llength $held(both)] } {
   set held(vertical) {}
 }
 
-foreach part {centre horizontal vertical both outer} {
+foreach part {centre horizontal vertical both outer west} {
   if { [llength $held($part)] == 0 } {
     continue
   }

@@ -19,3 +19,42 @@ foreach corner $::env(CORNERS) {
   }
 }
 report_clock_latency -clocks clk -digits 3
+
+# spine registers against the tiles' registers
+# A tile's registers see the arrival at its clock pin plus the insertion delay in the tile's slow view, the
+# first entry of its max_clock_tree_path table, so the spine's registers are held to that sum at the slow
+# corner. The fast corner is reported for the record.
+set view [open $::env(TILE_LIB_SLOW)]
+set text [read $view]
+close $view
+if { ![regexp {timing_type : max_clock_tree_path;\s+cell_rise\([^)]*\) \{\s+values\("([-0-9.]+)} $text -> insertion] } {
+  utl::error FLW 853 "no max_clock_tree_path in $::env(TILE_LIB_SLOW)"
+}
+set register_pins {}
+foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk]] -filter "direction == input"] {
+  set lib_pin [get_property $pin lib_pin_name]
+  if { $lib_pin eq "CLK" && [get_property [get_cells -of_objects $pin] ref_name] ne "ebs_tile" } {
+    lappend register_pins $pin
+  }
+}
+foreach corner $::env(CORNERS) {
+  set arrivals {}
+  foreach pin $register_pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if { [regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival] } {
+      lappend arrivals $arrival
+    }
+  }
+  if { [llength $arrivals] != [llength $register_pins] } {
+    utl::error FLW 854 "[expr { [llength $register_pins] - [llength $arrivals] }] spine registers have no clk arrival in $corner"
+  }
+  set mean [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals] }]
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 u_tile0/clk]
+  regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> pin_arrival
+  puts [format "spine: %s %d registers at %.3f / %.3f / %.3f ns (min / mean / max), tile pin %.3f ns" $corner \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] $pin_arrival]
+  if { $corner eq "slow" } {
+    puts [format "spine: slow target %.3f ns (tile pin and the tile's insertion delay of %.3f ns), mean off by %+.3f ns" \
+      [expr { $pin_arrival + $insertion }] $insertion [expr { $mean - $pin_arrival - $insertion }]]
+  }
+}

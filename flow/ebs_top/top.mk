@@ -26,45 +26,82 @@ TOP_FLOW = $(TOP_FLOW_COPY) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-pictures top-clean
 
-top-synth: $(TOP_NETLIST)
+# synthesis
+TOP_SETTINGS = $(PNR_EXE) $(TOP_THREADS)
+$(TOP_WORK)/stamps/synth.sum: FORCE
+	$(call stamp,$(TOP_SYNTH_CMD),$(TOP_RTL) $(TOP_SDC_FUNC) $(TILE_LIB_SLOW) $(TILE_LEF) $(TOP_ROOT)/tools/synth.tcl $(TOP_ROOT)/tools/tools.mk)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_FUNC) $(TILE_LIB_SLOW) $(TILE_LEF)
+$(TOP_NETLIST): $(TOP_WORK)/stamps/synth.sum
 	$(if $(TOP_SYNTH_CMD),,$(error TOP_SYNTH_CMD is not set: include the tool settings))
-	mkdir -p $(@D)
+	rm -rf $(@D) && mkdir -p $(@D)
 	$(TOP_SYNTH_CMD)
 
+top-synth: $(TOP_NETLIST)
+
 # stages
-# Each stage leaves its database and a DEF of it in the results folder. The DEF needs a call of its own,
-# because the flow finds the databases that it can convert when it starts.
-# The flow takes the netlist as given: do-yosys only copies it in, and the later calls are told not to
-# rebuild the copy, or each call would start again from synthesis.
-top-floorplan: $(TOP_NETLIST)
-	$(TOP_FLOW_COPY) do-yosys
-	$(TOP_FLOW) synth
-	$(TOP_FLOW) floorplan
-	$(TOP_FLOW) 2_floorplan.odb.def
+# Each stage runs again when the content of its inputs changes, and leaves its database and a DEF of it in
+# the results folder. The flow takes the netlist as given.
+TOP_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,$(1))
+top_def = ODB_FILE=$(1) DEF_FILE=$(1).def $(PNR_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
-top-place: top-floorplan
-	$(TOP_FLOW) place
-	$(TOP_FLOW) 3_place.odb.def
+$(TOP_WORK)/stamps/floorplan.sum: $(TOP_NETLIST) FORCE
+	$(call stamp,$(TOP_SETTINGS),$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) \
+	  $(call TOP_HOOKS,config.mk floorplan.tcl tracks.tcl fastroute.tcl tiles.tcl pins.tcl pdn.tcl pdn_done.tcl \
+	  $(notdir $(wildcard $(TOP_FLOW_DIR)/scan_swap.tcl))))
 
-top-cts: top-place
-	$(TOP_FLOW) cts
-	$(TOP_FLOW) 4_cts.odb.def
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/stamps/floorplan.sum
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC_FUNC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+	$(call top_def,$@)
 
-top-grt: top-cts
-	$(TOP_FLOW) grt
-	$(TOP_FLOW) 5_1_grt.odb.def
+$(TOP_WORK)/stamps/place.sum: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/2_floorplan.odb \
+	  $(call TOP_HOOKS,config.mk hub.tcl placed.tcl $(notdir $(wildcard $(TOP_FLOW_DIR)/scan_stitch.tcl))))
 
-top-route: top-grt
-	$(TOP_FLOW) route
-	$(TOP_FLOW) 5_route.odb.def
+$(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/stamps/place.sum
+	$(TOP_FLOW) do-place
+	$(call top_def,$@)
 
-top-final: top-route
-	$(TOP_FLOW) final
+$(TOP_WORK)/stamps/cts.sum: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/3_place.odb $(TOP_SDC_FUNC) \
+	  $(call TOP_HOOKS,config.mk htree.tcl cts_repair.tcl taps.tcl))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/stamps/cts.sum
+	$(TOP_FLOW) do-cts
+	$(call top_def,$@)
+
+$(TOP_WORK)/stamps/grt.sum: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/4_cts.odb $(call TOP_HOOKS,config.mk fastroute.tcl taps.tcl))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/stamps/grt.sum
+	$(TOP_FLOW) do-grt
+	$(call top_def,$@)
+
+$(TOP_WORK)/stamps/route.sum: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/5_1_grt.odb $(call TOP_HOOKS,config.mk antennas.tcl))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/stamps/route.sum
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_def,$@)
+
+$(TOP_WORK)/stamps/final.sum: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/config.mk)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_WORK)/stamps/final.sum
+	$(TOP_FLOW) do-final do-gds
+	$(call top_def,$@)
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
 
 # pictures of the placed and globally routed top
-top-pictures: top-grt
+top-pictures: $(TOP_RESULTS)/5_1_grt.odb
 	mkdir -p $(TOP_PICTURES)
 	cd $(TOP_PICTURES) && QT_QPA_PLATFORM=offscreen \
 	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
