@@ -25,6 +25,16 @@ SIMULATOR_EXE ?= $(shell command -v poppy)
 simulate = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3)
 simulate_random_start = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4)
 
-# equivalence: eqcheck on a job file, run in its own folder
+# equivalence: eqcheck on a job file that tools/equivalence.sh writes
 EQUIVALENCE_EXE ?= $(shell command -v eqcheck)
-equivalence = cd $(1) && $(EQUIVALENCE_EXE) --config $(2)
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET ?= 1800
+
+# prove a netlist equal to the RTL: TOP, FOLDER, FILES, BLACKBOXES, LIBS, NETLIST, STAGES, CLOCKS, SCAN_OUTPUTS, CONSTANTS
+equivalence = rm -rf $(2) && mkdir -p $(2)/inputs && \
+  ( $(call reference,$(1),$(2)/inputs/reference.v,$(3),$(4),$(5),$(9)) > $(2)/reference.log 2>&1 \
+    || (tail -20 $(2)/reference.log; exit 1) ) && \
+  EQUIV_TOP='$(1)' EQUIV_RUN='$(2)' EQUIV_NETLIST='$(6)' EQUIV_HINTS='$(7)' EQUIV_LIBS='$(5)' \
+  EQUIV_CLOCKS='$(8)' EQUIV_REMOVED_PORTS='$(9)' EQUIV_CONSTANTS='$(10)' \
+  EQUIV_THREADS=$(EQUIVALENCE_THREADS) EQUIV_BUDGET=$(EQUIVALENCE_BUDGET) EQUIVALENCE_EXE=$(EQUIVALENCE_EXE) \
+  $(ROOT)/tools/equivalence.sh
