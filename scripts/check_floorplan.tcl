@@ -454,6 +454,150 @@ proc chains {count} {
   }
 }
 
+# clock port behind a clock net, through buffers and clock gates, or empty
+# where another cell drives it
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp* $cell]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $cell]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# source of a scan net through buffers and the delay cells of hold repair
+proc scan_source {net} {
+  while {1} {
+    set source [driver_through_buffers $net]
+    if {$source eq "NULL" || [$source getTypeName] ne "dbITerm" ||
+        ![string match sg13g2_dly* [[[$source getInst] getMaster] getName]]} {
+      return $source
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+}
+
+# top scan chains, traced from each scan_out back through spine flops and
+# through each tile from its scan_out to its scan_in
+proc top_chains {} {
+  global block
+  set flops {}
+  set plain {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell [$master getName]
+    if {[string match sg13g2_sdf* $cell]} {
+      lappend flops $inst
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_slgcp* $cell]} {
+      lappend plain [$inst getName]
+    }
+  }
+  set example [expr {[llength $plain] ? ", such as [lindex $plain 0]" : ""}]
+  check {[llength $flops] > 0 && [llength $plain] == 0} "every spine flop has scan ([llength $flops] with, [llength $plain] without$example)"
+
+  set scan_enable [$block findBTerm scan_en]
+  set wrong 0
+  foreach inst $flops {
+    if {[driver_through_buffers [[$inst findITerm SCE] getNet]] ne $scan_enable} {
+      incr wrong
+    }
+  }
+  check {$wrong == 0} "every spine scan flop's SCE comes from scan_en ($wrong do not)"
+
+  set seen [dict create]
+  set tile_chains [dict create]
+  for {set c 0} {$c < 8} {incr c} {
+    set scan_in [$block findBTerm "scan_in\[$c\]"]
+    set scan_out [$block findBTerm "scan_out\[$c\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      fail "scan_in\[$c\] or scan_out\[$c\] is missing"
+      continue
+    }
+    set spine 0
+    set tiles {}
+    set clocks {}
+    set last ""
+    set broken 0
+    set source [scan_source [$scan_out getNet]]
+    while {$source ne $scan_in} {
+      if {$source eq "NULL" || [$source getTypeName] ne "dbITerm"} {
+        set what [expr {$source eq "NULL" ? "nothing" : [$source getName]}]
+        fail "chain $c breaks after $spine spine flops and [llength $tiles] tile chains at $what"
+        set broken 1
+        break
+      }
+      set inst [$source getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$source getMTerm] getName]
+      if {$cell eq "ebs_tile" && [regexp {^scan_out\[(\d+)\]$} $pin -> k]} {
+        set key "[$inst getName]/$k"
+        if {[dict exists $tile_chains $key]} {
+          fail "chain $c meets chain $k of [$inst getName] a second time"
+          set broken 1
+          break
+        }
+        dict set tile_chains $key $c
+        set tiles [linsert $tiles 0 $key]
+        lappend clocks [clock_port [[$inst findITerm clk] getNet]]
+        if {$last eq ""} {
+          set last "[$inst getName]/$pin"
+        }
+        set source [scan_source [[$inst findITerm "scan_in\[$k\]"] getNet]]
+      } elseif {[string match sg13g2_sdf* $cell] && $pin eq "Q"} {
+        if {[dict exists $seen [$inst getName]]} {
+          fail "chain $c meets [$inst getName] a second time"
+          set broken 1
+          break
+        }
+        dict set seen [$inst getName] $c
+        incr spine
+        lappend clocks [clock_port [[$inst findITerm CLK] getNet]]
+        if {$last eq ""} {
+          set last [$inst getName]
+        }
+        set source [scan_source [[$inst findITerm SCD] getNet]]
+      } else {
+        fail "chain $c breaks after $spine spine flops and [llength $tiles] tile chains at [$inst getName]/$pin ($cell)"
+        set broken 1
+        break
+      }
+    }
+    if {$broken} {
+      continue
+    }
+    set through [expr {[llength $tiles] ? "tile chains [join $tiles {, }]" : "no tile chain"}]
+    pass "chain $c runs from scan_in\[$c\] to scan_out\[$c\] through $through and $spine spine flops"
+    set expected [dict get {0 {u_tile0/0 u_tile0/1} 1 {u_tile0/2 u_tile0/3} 2 {u_tile1/0 u_tile1/1}
+      3 {u_tile1/2 u_tile1/3} 4 {u_tile2/0 u_tile2/1} 5 {u_tile2/2 u_tile2/3}
+      6 {u_tile3/0 u_tile3/1 u_tile3/2 u_tile3/3} 7 {}} $c]
+    check {$tiles eq $expected} "chain $c passes the tile chains of its plan ([expr {[llength $expected] ? [join $expected {, }] : "none"}])"
+    set kinds [lsort -unique $clocks]
+    check {$kinds in {clk pclk}} "chain $c holds flops of one clock ([expr {[llength $kinds] ? $kinds : "none"}])"
+    check {![regexp {first_stage} $last]} "chain $c does not end on a synchronizer's first stage ([expr {$last eq "" ? "no flop" : $last}])"
+  }
+  check {[dict size $seen] == [llength $flops]} "the chains hold all [llength $flops] spine scan flops, each once ([dict size $seen])"
+  check {[dict size $tile_chains] == 16} "the chains pass through all 16 tile chains ([dict size $tile_chains])"
+}
+
 proc check_tile {} {
   global die_width die_height block core
 
@@ -573,6 +717,8 @@ proc check_top {} {
     set flop [expr {$source ne "NULL" && [$source getTypeName] eq "dbITerm" && ([[[$source getInst] getMaster] isSequential] || [[[$source getInst] getMaster] getName] eq "ebs_tile")}]
     check {$flop} "scan_out\[$c\] is driven by a chain"
   }
+
+  top_chains
 
   set supply [supply_layers]
   check {"TopMetal2" in $supply} "the grid reaches TopMetal2 ($supply)"

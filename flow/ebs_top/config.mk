@@ -18,12 +18,19 @@ export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_SLOW_LIBS = $(TILE_LIB_SLOW)
 export ADDITIONAL_FAST_LIBS = $(TILE_LIB_FAST)
 export LOAD_ADDITIONAL_FILES = 0
+# The assembled block's layout takes the routed tile's, which holds its SRAMs.
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # corners
 export CORNERS = slow fast
 
 # floorplan
-export SPINE_ARM_WIDTH = 150
+# The vertical arm takes SPINE_ARM_WIDTH across and the horizontal arm SPINE_HORIZONTAL_ARM_WIDTH from
+# tile to tile. Every wire between the west and the east half of the die crosses the horizontal arm at
+# the centre, where the spread crossbar alone takes 368 of about 600 tracks, so both arms are as wide as
+# the specification lets them be, and the horizontal arm takes whole rows.
+export SPINE_ARM_WIDTH = 165
+export SPINE_HORIZONTAL_ARM_WIDTH = 162
 export SPINE_ARM_LIMIT = 166
 export DIE_MARGIN = 10
 export DIE_AREA_LIMIT = 7.0
@@ -34,6 +41,8 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/tiles.tcl
 # A narrow halo keeps the spine's cells clear of the tile pins along the tile edges.
 export MACRO_PLACE_HALO = 2 2
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+# scan flops go in before the grid is built, whose global connections then reach them
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_done.tcl
 

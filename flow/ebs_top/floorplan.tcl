@@ -24,7 +24,7 @@ proc snap_up { value step } {
 set margin_x [snap_up $::env(DIE_MARGIN) $site_width]
 set margin_y [snap_up $::env(DIE_MARGIN) $row_height]
 set arm_x [snap_up $::env(SPINE_ARM_WIDTH) $site_width]
-set arm_y [snap_up $::env(SPINE_ARM_WIDTH) $row_height]
+set arm_y [snap_up $::env(SPINE_HORIZONTAL_ARM_WIDTH) $row_height]
 if { $arm_x > $::env(SPINE_ARM_LIMIT) || $arm_y > $::env(SPINE_ARM_LIMIT) } {
   utl::error FLW 802 "spine arms of $arm_x x $arm_y um exceed $::env(SPINE_ARM_LIMIT) um"
 }

@@ -63,7 +63,7 @@ foreach bus {scan_in scan_out} {
   }
 }
 
-set arm_half [expr { $::env(SPINE_ARM_WIDTH) / 2.0 }]
+set arm_half [expr { $::env(SPINE_HORIZONTAL_ARM_WIDTH) / 2.0 }]
 foreach pins [list $north_pins $south_pins] direction {1 -1} {
   set needed [expr { $gap + [llength $pins] * $pitch }]
   if { $needed > $arm_half } {

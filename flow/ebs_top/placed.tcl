@@ -1,3 +1,6 @@
+# scan chains, stitched on the first global placement
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # placement regions released
 # The regions have shaped the global placement; buffers and tree cells added from here on join no region and
 # must be free to stand beside the cells they serve.
@@ -13,7 +16,8 @@ foreach region [$block getRegions] {
 # The rx and tx ports are wired straight to their tile pins across the die margin, which holds no rows, so
 # only the ports on the west edge get a buffer of their own, beside the pin.
 set count 0
-foreach port [get_ports {trig_* apb_* rst_n presetn scan_* test_mode}] {
+# The scan outputs already have the buffers that close their chains.
+foreach port [get_ports {trig_* apb_* rst_n presetn scan_en scan_in* test_mode}] {
   if { [llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]] == 0 } {
     puts "port buffers: [get_full_name $port] drives nothing yet"
     continue

@@ -7,6 +7,7 @@ TILE_VIEWS ?= $(TOP_ROOT)/build/ebs_tile/results/ihp-sg13g2/ebs_tile/base
 TILE_LEF ?= $(TILE_VIEWS)/ebs_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/ebs_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/ebs_tile_fast.lib
+TILE_GDS ?= $(TOP_ROOT)/build/ebs_tile/results/ihp-sg13g2/ebs_tile/base/6_final.gds
 TOP_SDC_FUNC = $(TOP_ROOT)/constraints/ebs_top.func.sdc
 TOP_SDC_SHIFT = $(TOP_ROOT)/constraints/ebs_top.shift.sdc
 # The tile's own file only declares the black box, so the top is synthesized again only when the spine
@@ -20,8 +21,8 @@ TOP_PICTURES = $(TOP_WORK)/pictures
 # The synthesis command and the place-and-route executable come from the tool settings.
 TOP_FLOW_COPY = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(PNR_EXE) \
-  SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(TOP_THREADS) \
-  TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST)
+  SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(TOP_THREADS) SCAN_TILE_NETLIST=$(TILE_NETLIST) \
+  TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) TILE_GDS=$(TILE_GDS)
 TOP_FLOW = $(TOP_FLOW_COPY) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-pictures top-clean
@@ -46,8 +47,7 @@ top_def = ODB_FILE=$(1) DEF_FILE=$(1).def $(PNR_EXE) -exit -no_init $(FLOW_HOME)
 
 $(TOP_WORK)/stamps/floorplan.sum: $(TOP_NETLIST) FORCE
 	$(call stamp,$(TOP_SETTINGS),$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) \
-	  $(call TOP_HOOKS,config.mk floorplan.tcl tracks.tcl fastroute.tcl tiles.tcl pins.tcl pdn.tcl pdn_done.tcl \
-	  $(notdir $(wildcard $(TOP_FLOW_DIR)/scan_swap.tcl))))
+	  $(call TOP_HOOKS,config.mk floorplan.tcl tracks.tcl fastroute.tcl tiles.tcl pins.tcl pdn.tcl pdn_done.tcl scan_swap.tcl))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/stamps/floorplan.sum
 	mkdir -p $(TOP_RESULTS)
@@ -57,8 +57,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/stamps/floorplan.sum
 	$(call top_def,$@)
 
 $(TOP_WORK)/stamps/place.sum: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/2_floorplan.odb \
-	  $(call TOP_HOOKS,config.mk hub.tcl placed.tcl $(notdir $(wildcard $(TOP_FLOW_DIR)/scan_stitch.tcl))))
+	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/2_floorplan.odb $(TILE_NETLIST) \
+	  $(call TOP_HOOKS,config.mk hub.tcl placed.tcl scan_stitch.tcl))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/stamps/place.sum
 	$(TOP_FLOW) do-place
@@ -87,7 +87,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/stamps/route.sum
 	$(call top_def,$@)
 
 $(TOP_WORK)/stamps/final.sum: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/config.mk)
+	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/config.mk $(TILE_GDS))
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_WORK)/stamps/final.sum
 	$(TOP_FLOW) do-final do-gds
