@@ -103,11 +103,24 @@ for {set c 0} {$c < $chains} {incr c} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan_stitch: scan_in\[$c\] or scan_out\[$c\] is missing"
   }
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$c\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$c\]"]
+    $scan_in connect $port_net
   }
+
+  # each chain starts behind a buffer beside its port
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$c"]
+  set net [odb::dbNet_create $block "scan_in_buffered_$c"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  set core_box [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
   foreach inst $chain {
     [$inst findITerm SCD] connect $net
     set net [output_net $block $inst Q]
