@@ -143,6 +143,23 @@ TILE_VIEWS = $(TILE_VIEW_DIR)
 synth-top:
 	$(if $(wildcard $(ROOT)/flow/ebs_top/top.mk),$(MAKE) top-synth,@echo "synth-top: flow/ebs_top/top.mk is missing"; exit 1)
 
+# equivalence of each level's last netlist and the RTL
+# The scan outputs are left out on both sides, because the RTL ties them low
+# and the stitched chains drive them, and the shift enable is held low. The
+# top's synthesis stages hold the tile as an undefined instance, which the
+# check cannot read, so the top is proved without them.
+TILE_EQUIVALENCE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+TOP_EQUIVALENCE_NETLIST ?= $(TOP_NETLIST)
+
+$(TILE_RESULTS)/6_final.v: $(TILE_RESULTS)/6_final.odb ;
+
+.PHONY: equiv-tile equiv-top
+equiv-tile: $(TILE_EQUIVALENCE_NETLIST) $(TILE_NETLIST)
+	$(call equivalence,ebs_tile,$(TILE)/equivalence,$(TILE_RTL),,$(SLOW_LIBS),$(TILE_EQUIVALENCE_NETLIST),$(TILE_SYNTH)/stages,clk,scan_out,scan_en=0)
+
+equiv-top: $(TOP_EQUIVALENCE_NETLIST)
+	$(call equivalence,ebs_top,$(TOP_WORK)/equivalence,$(TOP_RTL),ebs_tile,$(SLOW_LIBS),$(TOP_EQUIVALENCE_NETLIST),,clk pclk,scan_out,scan_en=0)
+
 # protocol models
 model:
 	MODEL_BUILD_DIR=$(BUILD)/model $(ROOT)/model/murphi/run.sh
@@ -175,6 +192,7 @@ ci:
 	! grep '^FAIL' $(BUILD)/tile_check.log | grep -v -E '$(CHECK_LISTED)'
 	signoff run signoff/ebs_tile.toml --early $(TILE_RESULTS)/3_place.def --out $(BUILD)/signoff/ci_tile_early
 	$(MAKE) tile-views top-grt
+	$(MAKE) equiv-tile equiv-top
 	signoff run signoff/ebs_top.toml --early $(TOP_RESULTS)/3_place.odb.def --out $(BUILD)/signoff/ci_top_early
 
 # sign-off from a clean build of every level
