@@ -5,6 +5,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+# The chip-side ports are wired straight to their tile pins across the die margin, and a repair cell on
+# such a net could only stand in an arm, a millimetre away, so those nets are left as they are.
+set_dont_touch [get_nets -of_objects [get_ports {rx* tx*}]]
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

@@ -22,12 +22,17 @@ set radius [ord::microns_to_dbu $::env(HUB_RADIUS)]
 # guide global placement only and are released once it is done.
 set core [$block getCoreArea]
 set arm_boxes(centre) [list [list $arm_west $arm_south $arm_east $arm_north]]
+set clear [ord::microns_to_dbu $::env(HUB_CLEAR)]
 set arm_boxes(horizontal) [list \
-  [list [expr { $centre_x - $radius }] $arm_south $arm_west $arm_north] \
-  [list $arm_east $arm_south [expr { $centre_x + $radius }] $arm_north]]
+  [list [expr { $centre_x - $radius }] $arm_south [expr { $arm_west - $clear }] $arm_north] \
+  [list [expr { $arm_east + $clear }] $arm_south [expr { $centre_x + $radius }] $arm_north]]
 set arm_boxes(vertical) [list \
-  [list $arm_west [expr { $centre_y - $radius }] $arm_east $arm_south] \
-  [list $arm_west $arm_north $arm_east [expr { $centre_y + $radius }]]]
+  [list $arm_west [expr { $centre_y - $radius }] $arm_east [expr { $arm_south - $clear }]] \
+  [list $arm_west [expr { $arm_north + $clear }] $arm_east [expr { $centre_y + $radius }]]]
+set arm_boxes(clear) [list \
+  [list [expr { $arm_west - $clear }] $arm_south [expr { $arm_east + $clear }] $arm_north] \
+  [list $arm_west [expr { $arm_south - $clear }] $arm_east $arm_south] \
+  [list $arm_west $arm_north $arm_east [expr { $arm_north + $clear }]]]
 set west_end [expr { [$core xMin] + [ord::microns_to_dbu $::env(SPINE_WEST_LENGTH)] }]
 set arm_boxes(outer) [list \
   [list $west_end $arm_south [expr { $centre_x - $radius }] $arm_north] \
@@ -38,18 +43,26 @@ set arm_boxes(west) [list [list [$core xMin] $arm_south $west_end $arm_north]]
 # data inputs through combinational cells, up to registers, ports and tile pins. Clock and reset pins are
 # left out, because their buffers serve the whole spine. Database names escape the brackets of flattened
 # arrays, so an instance name may be followed by a backslash.
-proc cone { block instance claimed } {
+proc starts { block instance claimed } {
   set pattern "^${instance}"
   append pattern {[./\\[]}
-  set pending {}
+  set found {}
   foreach inst [$block getInsts] {
     if { [regexp $pattern [$inst getName]] && ![dict exists $claimed $inst] } {
-      lappend pending $inst
+      lappend found $inst
     }
   }
-  if { [llength $pending] == 0 } {
+  if { [llength $found] == 0 } {
     utl::error FLW 831 "no instance of $instance found for the hub"
   }
+  return $found
+}
+
+proc cone { block instance claimed } {
+  return [cone_from [starts $block $instance $claimed] $claimed]
+}
+
+proc cone_from { pending claimed } {
   set members {}
   while { [llength $pending] } {
     set inst [lindex $pending end]
@@ -75,14 +88,16 @@ proc cone { block instance claimed } {
   return [dict keys $members]
 }
 
-# The arm of a crossbar is the one that two thirds of the tile pins on its nets face, else both.
+# The arm of a crossbar is the one that two thirds of the tile pins on its nets face, else both. Clock,
+# reset and scan pins are left out, since their nets reach every tile.
 proc facing_arm { members arm_south arm_north margin } {
   set horizontal 0
   set vertical 0
   foreach inst $members {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+           || [[$iterm getMTerm] getName] in {CLK RESET_B SET_B SCE SCD} } {
         continue
       }
       foreach other [$net getITerms] {
@@ -109,10 +124,15 @@ proc facing_arm { members arm_south arm_north margin } {
 
 set claimed {}
 set margin [ord::microns_to_dbu 5.0]
-foreach part {centre horizontal vertical both outer west} {
+set parts {centre horizontal_west horizontal_east vertical_south vertical_north both outer west}
+foreach part $parts {
   set held($part) {}
 }
 set arm_boxes(both) [concat $arm_boxes(horizontal) $arm_boxes(vertical)]
+set arm_boxes(horizontal_west) [lrange $arm_boxes(horizontal) 0 0]
+set arm_boxes(horizontal_east) [lrange $arm_boxes(horizontal) 1 1]
+set arm_boxes(vertical_south) [lrange $arm_boxes(vertical) 0 0]
+set arm_boxes(vertical_north) [lrange $arm_boxes(vertical) 1 1]
 foreach instance $::env(HUB_CENTRE_INSTANCES) {
   set members [cone $block $instance $claimed]
   foreach inst $members {
@@ -120,14 +140,66 @@ foreach instance $::env(HUB_CENTRE_INSTANCES) {
   }
   lappend held(centre) {*}$members
 }
-foreach instance $::env(HUB_INSTANCES) {
-  set members [cone $block $instance $claimed]
-  foreach inst $members {
-    dict set claimed $inst $instance
+# The side of the arm that a register serves: that of the tile whose pin its output drives, else that of
+# most of the claimed cells that it drives.
+proc serving_side { inst arm centre_x centre_y claimed_side } {
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set other [$load getInst]
+      if { [[$other getMaster] getType] eq "BLOCK" } {
+        set box [$other getBBox]
+        if { $arm eq "horizontal" } {
+          return [expr { [$box xMax] <= $centre_x ? "west" : "east" }]
+        }
+        return [expr { [$box yMax] <= $centre_y ? "south" : "north" }]
+      }
+      if { [dict exists $claimed_side $other] } {
+        dict incr votes [dict get $claimed_side $other]
+      }
+    }
   }
-  set arm [facing_arm $members $arm_south $arm_north $margin]
-  lappend held($arm) {*}$members
-  puts "hub: $instance takes the $arm arm with [llength $members] cells"
+  if { [dict size $votes] == 0 } {
+    return [expr { $arm eq "horizontal" ? "west" : "north" }]
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+}
+
+# Each crossbar is split by the side of the centre that its hub registers serve, so that each register and
+# its multiplexer stand on the side of the tile pins that they drive, and only the source wires cross the
+# centre.
+set claimed_side [dict create]
+foreach entry $::env(HUB_INSTANCES) {
+  lassign [split $entry :] instance arm
+  set registers [starts $block $instance $claimed]
+  if { $arm eq "" } {
+    set arm [facing_arm [cone_from $registers $claimed] $arm_south $arm_north $margin]
+  }
+  if { $arm eq "both" } {
+    set members [cone_from $registers $claimed]
+    foreach inst $members {
+      dict set claimed $inst $instance
+    }
+    lappend held(both) {*}$members
+    puts "hub: $instance takes both arms with [llength $members] cells"
+    continue
+  }
+  set by_side [dict create]
+  foreach inst $registers {
+    dict lappend by_side [serving_side $inst $arm $centre_x $centre_y $claimed_side] $inst
+  }
+  dict for {side group} $by_side {
+    set members [cone_from $group $claimed]
+    foreach inst $members {
+      dict set claimed $inst $instance
+      dict set claimed_side $inst $side
+    }
+    lappend held(${arm}_$side) {*}$members
+    puts "hub: $instance takes the $side side of the $arm arm with [llength $members] cells"
+  }
 }
 foreach instance $::env(SPINE_WEST_INSTANCES) {
   set members [cone $block $instance $claimed]
@@ -146,12 +218,24 @@ foreach instance $::env(SPINE_INSTANCES) {
 
 # A crossbar that faces both arms shares them with the other crossbar, since regions cannot overlap.
 if { [llength $held(both)] } {
-  lappend held(both) {*}$held(horizontal) {*}$held(vertical)
-  set held(horizontal) {}
-  set held(vertical) {}
+  foreach part {horizontal_west horizontal_east vertical_south vertical_north} {
+    lappend held(both) {*}$held($part)
+    set held($part) {}
+  }
 }
 
-foreach part {centre horizontal vertical both outer west} {
+# clear cross
+# Every wire between the west and east halves, and between the north and south halves, crosses the centre
+# square, so the square and HUB_CLEAR of each arm beside it hold no cells during global placement and all
+# of their tracks serve those wires.
+if { [llength $held(centre)] == 0 } {
+  foreach box $arm_boxes(clear) {
+    odb::dbBlockage_create $block {*}$box
+  }
+  puts "hub: the centre square and $::env(HUB_CLEAR) um of each arm beside it are kept clear"
+}
+
+foreach part $parts {
   if { [llength $held($part)] == 0 } {
     continue
   }

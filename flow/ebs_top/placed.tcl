@@ -11,6 +11,9 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 
 # west edge port buffers
 # The rx and tx ports are wired straight to their tile pins across the die margin, which holds no rows, so
