@@ -67,9 +67,11 @@ foreach scene $scenes {
 set target [expr {[lindex $means 0] - $advance_target}]
 
 # tap candidates: outputs of the tree's drivers, with their arrival and place
+# Only nets of the free clk tree qualify: a net behind a clock gate has the
+# same kind of name and may arrive early too, but would gate the macro's clock.
 set candidates {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_(leaf_)?[0-9]+_clk$} [$net getName]]} {
     continue
   }
   set driver ""

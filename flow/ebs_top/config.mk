@@ -37,6 +37,9 @@ export DIE_AREA_LIMIT = 7.0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export ROUTE_ADJUST_METAL2 = 0.3
+export ROUTE_ADJUST_METAL3 = 0.2
+export ROUTE_ADJUST_UPPER = 0.1
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/tiles.tcl
 # A narrow halo keeps the spine's cells clear of the tile pins along the tile edges.
 export MACRO_PLACE_HALO = 2 2
@@ -54,9 +57,15 @@ export MAX_CLOCK_ROUTING_LAYER = TopMetal1
 
 # place
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/hub.tcl
-export HUB_RADIUS = 350
-export HUB_INSTANCES = u_spread u_deliver
-export HUB_CENTRE_INSTANCES = u_slot u_return
+export HUB_RADIUS = 450
+# Each crossbar, and each part of the returns and the slot counter, takes the arm that its tile pins or its
+# crossbar face; an instance:arm entry names the arm for one that reaches no tile pin. The centre square and
+# HUB_CLEAR um of each arm beside it are left clear of cells, and the router counts every track there.
+export HUB_INSTANCES = u_spread u_deliver u_return.status_in u_return.credit_in u_slot.slot_num u_slot.slot_phase \
+  u_slot.spread_select:horizontal u_slot.status_select:vertical u_slot.deliver_select:vertical
+export HUB_CENTRE_INSTANCES =
+export HUB_CLEAR = 60
+export HUB_CLEAR_ADJUSTMENT = 0.0
 export SPINE_WEST_INSTANCES = u_apb_regs u_assign u_reset
 export SPINE_WEST_LENGTH = 450
 export SPINE_INSTANCES = u_counters
