@@ -356,7 +356,11 @@ Floorplan
 
 The die is a near-square of about 2.63 x 2.63 mm and never more than 2645.75 um
 a side (7 mm2). The four tiles stand in a 2x2 around a cross-shaped spine with
-arms about 150 um wide and a 10 um margin at the die edge. Tile 0 is placed
+a 10 um margin at the die edge. Every wire between the west and east halves
+of the die crosses the horizontal arm at the centre, and every wire between
+the north and south halves the vertical arm, and each crossbar alone brings
+368 wires to its crossing. So both arms are as wide as the 166 um limit
+allows: the vertical arm 165.12 um, the horizontal arm 162.54 um (43 rows). Tile 0 is placed
 R0 in the north-west, tile 1 MY in the north-east, tile 2 MX in the
 south-west and tile 3 R180 in the south-east, so every tile's local east and
 south edges face the spine and its local north edge faces the die edge.
@@ -378,12 +382,23 @@ beside the middle-stage pair with their pins towards the logic. The port
 flops, the parser front end and the framer lie in a strip along the north
 edge, within about 50 um of their pins, and the tile's spine pins lie on its
 east and south edges within about 500 um of its inner corner, so crossbar
-wires run across the arms into the hub rather than along them.
+wires run across the arms into the hub rather than along them. Each crossbar
+keeps its pins on one edge, so that none of its wires turns the tile's inner
+corner: the spread crossbar's pins and the assignment, configuration, event
+and test pins on the south edge, which faces the horizontal arm in every
+placement, and the deliver crossbar's, the credits' and the queue status's
+pins on the east edge, which faces the vertical arm.
 
 In the spine the hub (both crossbars' multiplexers and hub registers, 736
-flops, and the return networks) sits within about 500 um of the centre.
-``ebs_assign``, ``ebs_apb_regs``, ``ebs_reset`` and the trigger registers sit in
-the west arm near their pins. Tiles route signals on Metal1 to Metal5 and
+flops, and the return networks) sits within about 450 um of the centre: the
+spread crossbar in the horizontal arm, the deliver crossbar and the returns
+in the vertical arm. Each hub register and its multiplexer stand on the side
+of the centre of the tile pins that they drive, so only the source wires
+cross the centre. The centre square and 60 um of each arm beside it hold no
+cells, so that all their tracks serve the crossing wires. ``ebs_assign``,
+``ebs_apb_regs``, ``ebs_reset`` and the trigger registers sit at the west end
+of the horizontal arm near their pins, and ``ebs_counters`` in the rest of
+the horizontal arm beyond the hub. Tiles route signals on Metal1 to Metal5 and
 carry their grid on TopMetal1. The top routes signals up to TopMetal1, over
 the tiles between their straps, and carries its grid on TopMetal1 and
 TopMetal2.
@@ -415,9 +430,12 @@ A scripted H-tree on Metal5 (horizontal) and TopMetal1 (vertical) runs from
 by the same length, and north and south to the four tile clock pins at the
 midpoints of the tiles' inner edges. Its branches have equal lengths and equal
 buffers, for an arrival spread of 100 ps or less at the taps. The spine's own
-registers hang on the branch next to them, and their local trees are balanced
-to the tile's insertion delay, so port registers on both sides of a boundary
-see one arrival.
+registers hang on taps at even steps along the horizontal arm, which the
+branch drives through a chain of six buffers each. The chain brings the
+spine's registers to the tile pin's arrival plus the tile's insertion delay
+(the first entry of ``max_clock_tree_path`` in the tile's slow view), so port
+registers on both sides of a boundary see about one arrival. The tree report
+of each top run gives the spine registers' mean arrival against that target.
 
 ============================ =========== ======================================
 quantity                     limit       share

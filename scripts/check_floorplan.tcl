@@ -630,8 +630,8 @@ proc check_tile {} {
   ports_on {^(rx|tx)[01]_} north
   west_of {^(rx|tx)0_} {^(rx|tx)1_} "chip-side port 0 lies west of port 1"
   ports_on {^(xs|xd|cr|vq)_(in|out)[01]\[} {east south}
-  ports_on {^(xs|vq)_(in|out)[01]\[} south
-  ports_on {^(xd|cr)_(in|out)[01]\[} east
+  ports_on {^xs_(in|out)[01]\[} south
+  ports_on {^(xd|cr|vq)_(in|out)[01]\[} east
   set far 0
   foreach bterm [ports_matching {^(xs|xd|cr|vq)_(in|out)[01]\[|^(slot_|asg_|cfg_|port_id|ev_|rst_n$|scan_|test_mode$)}] {
     lassign [pin_centre $bterm] x y

@@ -104,3 +104,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl
 # fill
 # Decap cells placed as fill break rule M1.b, so only fillers fill the rows.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# detailed route
+export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW)/routed_repair.tcl

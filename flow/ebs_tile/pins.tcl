@@ -39,8 +39,8 @@ set groups [dict create]
 foreach port $ports {
   switch -regexp -matchvar match -- $port {
     {^(rx|tx)([01])_} { dict lappend groups chip[lindex $match 2] $port }
-    {^(xs_in|xs_out|vq_in|vq_out)[01]\[} { dict lappend groups spine_south $port }
-    {^(xd_in|xd_out|cr_in|cr_out)[01]\[} { dict lappend groups spine_east $port }
+    {^(xs_in|xs_out)[01]\[} { dict lappend groups spine_south $port }
+    {^(xd_in|xd_out|cr_in|cr_out|vq_in|vq_out)[01]\[} { dict lappend groups spine_east $port }
     {^clk$} { dict lappend groups clock $port }
     {^(slot_|asg_|cfg_|port_id|ev_|rst_n$|scan_|test_mode$)} { dict lappend groups south $port }
     default { error "pins: port $port belongs to no pin group" }
@@ -57,9 +57,11 @@ foreach p {0 1} {
 
 # Each crossbar keeps its pins on one edge, so that its wires cross one arm
 # into the hub and none turns round the tile's inner corner: the spread
-# crossbar and the queue status on the south edge, which faces the
-# horizontal arm in every placement, and the deliver crossbar and the credits
-# on the east edge, which faces the vertical arm. Every spine pin stays within
+# crossbar on the south edge, which faces the horizontal arm in every
+# placement, and the deliver crossbar, the credits and the queue status on
+# the east edge, which faces the vertical arm. The horizontal arm also
+# carries the assignment, configuration, event and test wires, so the
+# returns go to the vertical arm. Every spine pin stays within
 # 500 um of the inner corner, the crossbar pins nearest to it, the
 # assignment, configuration, event and test pins beyond them.
 
