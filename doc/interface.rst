@@ -168,7 +168,10 @@ CNT_CLR.
 Resets
 ------
 
-Each reset must stay low for at least 100 ns.
+Each reset must stay low for at least 100 ns. With ``test_mode`` at 1 the
+``rst_n`` and ``presetn`` pins drive every reset of their domain directly,
+past the synchronizers and the core reset's branches, so a reset then acts
+and ends with its pin, also while the clocks stand still.
 
 ========================= ===================================================================================
 event                     outcome

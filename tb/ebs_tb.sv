@@ -188,6 +188,8 @@ module ebs_tb;
   outcome_t tag_outcome [int];
   int tag_dest [int];
   bit tag_delivered [int];
+  bit lossy_tag [int];
+  Fragment tag_fragment [int];
 
   // expected flows and the egress monitors
   Fragment flow [PORTS][PORTS][$];
@@ -224,12 +226,14 @@ module ebs_tb;
   bit power_on_done;
   int resets_applied;
 
-  // clocks
+  // clocks; clk_hold stops clk low on its own grid
+  bit clk_hold;
+
   task automatic run_clk();
     clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clk || !clk_hold) clk = ~clk;
     end
   endtask
 
@@ -394,8 +398,8 @@ module ebs_tb;
     if (!fragment.optional) begin
       hit = (fragment.dests.size() == 1);
       if (hit) begin
-        count_event(fragment.source, CELLS_IN, fragment.cells, 1'b1);
-        count_event(fragment.dests[0], CELLS_OUT, fragment.cells, 1'b1);
+        count_event(fragment.source, CELLS_IN, fragment.cells, !fragment.lossy);
+        count_event(fragment.dests[0], CELLS_OUT, fragment.cells, !fragment.lossy);
       end else begin
         count_event(fragment.source, ASG_MISSES, 1, 1'b1);
       end
@@ -461,6 +465,11 @@ module ebs_tb;
     fragment.close(abnormal, crc_bad);
     if (abnormal) count_event(port, FRAG_ERRORS, 1, fragment.dests.size() > 0 && !fragment.optional);
     if (crc_bad) count_event(port, CRC_ERRORS, 1, fragment.dests.size() > 0 && !fragment.optional);
+    // words lost to overflow: one fragment error; whether the shortened fragment also fails its crc check is left open
+    if (fragment.lossy) begin
+      count_event(port, FRAG_ERRORS, 1, fragment.dests.size() > 0 && !fragment.optional);
+      count_event(port, CRC_ERRORS, 1, 1'b0);
+    end
     if (fragment.start_cycle <= cycle - TRIG_LEAD_MIN && !fragment.finalized) finalize(fragment);
     ingress_fragment[port] = null;
     ingress_state[port] = INGRESS_IDLE;
@@ -471,6 +480,8 @@ module ebs_tb;
     Fragment fragment;
     fragment = new(next_serial, port, tag, int'(word[15:0]), cycle);
     next_serial++;
+    if (tag >= 0 && lossy_tag.exists(tag)) fragment.lossy = 1'b1;
+    if (tag >= 0) tag_fragment[tag] = fragment;
     lookup(fragment);
     fragment.add_word(word);
     recent.push_back(fragment);
@@ -571,9 +582,23 @@ module ebs_tb;
         if (!word[BIT_EOF]) egress_resync[dest] = 1'b1;
         return;
       end
+      for (int i = 0; i < candidate[dest].size(); i++) begin
+        if (candidate[dest][i].lossy) begin
+          Fragment fragment;
+          fragment = candidate[dest][i];
+          candidate[dest].delete();
+          candidate[dest].push_back(fragment);
+          fragment.lossy_index = 0;
+          fragment.lossy_crc = crc_word(32'hFFFF_FFFF, word[31:0]);
+          break;
+        end
+      end
       egress_open[dest] = 1'b1;
       egress_index[dest] = 0;
       egress_started_tag[dest] = candidate[dest][0].tag;
+    end else if (candidate[dest][0].lossy) begin
+      lossy_word(dest, word);
+      return;
     end else begin
       index = egress_index[dest];
       for (int i = 0; i < candidate[dest].size(); i++) begin
@@ -638,6 +663,67 @@ module ebs_tb;
           chosen.optional = 1'b0;
         end
       end
+    end
+  endfunction
+
+  // a fragment that lost words to overflow: its other words leave in order, and its last word carries eof, err and
+  // the crc of the words that left before it
+  function automatic void lossy_word(int dest, logic [34:0] word);
+    Fragment fragment;
+    int last;
+    fragment = candidate[dest][0];
+    last = fragment.received.size() - 1;
+    egress_index[dest]++;
+    if (!word[BIT_EOF]) begin
+      int found;
+      found = -1;
+      for (int j = fragment.lossy_index + 1; j < last; j++) begin
+        if (fragment.received[j] == word) begin
+          found = j;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("tx%0d: word %0d of the fragment of source %0d that overflowed, %s, is none of the words sent after word %0d",
+                       dest, egress_index[dest] - 1, fragment.source, word_text(word), fragment.lossy_index));
+        egress_open[dest] = 1'b0;
+        egress_resync[dest] = 1'b1;
+        return;
+      end
+      fragment.lossy_index = found;
+      fragment.lossy_crc = crc_word(fragment.lossy_crc, word[31:0]);
+      return;
+    end
+    egress_open[dest] = 1'b0;
+    checks++;
+    if (!fragment.closed) fail($sformatf("tx%0d: the fragment of source %0d that overflowed ended before the ingress had closed it", dest, fragment.source));
+    else if (word !== make_word(1'b0, 1'b1, 1'b1, ~fragment.lossy_crc))
+      fail($sformatf("tx%0d: last word of the fragment of source %0d that overflowed is %s, expected %s",
+                     dest, fragment.source, word_text(word), word_text(make_word(1'b0, 1'b1, 1'b1, ~fragment.lossy_crc))));
+    for (int j = 0; j < flow[fragment.source][dest].size(); j++) begin
+      if (flow[fragment.source][dest][j] == fragment) begin
+        for (int r = 0; r <= j; r++) void'(flow[fragment.source][dest].pop_front());
+        break;
+      end
+    end
+    fragment.done = 1'b1;
+    fragment.lossy_delivered = egress_index[dest];
+    fragments_delivered++;
+    if (fragment.tag >= 0) begin
+      tag_dest[fragment.tag] = dest;
+      tag_delivered[fragment.tag] = 1'b1;
+    end
+    if (!fragment.finalized || fragment.optional) begin
+      fail("bench: the fragment that overflowed left before its outcome was settled");
+      return;
+    end
+    begin
+      int cells;
+      cells = (fragment.lossy_delivered + 3) / 4;
+      count_low[fragment.source][CELLS_IN] += cells;
+      count_high[fragment.source][CELLS_IN] -= fragment.cells - cells;
+      count_low[dest][CELLS_OUT] += cells;
+      count_high[dest][CELLS_OUT] -= fragment.cells - cells;
     end
   endfunction
 
@@ -1427,6 +1513,7 @@ module ebs_tb;
     last_delivery_cycle = 0;
     rst_at_drive = 1'b0;
     reset_seen = 1'b0;
+    clk_hold = 1'b0;
     power_on_done = 1'b0;
     resets_applied = 0;
     traffic_on = 1'b0;

@@ -103,6 +103,10 @@ package ebs_tb_pkg;
     logic [34:0] words[$];
     logic [31:0] crc;
     bit any_err;
+    bit lossy;
+    int lossy_index;
+    int lossy_delivered;
+    logic [31:0] lossy_crc;
 
     function new(int serial, int source, int tag, int event_number, longint start_cycle);
       this.serial = serial;
@@ -120,6 +124,10 @@ package ebs_tb_pkg;
       this.cells = 0;
       this.crc = 32'hFFFF_FFFF;
       this.any_err = 1'b0;
+      this.lossy = 1'b0;
+      this.lossy_index = 0;
+      this.lossy_delivered = 0;
+      this.lossy_crc = 32'hFFFF_FFFF;
     endfunction
 
     function bit has_dest(int dest);

@@ -89,6 +89,40 @@
     wait_core_ready(what);
   endtask
 
+  // rst_n alone with clk stopped and test_mode at 1, so the pin drives every core reset: each flop must take its
+  // reset value from the pin alone, as no clock edge flushes what the traffic left in the pipeline registers
+  task automatic stopped_clock_reset(string what);
+    MarkSet marks;
+    traffic_stop();
+    flush_sources();
+    wait_cycles(2);
+    clk_hold = 1'b1;
+    if (clk) @(negedge clk);
+    #(period_ns);
+    test_mode = 1'b1;
+    clear_of_edges(100.0);
+    rst_n = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    resets_applied++;
+    reset_reference();
+    for (int p = 0; p < PORTS; p++) source_quiet[p] = 1'b1;
+    marks = first_cycle_stimulus();
+    #(period_ns);
+    clk_hold = 1'b0;
+
+    // test_mode returns to 0 once every synchronizer holds the released reset
+    wait_cycles(20);
+    test_mode = 1'b0;
+    wait_core_ready(what);
+    check_first_cycle(marks, what);
+    wait_apb_core_ready(what);
+    apb_expect(ADDR_DEST_ENABLE, 32'h0000_00FF, {what, ": DEST_ENABLE after the core reset"});
+    apb_expect(ADDR_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET), {what, ": IDLE_LIMIT after the core reset"});
+    wait_cycles(100);
+    check_first_outcomes(marks, what);
+  endtask
+
   // presetn alone, with a core register read left pending when it falls
   task automatic apb_reset(real length_ns, bit pending_read, string what);
     logic [31:0] data;
@@ -251,6 +285,22 @@
     wait_cycles(800);
     check_first_outcomes(marks, "rst_n alone at 100 ns");
 
+    // core resets with the clock stopped, under a load that keeps every crossbar path busy
+    traffic_defaults();
+    traffic_length_low = 24;
+    traffic_length_high = 64;
+    traffic_lead_events = 8;
+    for (int i = 0; i < 3; i++) begin
+      traffic_on = 1'b1;
+      wait_cycles(random_range(300, 400));
+      stopped_clock_reset("rst_n with clk stopped in mid-traffic");
+    end
+    check_counters("after the resets with clk stopped");
+    random_traffic_mix();
+    apb_write(ADDR_DEST_ENABLE, 32'h0000_007E);
+    traffic_on = 1'b1;
+    wait_cycles(800);
+
     // apb reset alone at its minimum length, traffic goes on untouched
     apb_write(ADDR_DEST_ENABLE, 32'h0000_00DB);
     wait_cycles(300);
@@ -297,19 +347,28 @@
     bit core;
     bit apb;
     bit write;
+    bit pending_at_reset;
+    realtime reset_at;
+    realtime ended_at;
     core = (mode == 0 || mode == 1 || mode == 4 || mode == 5);
     apb = (mode == 2 || mode == 3 || mode == 4 || mode == 5);
     write = (mode == 1 || mode == 3 || mode == 5);
     before_value = {24'h0, idle_limit_model};
     do new_value = 32'(random_range(1, 255)); while (new_value == before_value || new_value == 32'(IDLE_LIMIT_RESET));
+    pending_at_reset = 1'b0;
     fork
-      apb_access(write, ADDR_IDLE_LIMIT, new_value, data, error, aborted, access_cycles);
+      begin
+        apb_access(write, ADDR_IDLE_LIMIT, new_value, data, error, aborted, access_cycles);
+        ended_at = $realtime;
+      end
       begin
         @(posedge apb_psel);
         #(real'(k) * step_ns);
         clear_of_edges(100.0);
         if (core) rst_n = 1'b0;
         if (apb) presetn = 1'b0;
+        reset_at = $realtime;
+        pending_at_reset = apb_psel === 1'b1 && apb_pready !== 1'b1;
         #(100.0);
         if (core) rst_n = 1'b1;
         if (apb) presetn = 1'b1;
@@ -318,6 +377,13 @@
     resets_applied++;
     checks++;
     if (!apb && aborted) fail($sformatf("%s: the access was not answered", what));
+    // an access still waiting for pready when the core reset falls ends at the next pclk edges, with pslverr
+    if (!apb && pending_at_reset && !aborted) begin
+      checks++;
+      if (!error) fail($sformatf("%s: the access pending when rst_n fell ended without pslverr", what));
+      if (ended_at - reset_at > 2.5 * pclk_period_ns + 1.0)
+        fail($sformatf("%s: the access pending when rst_n fell ended %0.1f ns later, not at once", what, ended_at - reset_at));
+    end
     if (!write && !aborted && !error && data !== before_value)
       fail($sformatf("%s: IDLE_LIMIT read returned %08h without pslverr, expected %08h", what, data, before_value));
 
@@ -407,6 +473,16 @@
     traffic_length_high = length;
     traffic_lead_events = 3;
     traffic_on = 1'b1;
+
+    // a core reset in mid-traffic, after which full rate must hold
+    wait_cycles(random_range(400, 700));
+    traffic_stop();
+    flush_sources();
+    core_reset(100.0, 1'b0, "rst_n in the workload");
+    traffic_on = 1'b1;
+    wait_cycles(600);
+    stopped_clock_reset("rst_n with clk stopped in the workload");
+    traffic_on = 1'b1;
     wait_cycles(1200);
     words_start = 0;
     for (int p = 0; p < PORTS; p++) words_start += words_accepted[p];
@@ -425,6 +501,9 @@
     note($sformatf("steady window %0d cycles, %0d words accepted, %0d throttled port-cycles, fragments of %0d words",
                    cycle_end - cycle_start, words_end - words_start, throttled, length));
     $display("FIGURE throughput_words_per_cycle %0.4f", throughput);
+    checks++;
+    if (throughput < 0.99 * real'(PORTS))
+      fail($sformatf("workload: %0.4f words a cycle over %0d ports, below full rate", throughput, PORTS));
     $display("FIGURE steady_start_ns %0.1f", time_start);
     $display("FIGURE steady_end_ns %0.1f", time_end);
     drain("workload");
@@ -848,6 +927,92 @@
       end
       check_counters($sformatf("idle timeout %0d", limits[l]));
     end
+
+    link_overflow();
+  endtask
+
+  // every source breaks the throttle rule against a stopped egress, so that each certainly loses words; the last
+  // word of each waits until its throttle falls, so each fragment ends at its own eof
+  task automatic link_overflow();
+    shape_t shape;
+    int mark;
+    int trigger_mark;
+    int hold_mark [PORTS];
+    int tag [PORTS];
+    bit released [PORTS];
+    int dest;
+    int length;
+    int left;
+    longint start;
+    Fragment fragment;
+    dest = random_range(0, PORTS - 1);
+    length = 160;
+    apb_write(ADDR_DEST_ENABLE, 32'(1 << dest));
+    ready_force[dest] = 0;
+    trigger_mark = push_trigger(next_event);
+    for (int s = 0; s < PORTS; s++) begin
+      source_lag[s] = 1 << 20;
+      hold_mark[s] = new_mark();
+      shape = plain_shape(length);
+      shape.dependency = trigger_mark;
+      shape.offset = TRIG_LEAD_MIN;
+      shape.hold_word = length - 1;
+      shape.hold_mark = hold_mark[s];
+      tag[s] = next_tag;
+      lossy_tag[tag[s]] = 1'b1;
+      void'(push_fragment(s, next_event, shape, mark));
+      released[s] = 1'b0;
+    end
+    next_event++;
+
+    start = cycle;
+    forever begin
+      left = 0;
+      for (int s = 0; s < PORTS; s++) if (source_queue[s].size() > 1 || rx_valid[s]) left++;
+      if (left == 0 || cycle - start > 4000) break;
+      wait_cycles(1);
+    end
+    wait_cycles(8);
+    for (int s = 0; s < PORTS; s++) begin
+      checks++;
+      if (words_after_throttle[s] <= LINK_LAG || rx_throttle[s] !== 1'b1)
+        fail($sformatf("bench: source %0d sent %0d words after the throttle rose, not more than LINK_LAG", s, words_after_throttle[s]));
+    end
+
+    // each last word goes as soon as its source sees the throttle fall
+    ready_force[dest] = -1;
+    start = cycle;
+    forever begin
+      left = 0;
+      for (int s = 0; s < PORTS; s++) begin
+        if (released[s]) continue;
+        if (rx_throttle[s] === 1'b0) begin
+          mark_time[hold_mark[s]] = cycle;
+          released[s] = 1'b1;
+          source_lag[s] = LINK_LAG;
+        end else begin
+          left++;
+        end
+      end
+      if (left == 0) break;
+      if (cycle - start > 6000) begin
+        fail("sources that broke the throttle rule: a throttle stayed 1 for 6000 cycles after the egress resumed");
+        break;
+      end
+      wait_cycles(1);
+    end
+    drain("sources that broke the throttle rule");
+    for (int s = 0; s < PORTS; s++) begin
+      expect_outcome(tag[s], OUTCOME_HIT, dest, $sformatf("fragment of source %0d that overflowed", s));
+      checks++;
+      fragment = tag_fragment.exists(tag[s]) ? tag_fragment[tag[s]] : null;
+      if (fragment == null || !fragment.done) fail($sformatf("fragment of source %0d that overflowed never left", s));
+      else if (fragment.lossy_delivered >= length)
+        fail($sformatf("bench: the fragment that source %0d sent against the throttle lost no word", s));
+      else note($sformatf("fragment of %0d words that source %0d sent against the throttle left with %0d", length, s, fragment.lossy_delivered));
+    end
+    apb_write(ADDR_DEST_ENABLE, 32'h0000_00FF);
+    check_counters("sources that broke the throttle rule");
   endtask
 
   // every register, unmapped addresses, counters read while they count
