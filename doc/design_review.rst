@@ -73,3 +73,29 @@ M2    the plan's fall to about ``WINDOW``/8 below a window of 8 does not  minor 
       appear in event traffic: full rate holds for fragments of at most            (fragments of at most ``WINDOW``/2 cells) and keeps 8 as the
       ``WINDOW``/2 cells at every window from 4 to 16                              smallest window chosen
 ===== =================================================================== ======== ================================================================ ===================================================
+
+Verification and sign-off findings
+----------------------------------
+
+These came from the mutant runs and the first sign-off runs of the layouts.
+
+===== =================================================================== ======== ================================================================ ===================================================
+id    failing case                                                        severity fix or reason for none                                           covered by
+===== =================================================================== ======== ================================================================ ===================================================
+V1    mutant: the register file's error response in its request state    minor    none: while ``pready`` is low an APB master holds ``psel``,      listed as a surviving mutant; no bench run can
+      taken from the idle-state decode survives, since that decode               ``penable`` and ``paddr``, so the two decodes agree; only a      tell them apart within the protocol
+      gives the same value in every cycle of a held access                       master that breaks the protocol would show it
+V2    mutant: a lost reset on a tile's ``xs_in0`` port register survives  minor    none: in functional mode the synchronizers give four clock       listed as a surviving mutant; the reasoning is
+                                                                                   edges that load zeros from the hub, and after a reset with the   from the RTL, not from a run
+                                                                                   clocks stopped the middle stage takes the stale word as the
+                                                                                   third word of a cell, which the next cell overwrites unread
+V3    the tile's SRAM clock advance hung a data SRAM on a net behind a    critical the advance taps only nets of the free clk tree                  sign-off ``rtl`` and ``equiv`` on the routed tile
+      clock gate, because gated trees' nets look alike by name and
+      arrive early too
+V4    the detailed router took a tile net 1,646 um round a crowded        major    a repair round on extracted parasitics after detailed routing,   sign-off ``slack`` and ``electrical`` on the tile
+      place, which global routing never showed (-0.31 ns)                          with margins for the slow corner's larger capacitance
+V5    the top's reset, a single net from the core synchronizer to every   major    sixteen reset branches, each resynchronized beside its           placed timing of the top (runs/); bench runs
+      core register, became a chain of sixty buffers (-4.69 ns)                    registers, all of one depth                                      ``resets`` and ``workload``
+V6    hub registers stood on the far side of the centre from the tile     major    each crossbar held on the side of the pins that its registers    global route of the top (runs/)
+      pins that they drive, which doubled the wires across the centre              drive, and the centre kept clear of cells
+===== =================================================================== ======== ================================================================ ===================================================

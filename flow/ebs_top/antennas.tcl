@@ -5,7 +5,9 @@
 # cross only the die margin, which holds no rows, and get none.
 # The diodes come after the global route, so that the first route judges the hub without them; the routes
 # of the nets that they join, and of the cells that legalizing moves, are then updated.
-global_route -start_incremental
+# The update accepts the few gcells that the global route left over capacity, which the detailed router
+# resolves, so that the diodes do not stop the run.
+global_route -start_incremental -allow_congestion
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0

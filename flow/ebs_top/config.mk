@@ -37,8 +37,8 @@ export DIE_AREA_LIMIT = 7.0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
-export ROUTE_ADJUST_METAL2 = 0.3
-export ROUTE_ADJUST_METAL3 = 0.2
+export ROUTE_ADJUST_METAL2 = 0.2
+export ROUTE_ADJUST_METAL3 = 0.15
 export ROUTE_ADJUST_UPPER = 0.1
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/tiles.tcl
 # A narrow halo keeps the spine's cells clear of the tile pins along the tile edges.
@@ -57,7 +57,7 @@ export MAX_CLOCK_ROUTING_LAYER = TopMetal1
 
 # place
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/hub.tcl
-export HUB_RADIUS = 450
+export HUB_RADIUS = 500
 # Each crossbar, and each part of the returns and the slot counter, takes the arm that its tile pins or its
 # crossbar face; an instance:arm entry names the arm for one that reaches no tile pin. The centre square and
 # HUB_CLEAR um of each arm beside it are left clear of cells, and the router counts every track there.
@@ -87,7 +87,7 @@ export HTREE_SEGMENT = 700
 export HTREE_SPINE_STEPS = 3
 export HTREE_SPINE_MIN_SINKS = 40
 export HTREE_DELAY_BUFFER = sg13g2_buf_8
-export HTREE_SPINE_DELAY_STAGES = 6
+export HTREE_SPINE_DELAY_STAGES = 8
 export HTREE_SPREAD_LIMIT = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
@@ -100,7 +100,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # The first routes judge the hub's congestion on the placement as it stands, before any repair moves it, and
 # their database is kept where overflow remains, so that the crowded places can be looked at.
 export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/taps.tcl
 
 # detailed route
