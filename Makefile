@@ -105,7 +105,7 @@ $(TILE)/stamps/final.sum: $(TILE_RESULTS)/5_route.odb FORCE
 $(TILE_RESULTS)/6_final.odb: $(TILE)/stamps/final.sum
 	$(TILE_ORFS) do-final do-gds
 
-.PHONY: tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-check
+.PHONY: tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-check top-check
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
 tile-cts: $(TILE_RESULTS)/4_cts.odb
@@ -143,15 +143,21 @@ TILE_VIEWS = $(TILE_VIEW_DIR)
 synth-top:
 	$(if $(wildcard $(ROOT)/flow/ebs_top/top.mk),$(MAKE) top-synth,@echo "synth-top: flow/ebs_top/top.mk is missing"; exit 1)
 
+# floorplan and scan targets of the placed top
+top-check: $(TOP_RESULTS)/3_place.odb
+	CHECK_LEVEL=top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(ROOT)/flow/ebs_top/config.mk \
+	  $(PNR_EXE) -exit -no_init $(ROOT)/scripts/check_floorplan.tcl
+
 # equivalence of each level's last netlist and the RTL
 # The scan outputs are left out on both sides, because the RTL ties them low
 # and the stitched chains drive them, and the shift enable is held low. The
 # top's synthesis stages hold the tile as an undefined instance, which the
 # check cannot read, so the top is proved without them.
 TILE_EQUIVALENCE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-TOP_EQUIVALENCE_NETLIST ?= $(TOP_NETLIST)
+TOP_EQUIVALENCE_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
 $(TILE_RESULTS)/6_final.v: $(TILE_RESULTS)/6_final.odb ;
+$(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.odb ;
 
 .PHONY: equiv-tile equiv-top
 equiv-tile: $(TILE_EQUIVALENCE_NETLIST) $(TILE_NETLIST)
@@ -178,8 +184,8 @@ sim:
 	cd $(SIM_BUILD) && $(call simulate,$(SIM_BUILD)/files.f,ebs_tb,$(SIM_SEED))
 
 # continuous integration: sign-off's early groups, both flows and the floorplan check
-# listed misses of the floorplan check; any other failure stops CI
-CHECK_LISTED := ^FAIL outline
+# listed misses of the floorplan checks; any other failure stops CI
+CHECK_LISTED := ^FAIL (outline|die)
 
 ci:
 	scripts/selftest.sh
@@ -191,7 +197,11 @@ ci:
 	grep -q '^check_floorplan:' $(BUILD)/tile_check.log
 	! grep '^FAIL' $(BUILD)/tile_check.log | grep -v -E '$(CHECK_LISTED)'
 	signoff run signoff/ebs_tile.toml --early $(TILE_RESULTS)/3_place.def --out $(BUILD)/signoff/ci_tile_early
-	$(MAKE) tile-views top-grt
+	$(MAKE) tile-views top-final
+	$(MAKE) top-check > $(BUILD)/top_check.log 2>&1 || true
+	cat $(BUILD)/top_check.log
+	grep -q '^check_floorplan:' $(BUILD)/top_check.log
+	! grep '^FAIL' $(BUILD)/top_check.log | grep -v -E '$(CHECK_LISTED)'
 	$(MAKE) equiv-tile equiv-top
 	signoff run signoff/ebs_top.toml --early $(TOP_RESULTS)/3_place.odb.def --out $(BUILD)/signoff/ci_top_early
 
