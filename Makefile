@@ -256,5 +256,5 @@ clean:
 doc-pictures:
 	convert $(TILE)/pictures/ebs_tile_routed_layout.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_tile_routed.png
 	convert $(TILE)/pictures/ebs_tile_grt_congestion.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_tile_grt_congestion.png
-	convert $(TOP_PICTURES)/ebs_top_layout.png -resize 400x400 -strip -colors 64 PNG8:doc/pictures/ebs_top_layout.png
+	convert $(TOP_PICTURES)/ebs_top_routed_layout.png -resize 400x400 -strip -colors 64 PNG8:doc/pictures/ebs_top_layout.png
 	convert $(TOP_PICTURES)/ebs_top_hub_congestion.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_top_hub_congestion.png

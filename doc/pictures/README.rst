@@ -10,8 +10,8 @@ kept here.
 =============================== ==============================================================
 file                            content
 =============================== ==============================================================
-``ebs_top_layout.png``          the top after its first global route (run top-grt-real-tile)
-``ebs_top_hub_congestion.png``  the router's congestion marks around the hub, same run
-``ebs_tile_routed.png``         the routed tile (run tile-route-record)
+``ebs_top_layout.png``          the routed top (run top-route-first)
+``ebs_top_hub_congestion.png``  the global router's congestion marks around the hub, same run
+``ebs_tile_routed.png``         the routed tile (run tile-route-signoff)
 ``ebs_tile_grt_congestion.png`` the tile's global-route congestion, same run
 =============================== ==============================================================

@@ -1,7 +1,7 @@
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(TILE_LEF)
-read_def $::env(RESULTS)/5_1_grt.odb.def
+read_def $::env(LAYOUT_DEF)
 
 # views
 # The hub views reach 450 um from the centre, past the hub radius, so that the arms' entries show too.
@@ -18,7 +18,10 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/Metal5" visible true
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Layers/TopMetal2" visible true
-save_image -area $die_area -width 1400 $::env(PICTURES)/ebs_top_layout.png
+save_image -area $die_area -width 1400 $::env(PICTURES)/$::env(PICTURE_STEM)_layout.png
+if { $::env(PICTURE_STEM) ne "ebs_top" } {
+  exit
+}
 
 # hub placement and density
 gui::set_display_controls "Layers/*" visible false

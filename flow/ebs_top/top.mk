@@ -100,15 +100,18 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 
-# pictures of the placed and globally routed top
-top-pictures: $(TOP_RESULTS)/5_1_grt.odb
+# pictures of the globally routed top, its hub and congestion, and of the routed top
+draw_top = cd $(TOP_PICTURES) && QT_QPA_PLATFORM=offscreen \
+  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  TILE_LEF=$(TILE_LEF) LAYOUT_DEF=$(1) PICTURE_STEM=$(2) PICTURES=$(TOP_PICTURES) \
+  CONGESTION=$(TOP_WORK)/reports/ihp-sg13g2/ebs_top/base/congestion.rpt \
+  openroad -gui -no_splash -exit $(TOP_FLOW_DIR)/pictures.tcl
+
+top-pictures: $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_PICTURES)
-	cd $(TOP_PICTURES) && QT_QPA_PLATFORM=offscreen \
-	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	  CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  TILE_LEF=$(TILE_LEF) RESULTS=$(TOP_RESULTS) PICTURES=$(TOP_PICTURES) \
-	  CONGESTION=$(TOP_WORK)/reports/ihp-sg13g2/ebs_top/base/congestion.rpt \
-	  openroad -gui -no_splash -exit $(TOP_FLOW_DIR)/pictures.tcl
+	$(call draw_top,$(TOP_RESULTS)/5_1_grt.odb.def,ebs_top)
+	$(call draw_top,$(TOP_RESULTS)/6_final.odb.def,ebs_top_routed)
 
 top-clean:
 	rm -rf $(TOP_WORK)
