@@ -120,6 +120,8 @@ for {set c 0} {$c < $chains} {incr c} {
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # Timing repair removes a buffer that drives one pin, so this one is kept.
+  $buffer setDoNotTouch 1
 
   foreach inst $chain {
     [$inst findITerm SCD] connect $net
