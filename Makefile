@@ -166,6 +166,38 @@ equiv-tile: $(TILE_EQUIVALENCE_NETLIST) $(TILE_NETLIST)
 equiv-top: $(TOP_EQUIVALENCE_NETLIST)
 	$(call equivalence,ebs_top,$(TOP_WORK)/equivalence,$(TOP_RTL),ebs_tile,$(SLOW_LIBS),$(TOP_EQUIVALENCE_NETLIST),,clk pclk,scan_out,scan_en=0)
 
+# project checks on the final data of both levels
+# Each check fails on its own; run make -k checks to see every figure.
+CHECKS := $(BUILD)/checks
+TILE_SIGNOFF_RUN ?= $(BUILD)/signoff/tile_rec
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/top_rec
+TOP_LEFS = $(foreach lef,$(LEFS) $(TILE_LEF),--lef $(lef))
+TOP_CELL_LEFS = $(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef) $(TILE_LEF),--cell-lef $(lef))
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef FLAT_OUT=$(CHECKS)/flat
+
+.PHONY: checks checks-tile checks-top
+checks: checks-tile checks-top
+
+checks-tile: $(TILE_RESULTS)/6_final.odb
+	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_tile $(TILE_RESULTS)/6_final.v
+	python3 scripts/hold_share.py --def $(TILE_RESULTS)/6_final.def --level tile
+	python3 scripts/channels.py --def $(TILE_RESULTS)/6_final.def
+	python3 scripts/em_check.py --def $(TILE_SIGNOFF_RUN)/layout/final.def \
+	  --current $(TILE_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TILE_SIGNOFF_RUN)/ir/VSS.current.csv
+
+checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb
+	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+	scripts/xprop_check.sh --out $(CHECKS)/xprop_rtl
+	scripts/xprop_check.sh --out $(CHECKS)/xprop_netlist $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+	python3 scripts/xbar_latency.py --top $(TOP_RESULTS)/6_final.v --tile $(TILE_RESULTS)/6_final.v
+	python3 scripts/hold_share.py --def $(TOP_RESULTS)/6_final.def --level top $(TOP_LEFS)
+	python3 scripts/channels.py --def $(TOP_RESULTS)/6_final.def $(TOP_LEFS)
+	env $(FLAT_INPUTS) $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
+	env $(FLAT_INPUTS) $(PNR_EXE) -no_init -exit scripts/flat_timing.tcl
+	python3 scripts/em_check.py --def $(TOP_SIGNOFF_RUN)/layout/final.def $(TOP_CELL_LEFS) \
+	  --current $(TOP_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TOP_SIGNOFF_RUN)/ir/VSS.current.csv
+
 # protocol models
 model:
 	MODEL_BUILD_DIR=$(BUILD)/model $(ROOT)/model/murphi/run.sh

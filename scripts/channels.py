@@ -75,7 +75,22 @@ def read_def(path):
                            "place": (float(place.group(2)) / scale, float(place.group(3)) / scale, place.group(4)) if place else None})
     if len(components) != int(section.group(1)):
         raise Failure(f"COMPONENTS says {section.group(1)} but {len(components)} were read")
-    return design.group(1), rows, components
+    blockages = []
+    section = re.search(r"^\s*BLOCKAGES\s+(\d+)\s*;(.*?)^\s*END\s+BLOCKAGES", text, re.S | re.M)
+    for entry in (section.group(2).split(";") if section else []):
+        words = entry.split()
+        if not words or words[:2] != ["-", "PLACEMENT"]:
+            continue
+        # soft and partial blockages still take cells
+        if "+" in words and any(word in ("SOFT", "PARTIAL") for word in words):
+            continue
+        boxes = re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if not boxes:
+            raise Failure(f"unreadable placement blockage: {' '.join(words[:8])}")
+        for box in boxes:
+            x1, y1, x2, y2 = (float(value) / scale for value in box)
+            blockages.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+    return design.group(1), rows, components, blockages
 
 
 def box_of(component, macros):
@@ -90,6 +105,25 @@ def overlap(first, second):
     width = min(first[2], second[2]) - max(first[0], second[0])
     height = min(first[3], second[3]) - max(first[1], second[1])
     return max(0.0, width) * max(0.0, height)
+
+
+def covered(region, boxes):
+    """Area of region under the union of boxes."""
+    clipped = [(max(box[0], region[0]), max(box[1], region[1]), min(box[2], region[2]), min(box[3], region[3])) for box in boxes]
+    clipped = [box for box in clipped if box[2] > box[0] and box[3] > box[1]]
+    xs = sorted({value for box in clipped for value in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in clipped if box[0] <= left and box[2] >= right)
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                area += (right - left) * (high - low)
+                top = high
+            elif high > top:
+                area += (right - left) * (high - top)
+                top = high
+    return area
 
 
 def channels(blocks):
@@ -129,7 +163,7 @@ def main():
     problems = []
     try:
         macros, sites = read_lefs(arguments.lef or default_lefs())
-        design, rows, components = read_def(arguments.layout)
+        design, rows, components, blockages = read_def(arguments.layout)
         unknown = sorted({part["master"] for part in components if part["master"] not in macros or not macros[part["master"]]["size"]})
         if unknown:
             raise Failure(f"masters missing from the LEF: {', '.join(unknown[:10])}")
@@ -168,12 +202,14 @@ def main():
     print(f"FIGURE {kind}_plain_channels {len(plain_widths)}")
     print(f"FIGURE {kind}_plain_channel_max_um {max(plain_widths) if plain_widths else 0:.2f}")
 
-    # rows under macros are not placeable
+    # rows under macros and hard placement blockages (the macros' keep-outs) are not placeable
     row_area = 0.0
+    obstacles = [box for _, box in blocks] + blockages
     for site, x, y, count_x, count_y in rows:
         width, height = sites[site]
         row = (x, y, x + width * count_x, y + height * count_y)
-        row_area += (row[2] - row[0]) * (row[3] - row[1]) - sum(overlap(row, box) for _, box in blocks)
+        row_area += (row[2] - row[0]) * (row[3] - row[1]) - covered(row, obstacles)
+    print(f"FIGURE {kind}_placement_blockages {len(blockages)}")
     cell_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box, _ in cells)
     if row_area <= 0:
         print("ERROR the DEF has no placeable row area")

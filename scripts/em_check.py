@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-USAGE = "em_check.py --def LAYOUT.def --current ir/NET.current.csv [--current ...] [--lef TECH.lef]"
+USAGE = "em_check.py --def LAYOUT.def --current ir/NET.current.csv [--current ...] [--lef TECH.lef] [--cell-lef LEF ...]"
 
 
 class Failure(Exception):
@@ -15,6 +15,63 @@ class Failure(Exception):
 
 def default_lef():
     return os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
+
+
+def default_cell_lefs():
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+    sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    return [os.path.join(platform, "sg13g2_stdcell.lef")] + \
+        [os.path.join(sram, f"{macro}.lef") for macro in ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist")]
+
+
+def read_supply_pins(paths):
+    """Size and supply pin shapes of each cell and macro, by pin name and layer."""
+    masters = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Failure(f"missing LEF {path}")
+        master = pin = layer = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split("#")[0].split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) == 2:
+                    master = masters[words[1]] = {"size": None, "pins": collections.defaultdict(list)}
+                    pin = layer = None
+                elif master is None:
+                    continue
+                elif words[0] == "SIZE" and pin is None:
+                    master["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and len(words) == 2:
+                    pin, layer, supply = words[1], None, False
+                elif pin and words[0] == "USE":
+                    supply = words[1] in ("POWER", "GROUND")
+                elif pin and words[0] == "LAYER":
+                    layer = words[1]
+                elif pin and supply and layer and words[0] == "RECT":
+                    values = [float(value) for value in words[1:5]]
+                    master["pins"][pin].append((layer, values))
+                elif pin and words[:2] == ["END", pin]:
+                    pin = layer = None
+    return masters
+
+
+def oriented(box, size, orient, origin):
+    """A box of a master's frame in the die, for the placement orientations that rows use."""
+    width, height = size
+    x1, y1, x2, y2 = box
+    if orient == "N":
+        xs, ys = (x1, x2), (y1, y2)
+    elif orient == "S":
+        xs, ys = (width - x1, width - x2), (height - y1, height - y2)
+    elif orient == "FN":
+        xs, ys = (width - x1, width - x2), (y1, y2)
+    elif orient == "FS":
+        xs, ys = (x1, x2), (height - y1, height - y2)
+    else:
+        raise Failure(f"turned placement {orient} of a supplied component is not handled")
+    return (origin[0] + min(xs), origin[1] + min(ys), origin[0] + max(xs), origin[1] + max(ys))
 
 
 def read_technology(path):
@@ -82,7 +139,7 @@ class Grid:
         return found
 
 
-def read_layout(path, technology_vias):
+def read_layout(path, technology_vias, masters):
     if not os.path.isfile(path):
         raise Failure(f"missing DEF {path}")
     with open(path) as stream:
@@ -118,6 +175,17 @@ def read_layout(path, technology_vias):
                      re.findall(r"\+\s*RECT\s+\S+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)]
             vias[name] = {"cut": None, "rects": cuts, "box": bounding(boxes)}
 
+    # placed components, for the supply pins of cells and macros
+    section = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
+    components = []
+    for entry in (section.group(1).split(";") if section else []):
+        words = entry.split()
+        if not words:
+            continue
+        place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", entry)
+        if place:
+            components.append((words[1], words[2], (float(place.group(1)) / scale, float(place.group(2)) / scale), place.group(3)))
+
     section = re.search(r"^\s*SPECIALNETS\s+\d+\s*;(.*?)^\s*END\s+SPECIALNETS", text, re.S | re.M)
     if not section:
         raise Failure(f"{path} has no SPECIALNETS section")
@@ -126,8 +194,29 @@ def read_layout(path, technology_vias):
         words = entry.split()
         if not words or words[0] != "-":
             continue
-        wires, placed = collections.defaultdict(Grid), Grid()
-        nets[words[1]] = (wires, placed)
+        wires, placed, pins = collections.defaultdict(Grid), Grid(), collections.defaultdict(Grid)
+        nets[words[1]] = (wires, placed, pins)
+
+        # supply pins that the net's connections name, such as ( * VDD ) or ( u_ram VDD! )
+        head = re.split(r"\+", entry, maxsplit=1)[0]
+        every, named = set(), set()
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if instance == "*":
+                every.add(pin)
+            elif instance != "PIN":
+                named.add((instance, pin))
+        for name, master_name, origin, orient in components:
+            master = masters.get(master_name)
+            if not master or not master["pins"]:
+                continue
+            for pin, shapes in master["pins"].items():
+                if pin not in every and (name, pin) not in named:
+                    continue
+                if master["size"] is None:
+                    raise Failure(f"LEF gives no size for {master_name}")
+                for layer, box in shapes:
+                    box = oriented(box, master["size"], orient, origin)
+                    pins[layer].add(box, (box, name))
         routing = re.split(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\s|\sNEW\s", entry)[1:]
         for chunk in routing:
             tokens = re.findall(r"\(|\)|[^\s()]+", chunk)
@@ -176,11 +265,27 @@ def inside(point, box, slack=1e-3):
     return box[0] - slack <= point[0] <= box[2] + slack and box[1] - slack <= point[1] <= box[3] + slack
 
 
+def across_shapes(grids, ends, step=0.02):
+    """Narrowest side of the shapes that a segment crosses, or None where a point of it lies on no shape."""
+    length = max(abs(ends[1][0] - ends[0][0]), abs(ends[1][1] - ends[0][1]))
+    count = max(1, int(length / step))
+    nearby = [box for grid in grids for end in ends for box, _ in grid.near(end, length)]
+    crossed = set()
+    for index in range(count + 1):
+        point = (ends[0][0] + (ends[1][0] - ends[0][0]) * index / count, ends[0][1] + (ends[1][1] - ends[0][1]) * index / count)
+        holding = [box for box in nearby if inside(point, box)]
+        if not holding:
+            return None
+        crossed.update(holding)
+    return min(min(box[2] - box[0], box[3] - box[1]) for box in crossed)
+
+
 def main():
     parser = argparse.ArgumentParser(usage=USAGE, description="DC electromigration of the supply grid against the LEF's limits.")
     parser.add_argument("--def", dest="layout", required=True, help="the DEF that the ir check read")
     parser.add_argument("--current", action="append", required=True, help="ir/NET.current.csv, in amperes")
     parser.add_argument("--lef", default=default_lef(), help="technology LEF with DCCURRENTDENSITY")
+    parser.add_argument("--cell-lef", action="append", help="cell and macro LEF for supply pins (default: the kit's cells and SRAMs)")
     parser.add_argument("--via-reach", type=float, default=2.0, help="farthest a via node may lie from its via, in um")
     arguments = parser.parse_args()
 
@@ -189,7 +294,8 @@ def main():
         names = [layer["name"] for layer in layers]
         limits = {layer["name"]: layer["limit"] for layer in layers}
         kinds = {layer["name"]: layer["type"] for layer in layers}
-        vias, nets = read_layout(arguments.layout, technology_vias)
+        masters = read_supply_pins(arguments.cell_lef or default_cell_lefs())
+        vias, nets = read_layout(arguments.layout, technology_vias, masters)
     except (Failure, OSError, ValueError, IndexError) as error:
         print(f"ERROR {error}")
         print("FAIL em_check: could not judge")
@@ -197,7 +303,7 @@ def main():
 
     problems = []
     worst = {}
-    rows = violations = 0
+    rows = violations = on_pins = 0
     for path in arguments.current:
         net = re.sub(r"\.current\.csv$", "", os.path.basename(path))
         if not os.path.isfile(path):
@@ -206,7 +312,7 @@ def main():
         if net not in nets:
             problems.append(f"{path}: net {net} has no special wiring in the DEF")
             continue
-        wires, placed = nets[net]
+        wires, placed, pins = nets[net]
         unmatched = []
         with open(path) as stream:
             reader = csv.reader(stream)
@@ -227,14 +333,23 @@ def main():
                     layer = first[0]
                     ends = (first[1:], second[1:])
                     covering = [box for box, _ in wires[layer].near(ends[0]) if inside(ends[0], box) and inside(ends[1], box)]
-                    if not covering:
-                        unmatched.append(f"{layer} ({first[1]}, {first[2]}) to ({second[1]}, {second[2]})")
-                        continue
+                    on_pin = not covering
+                    if on_pin:
+                        covering = [box for box, _ in pins[layer].near(ends[0]) if inside(ends[0], box) and inside(ends[1], box)]
                     across = 1 if abs(first[1] - second[1]) >= abs(first[2] - second[2]) else 0
-                    if ends[0] == ends[1]:
+                    if covering and ends[0] == ends[1]:
                         width = max(min(box[2] - box[0], box[3] - box[1]) for box in covering)
-                    else:
+                    elif covering:
                         width = max(box[across + 2] - box[across] for box in covering)
+                    else:
+                        # The solver joins nodes across touching shapes, such as a pin's finger, the rail and the
+                        # next cell's finger, so such a segment is judged by the narrowest shape that it crosses.
+                        width = across_shapes((wires[layer], pins[layer]), ends)
+                        if width is None:
+                            unmatched.append(f"{layer} ({first[1]}, {first[2]}) to ({second[1]}, {second[2]})")
+                            continue
+                    if on_pin:
+                        on_pins += 1
                     subject, capacity = layer, width
                 else:
                     if first[0] not in names or second[0] not in names:
@@ -246,18 +361,20 @@ def main():
                         unmatched.append(f"via {first} to {second}")
                         continue
                     subject = between[0]
-                    # the solver's via nodes sit on each layer's own node grid, so take the nearest via on that cut
+                    # The solver's via nodes sit on each layer's own node grid, and a coarse upper grid can put the
+                    # upper node several um from the via, so take the via on that cut nearest to either node.
                     candidates = collections.defaultdict(int)
-                    for box, (name, spot) in placed.near(first[1:], arguments.via_reach):
+                    nearby = {(box, item) for box, item in placed.near(first[1:], arguments.via_reach) + placed.near(second[1:], arguments.via_reach)}
+                    for box, (name, spot) in nearby:
                         via = vias[name]
                         cuts = via["cuts"] if via.get("cut") == subject else via.get("rects", {}).get(subject, 0)
-                        distance = max(outside(first[1:], box), outside(second[1:], box))
+                        distance = min(outside(first[1:], box), outside(second[1:], box))
                         if cuts and distance <= arguments.via_reach:
                             candidates[(round(distance, 3), spot)] += cuts
                     closest = min((key[0] for key in candidates), default=None)
                     capacity = min((cuts for key, cuts in candidates.items() if key[0] == closest), default=0)
                     if capacity == 0:
-                        unmatched.append(f"{subject} at ({point[0]}, {point[1]})")
+                        unmatched.append(f"{subject} at ({first[1]}, {first[2]})")
                         continue
                 limit = limits.get(subject)
                 if limit is None:
@@ -282,6 +399,7 @@ def main():
             print(f"FIGURE em_{layer}_density {density:.4g} {unit} (limit {limits[layer]:g}, {100 * ratio:.1f}%) at {where}")
     overall = max((entry[0] for entry in worst.values()), default=0.0)
     print(f"FIGURE em_segments {rows}")
+    print(f"FIGURE em_segments_on_pins {on_pins}")
     print(f"FIGURE em_worst_pct {100 * overall:.1f}")
     print(f"FIGURE em_violations {violations}")
     if violations:

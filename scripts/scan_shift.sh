@@ -19,7 +19,7 @@ for netlist in "$@"; do
     exit 1
   fi
 done
-build=${SCAN_BUILD:-build/checks/scan}/$top
+build=$(realpath -m "${SCAN_BUILD:-build/checks/scan}/$top")
 rm -rf "$build"
 mkdir -p "$build"
 
@@ -45,19 +45,27 @@ if ! grep -q 'buf #0.1 (Q, int_fwire_IQ)' "$build/cells.v"; then
 fi
 
 # shift mode: scan_en = test_mode = 1
-iverilog -g2012 -DFUNCTIONAL -o "$build/scan.vvp" -s scan_tb "$build/scan_tb.v" "$@" \
-  "$build/cells.v" "$cells/sg13g2_udp.v" \
-  "$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
-  "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" > "$build/compile.log" 2>&1
-if [ $? -ne 0 ]; then
-  tail -20 "$build/compile.log"
-  echo "FAIL scan_shift: the bench did not compile"
-  exit 1
-fi
-timeout 3600 vvp -n "$build/scan.vvp" > "$build/run.log" 2>&1
+{
+  echo "+define+FUNCTIONAL"
+  printf '%s\n' "$build/scan_tb.v"
+  for netlist in "$@"; do realpath "$netlist"; done
+  printf '%s\n' "$build/cells.v" "$cells/sg13g2_udp.v" \
+    "$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
+    "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+} > "$build/files.f"
+
+# the simulator and its command line come from the tool settings
+cat > "$build/run.mk" <<MAKE
+include $root/tools/tools.mk
+run:
+	@test -n "\$(SIMULATOR_EXE)" || (echo "ERROR no simulator found"; exit 1)
+	cd $build && \$(call simulate,$build/files.f,scan_tb,1)
+MAKE
+timeout 3600 make --no-print-directory -f "$build/run.mk" run > "$build/run.log" 2>&1
 status=$?
 grep -E '^(CHAIN|ERROR|SHIFT)' "$build/run.log" | head -60
 if [ $status -ne 0 ] || ! grep -q '^SHIFT PASS' "$build/run.log"; then
+  grep -q '^SHIFT ' "$build/run.log" || tail -20 "$build/run.log"
   echo "FAIL scan_shift: $top (see $build/run.log)"
   exit 1
 fi

@@ -18,7 +18,7 @@ expect() {
   local got=$?
   if [ "$got" -eq "$want" ]; then
     passed=$((passed + 1))
-    echo "ok   $name (exit $got): $(grep -E '^(PASS|FAIL) ' "$build/$name.log" | tail -1)"
+    echo "ok   $name (exit $got): $(grep -E '^(XPROP )?(PASS|FAIL)( |$)' "$build/$name.log" | tail -1)"
   else
     failed=$((failed + 1))
     echo "MISS $name: exit $got, expected $want; see $build/$name.log"
@@ -38,11 +38,15 @@ expect 1 hold_missing python3 scripts/hold_share.py --def "$cases/hold/absent.de
 # channels and utilization
 expect 0 channels_good python3 scripts/channels.py --def "$cases/channels/good.def"
 expect 1 channels_wide python3 scripts/channels.py --def "$cases/channels/wide.def"
+expect 0 channels_soft_blockage python3 scripts/channels.py --def "$cases/channels/soft.def"
+expect 1 channels_blocked python3 scripts/channels.py --def "$cases/channels/blocked.def"
 expect 1 channels_missing python3 scripts/channels.py --def "$cases/channels/absent.def"
 
 # electromigration
 expect 0 em_good python3 scripts/em_check.py --def "$cases/em/grid.def" --current "$cases/em/good/VDD.current.csv"
 expect 1 em_over python3 scripts/em_check.py --def "$cases/em/grid.def" --current "$cases/em/over/VDD.current.csv"
+expect 1 em_over_pin python3 scripts/em_check.py --def "$cases/em/grid.def" --current "$cases/em/over_pin/VDD.current.csv"
+expect 1 em_stray python3 scripts/em_check.py --def "$cases/em/grid.def" --current "$cases/em/stray/VDD.current.csv"
 expect 1 em_missing python3 scripts/em_check.py --def "$cases/em/grid.def" --current "$cases/em/absent/VDD.current.csv"
 
 # flat timing and the clock tree, on a four-tile model with one SRAM a tile
@@ -56,6 +60,11 @@ expect 1 flat_timing_late_hub flat top_late flat_timing.tcl
 expect 0 clock_report_good flat top_good clock_report.tcl
 expect 1 clock_report_late_hub flat top_late clock_report.tcl
 expect 1 clock_report_missing env FLAT_TOP_NETLIST="$cases/flat/absent.v" "$sta" -no_init -exit scripts/clock_report.tcl
+
+# four-state control outputs after reset
+expect 0 xprop_good scripts/xprop_check.sh --out "$build/xprop_good" "$cases/xprop/good.v"
+expect 1 xprop_unreset scripts/xprop_check.sh --out "$build/xprop_unreset" "$cases/xprop/unreset.v"
+expect 1 xprop_missing scripts/xprop_check.sh --out "$build/xprop_missing" "$cases/xprop/absent.v"
 
 # scan shift
 for name in good broken memory_on scan_enable_off; do

@@ -1,15 +1,17 @@
 #!/bin/bash
-# usage: scripts/xprop_check.sh [--out DIR] [--rtl DIR] [NETLIST.v ...]
+# usage: scripts/xprop_check.sh [--out DIR] [--rtl DIR] [--mixed] [NETLIST.v ...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/xprop
 rtl=$root/rtl
 netlists=()
+mixed=0
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$(realpath -m "$2"); shift 2 ;;
     --rtl) rtl=$(realpath -m "$2"); shift 2 ;;
+    --mixed) mixed=1; shift ;;
     -*) echo "xprop: unknown option $1"; echo "XPROP FAIL"; exit 2 ;;
     *) netlists+=("$(realpath -m "$1")"); shift ;;
   esac
@@ -27,16 +29,36 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # sources: the design, or the netlists given, then the kit's models and the bench
+# With --mixed the netlists stand in for the RTL of the modules that they define, such as a routed tile under the RTL top.
 sources=()
-if [ ${#netlists[@]} -eq 0 ]; then
+if [ $mixed -eq 1 ] && [ ${#netlists[@]} -eq 0 ]; then
+  fail "--mixed needs a netlist"
+fi
+replaced=()
+swapped=0
+for netlist in "${netlists[@]}"; do
+  test -f "$netlist" || fail "$netlist not found"
+  replaced+=($(sed -n 's/^\s*module\s\+\([A-Za-z_][A-Za-z0-9_$]*\).*/\1/p' "$netlist"))
+done
+if [ ${#netlists[@]} -eq 0 ] || [ $mixed -eq 1 ]; then
   test -f "$rtl/ebs_pkg.sv" || fail "$rtl/ebs_pkg.sv not found"
   sources+=("$rtl/ebs_pkg.sv")
   for file in "$rtl"/*.sv; do
-    [ "$file" = "$rtl/ebs_pkg.sv" ] || sources+=("$file")
+    module=$(basename "$file" .sv)
+    [ "$file" = "$rtl/ebs_pkg.sv" ] && continue
+    if [ ${#replaced[@]} -gt 0 ] && printf '%s\n' "${replaced[@]}" | grep -qx "$module"; then
+      grep -q "^\s*module\s\+$module\b" "$file" || fail "$file does not define $module"
+      echo "xprop: $module from the netlist"
+      swapped=$((swapped + 1))
+      continue
+    fi
+    sources+=("$file")
   done
-else
-  sources+=("${netlists[@]}")
+  if [ $mixed -eq 1 ] && [ $swapped -eq 0 ]; then
+    fail "the netlists define no module of the RTL"
+  fi
 fi
+sources+=("${netlists[@]}")
 sources+=("$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
 sources+=("$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_2P_256x16_c2_bm_bist.v")
 sources+=("$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$root/tb/ebs_xprop_tb.sv")
