@@ -413,14 +413,27 @@ follows from the measured cell area. The outline is derived from the first
 placement and fixed at RTL freeze. The die limit of 7 mm2 stands whatever the
 measurement: a derived outline above it is an open miss.
 
-The first placements measured it. The routed tile holds 697,942 um2 of cells
-at 61.2% of its placeable area in an outline of 1388.16 x 1387.26 um, and the
-die with 150 um arms is 2946.72 x 2948.40 um (8.69 mm2). The tile that fits
+The first placements measured it. The routed tile of run
+``tile-route-signoff`` holds 699,810 um2 of cells (fill cells left out) in
+1,140,447 um2 of placeable area, 61.4% at the outline of record, 1388.16 x
+1387.26 um, which was derived at 62% from the measured cell area and the
+macros' keep-outs (``flow/ebs_tile/config.mk``). With arms of 165.12 and
+162.54 um the die is 2961.60 x 2959.74 um (8.77 mm2). The tile that fits
 7 mm2 (1237 um) placed at 86% and failed global routing at 91.6% after the
 clock tree (record *Tile: outline at the 7 mm2 share of the die*). So the
 derived outline is the outline of record and the die area is an open miss.
 Flops are 70% of the tile's cell area: the two 32-word ingress buffers, the
 window tags and the 64-entry assignment table.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``4e018eb`` (*Register the counters' read port
+beside the counters*), the last change to ``rtl/``, made for the top's
+global route. The reset branches before it came from the top's placed
+timing, and the outline above follows the cell area of the frozen RTL. From
+here on an RTL change needs a reason from a report, a review or a failing
+test.
 
 Clock tree and power grid
 -------------------------

@@ -39,3 +39,12 @@ top-place-tile-1377,ebs_top,placement,-2.75,-131.45,-,-,-,284704,top-02-real-til
 top-grt-tile-1377,ebs_top,global route,-2.90,-9.56,-0.86,27744,-,267235,top-02-real-tile.rst
 top-place-real-tile,ebs_top,placement,-4.69,-289.13,-,-,-,282965,top-02-real-tile.rst
 top-grt-real-tile,ebs_top,global route,-2.18,-107.53,-0.76,47290,-,296640,top-02-real-tile.rst
+top-grt-order-b,ebs_top,global route,0.34,0.00,-,14608,-,-,top-03-centre-crossing.rst
+top-grt-west-region,ebs_top,global route,-5.72,-84.18,-,223762,-,-,top-03-centre-crossing.rst
+top-grt-read-register,ebs_top,global route,-2.74,-21.52,-,36874,-,-,top-03-centre-crossing.rst
+top-grt-arms-scan,ebs_top,global route,-1.73,-2.85,-,18955,-,-,top-03-centre-crossing.rst
+top-grt-centre-clear,ebs_top,global route,-0.18,-0.18,-,12999,-,-,top-03-centre-crossing.rst
+top-grt-side-split,ebs_top,global route,0.97,0.00,-,5687,-,-,top-03-centre-crossing.rst
+top-grt-returns-east,ebs_top,global route,0.75,0.00,-,1662,-,-,top-03-centre-crossing.rst
+top-grt-radius-500,ebs_top,global route,0.71,0.00,-,283,-,-,top-03-centre-crossing.rst
+top-route-first,ebs_top,detailed route,0.70,0.00,-,634,0,-,top-03-centre-crossing.rst
