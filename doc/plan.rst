@@ -414,7 +414,7 @@ placement and fixed at RTL freeze. The die limit of 7 mm2 stands whatever the
 measurement: a derived outline above it is an open miss.
 
 The first placements measured it. The routed tile of run
-``tile-route-signoff`` holds 699,810 um2 of cells (fill cells left out) in
+``tile-route-signoff`` holds 699,970 um2 of cells (fill cells left out) in
 1,140,447 um2 of placeable area, 61.4% at the outline of record, 1388.16 x
 1387.26 um, which was derived at 62% from the measured cell area and the
 macros' keep-outs (``flow/ebs_tile/config.mk``). With arms of 165.12 and

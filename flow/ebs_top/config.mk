@@ -105,3 +105,4 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/taps.tcl
 
 # detailed route
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/routed_repair.tcl

@@ -64,11 +64,13 @@ proc place_tree_buffer { name cell x row_y east pin in_net out_net } {
   }
   set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
   set left [expr { round(($x - $offset) / $site_width) * $site_width }]
-  make_instance $name $cell
-  place_inst -name $name -location [list $left $row_y] -orientation $orient -status FIRM
-  connect_pin $in_net $name/A
-  connect_pin $out_net $name/X
-  set_dont_touch $name
+  # A cell must not share its name with a net, which a netlist cannot hold.
+  set inst_name ${name}_buffer
+  make_instance $inst_name $cell
+  place_inst -name $inst_name -location [list $left $row_y] -orientation $orient -status FIRM
+  connect_pin $in_net $inst_name/A
+  connect_pin $out_net $inst_name/X
+  set_dont_touch $inst_name
 }
 
 # clock source and its sinks
@@ -117,6 +119,15 @@ for {set level 0} {$level <= $segments} {incr level} {
   set in_net $out_net
 }
 
+# half branches
+# The centre buffer drives one buffer for each half of the arm, mirrored about the centre, so that no
+# net of the tree exceeds the library's fanout limit of 8.
+foreach half {west east} sign {-1 1} {
+  make_net htree_branch_$half
+  place_tree_buffer htree_half_$half $tree_cell [expr { $centre_x + $sign * 20.0 }] $trunk_row \
+    [expr { $half eq "east" }] X htree_branch htree_branch_$half
+}
+
 # branches and leaves
 # One leaf buffer a quadrant stands at the tile pin's x, on its side of the middle, and drives only that
 # tile's clock pin.
@@ -124,7 +135,8 @@ foreach quadrant {nw ne sw se} {
   set east [expr { $quadrant in {ne se} }]
   set row [expr { $quadrant in {nw ne} ? $north_row : $south_row }]
   make_net htree_leaf_$quadrant
-  place_tree_buffer htree_leaf_$quadrant $tree_cell $tap_x($quadrant) $row $east X htree_branch htree_leaf_$quadrant
+  place_tree_buffer htree_leaf_$quadrant $tree_cell $tap_x($quadrant) $row $east X \
+    htree_branch_[expr { $east ? "east" : "west" }] htree_leaf_$quadrant
   connect_pin htree_leaf_$quadrant [$tap_pin($quadrant) getName /]
 }
 
@@ -202,7 +214,7 @@ foreach tap $candidates {
   set chain_row [expr { $row + $away }]
   set start [expr { min(max($x, $centre_x - $reach), $centre_x + $reach) }]
   set heading [expr { $x >= $centre_x ? 1 : -1 }]
-  set in_net htree_branch
+  set in_net [expr { $x < $centre_x || ($x == $centre_x && $row == $north_row) ? "htree_branch_west" : "htree_branch_east" }]
   for {set stage 0} {$stage < $delay_stages} {incr stage} {
     set stage_x [expr { $start + ($x - $start) * ($stage + 1) / ($delay_stages + 1) }]
     if { abs($x - $start) < ($delay_stages + 1) * 3 * $delay_width } {
@@ -225,7 +237,7 @@ set htree_nets [list $source_name]
 for {set level 0} {$level < $segments} {incr level} {
   lappend htree_nets htree_trunk$level
 }
-lappend htree_nets htree_branch htree_leaf_nw htree_leaf_ne htree_leaf_sw htree_leaf_se {*}$chain_nets
+lappend htree_nets htree_branch htree_branch_west htree_branch_east htree_leaf_nw htree_leaf_ne htree_leaf_sw htree_leaf_se {*}$chain_nets
 set_dont_touch $htree_nets
 
 # layers of the tree
