@@ -56,3 +56,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+# clock crossings of the register file
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge", "u_apb_regs.request"]
+reason = "four-phase handshake between the APB side and the core, each level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_sync.q"]
+modes = ["func"]
+reason = "the APB domain's copy of the core reset is released through a pclk synchronizer of its own"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.hold_address"]
+to = ["u_counters.read_data"]
+reason = "the counters' read register samples the held address every cycle; the register file takes its value only after the request has passed its synchronizer, at least two cycles after the address last changed, so a capture that the change upset is never used; the bench checks every counter read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_write", "u_apb_regs.hold_address", "u_apb_regs.hold_data"]
+reason = "held request, used by the core only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_read_data"]
+reason = "held read data, taken by the APB side only when the synchronized acknowledge rises"

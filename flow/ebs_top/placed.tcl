@@ -34,4 +34,10 @@ foreach port [get_ports {trig_* apb_* rst_n presetn scan_en scan_in* test_mode}]
   }
   incr count
 }
+# Timing repair removes a buffer that drives one pin, so these are kept.
+foreach inst [$block getInsts] {
+  if { [string match port_buffer* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
 puts "port buffers: $count on the west edge"

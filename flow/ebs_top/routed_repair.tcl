@@ -6,4 +6,4 @@
 # change are routed again. The chip-side port nets stay untouched.
 repair_routed_timing -setup_margin 0.3 -hold_margin 0.02 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args [list -cap_margin 20 -slew_margin 20]
+  -design_args [list -cap_margin 25 -slew_margin 20]
