@@ -48,3 +48,5 @@ top-grt-side-split,ebs_top,global route,0.97,0.00,-,5687,-,-,top-03-centre-cross
 top-grt-returns-east,ebs_top,global route,0.75,0.00,-,1662,-,-,top-03-centre-crossing.rst
 top-grt-radius-500,ebs_top,global route,0.71,0.00,-,283,-,-,top-03-centre-crossing.rst
 top-route-first,ebs_top,detailed route,0.70,0.00,-,634,0,-,top-03-centre-crossing.rst
+tile-route-signoff,ebs_tile,sign-off,0.08,0.00,0.04,-,0,699970,signoff-01-first-full-pass.rst
+top-route-signoff,ebs_top,sign-off,0.07,0.00,0.02,1938,0,365832,signoff-01-first-full-pass.rst

@@ -18,7 +18,7 @@ def main():
         figures = json.load(stream)['figures']
     with open(log_path) as stream:
         verdicts = [line.rstrip() for line in stream
-                    if line[:5] in ('PASS ', 'FAIL ', 'N/A  ') or line.startswith('SIGNOFF')]
+                    if line[:5] in ('PASS ', 'FAIL ', 'OPEN ', 'N/A  ') or line.startswith('SIGNOFF')]
     if not verdicts or not verdicts[-1].startswith('SIGNOFF'):
         sys.exit('signoff_excerpt: the log has no verdict')
     print(f'Sign-off excerpt: {level}, run {run}')
