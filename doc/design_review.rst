@@ -26,19 +26,24 @@ R3    full rate claimed from ``WINDOW`` 8 for any fragment length         major 
                                                                                    pick takes only a complete fragment or a full window             (throughput figure) and ``lengths`` (fragments of
                                                                                                                                                     ``WINDOW`` cells and longer, no deadlock)
 R4    tile to tile counted five registers                                 major    three registers a path: tile output, hub, tile input             ``scripts/xbar_latency.py`` on the final netlists
+                                                                                                                                                    (run make-checks: 3 registers a path)
 R5    "a whole number of cells" gave a 6-word fragment no correct         major    any length from 2 to 256 words, the last cell padded and         bench ``lengths``: 2, 3, 5, 6 and 256 words, and a
       outcome                                                                      carrying its count, pad words dropped at egress                  rejected 1-word fragment
-R6    the APB side could not see the core reset; after ``presetn``        major    a pclk copy of the core reset, pslverr while it is set,         bench ``resets`` and ``reset_sweep``: each reset
-      alone the first access took the old acknowledge                             four-phase handshakes that either reset clears, reset lengths    alone in traffic, at its minimum length, in each
+R6    the APB side could not see the core reset; after ``presetn``        major    a pclk copy of the core reset, pslverr while it is set,          bench ``resets`` and ``reset_sweep``: each reset
+      alone the first access took the old acknowledge                              four-phase handshakes that either reset clears, reset lengths    alone in traffic, at its minimum length, in each
                                                                                    that cover both synchronizer depths                              cycle of a crossing, and the first access after
 R7    in shift the SRAM ports were driven from scan data                  minor    wrappers hold both memory enables low while ``scan_en`` is 1     ``scripts/scan_shift.sh`` on the routed netlists
-R8    the area budget overstated the placeable area and let the outline  critical die at most 2645.75 um square; tile outline derived from the    ``scripts/check_floorplan.tcl`` and
+                                                                                                                                                    (run make-checks: every chain shifts)
+R8    the area budget overstated the placeable area and let the outline   critical die at most 2645.75 um square; tile outline derived from the     ``scripts/check_floorplan.tcl`` and
       grow past 7 mm2                                                              measured cell area at 62%                                        ``scripts/channels.py`` on the placed levels
-R9    150 um arms could not carry the crossbar wires lengthwise           major    no stations; tile spine pins near the inner corner; TopMetal1     first global route of the top (runs/)
+R9    150 um arms could not carry the crossbar wires lengthwise           major    no stations; tile spine pins near the inner corner; TopMetal1    first global route of the top (runs/)
                                                                                    open over the tiles between straps
+                                                                                                                                                    and *Top: the centre crossing*
 R10   hold between stations and tile port registers failed under OCV      major    no short hops, about 1 mm of wire on every boundary path         ``scripts/flat_timing.tcl`` (slow and fast hold),
                                                                                                                                                     ``scripts/hold_share.py``
+                                                                                                                                                    (run make-checks: boundary hold +0.158 ns)
 R11   an SRAM clock advance of 0.5 ns took nearly all the skew limit      major    advance at most 0.3 ns within a written skew budget              ``scripts/clock_report.tcl`` with SRAM clock pins
+                                                                                                                                                    (run make-checks: 0.344 ns, listed miss)
 ===== =================================================================== ======== ================================================================ ===================================================
 
 Second reading
@@ -82,9 +87,9 @@ These came from the mutant runs and the first sign-off runs of the layouts.
 ===== =================================================================== ======== ================================================================ ===================================================
 id    failing case                                                        severity fix or reason for none                                           covered by
 ===== =================================================================== ======== ================================================================ ===================================================
-V1    mutant: the register file's error response in its request state    minor    none: while ``pready`` is low an APB master holds ``psel``,      listed as a surviving mutant; no bench run can
-      taken from the idle-state decode survives, since that decode               ``penable`` and ``paddr``, so the two decodes agree; only a      tell them apart within the protocol
-      gives the same value in every cycle of a held access                       master that breaks the protocol would show it
+V1    mutant: the register file's error response in its request state     minor    none: while ``pready`` is low an APB master holds ``psel``,      listed as a surviving mutant; no bench run can
+      taken from the idle-state decode survives, since that decode                 ``penable`` and ``paddr``, so the two decodes agree; only a      tell them apart within the protocol
+      gives the same value in every cycle of a held access                         master that breaks the protocol would show it
 V2    mutant: a lost reset on a tile's ``xs_in0`` port register survives  minor    none: in functional mode the synchronizers give four clock       listed as a surviving mutant; the reasoning is
                                                                                    edges that load zeros from the hub, and after a reset with the   from the RTL, not from a run
                                                                                    clocks stopped the middle stage takes the stale word as the

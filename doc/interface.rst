@@ -119,7 +119,7 @@ a cell written and read in one SRAM in one cycle              never on one addre
                                                               a window entry is written only after its credit came back, which
                                                               follows its last read; the wrappers assert it in simulation
 an APB access to a core register during a core reset          ends at once with ``apb_pslverr``, pending or new; no effect
-an APB access to a core register when ``presetn`` falls        abandoned on the APB side; a write already sent to the core may or
+an APB access to a core register when ``presetn`` falls       abandoned on the APB side; a write already sent to the core may or
                                                               may not take effect
 a counter read in the cycle of its increment                  the read returns the count without that increment; the count is
                                                               sampled one clk cycle before the register file takes it
@@ -201,17 +201,18 @@ port                                    dir   width  edge (local)           cont
 ``clk``                                 in    1      south, midpoint        core clock
 ``rst_n``                               in    1      south                  core reset from its branch
 ``scan_en``, ``test_mode``              in    1      south                  test
-``scan_in``, ``scan_out``               in/out 4     south                  scan chains
+``scan_in``                             in    4      south                  scan chains
+``scan_out``                            out   4      south                  scan chains
 ``port_id0``, ``port_id1``              in    3      south                  global port numbers
 ``rx{p}_*``, ``tx{p}_*``                      as top north                  chip side, port 0 west of port 1
-``xs_out{p}``                           out   46     east and south         spread, ingress to spine
-``xs_in{p}``                            in    46     east and south         spread, spine to middle
-``xd_out{p}``                           out   46     east and south         deliver, middle to spine
-``xd_in{p}``                            in    46     east and south         deliver, spine to egress
-``cr_out{p}``                           out   4      east and south         {valid, source}
-``cr_in{p}``                            in    8      east and south         one credit line per destination
-``vq_out{p}``                           out   8      east and south         almost-full bit per queue
-``vq_in{p}``                            in    8      east and south         status of the middle reached in the next slot
+``xs_out{p}``                           out   46     south                  spread, ingress to spine
+``xs_in{p}``                            in    46     south                  spread, spine to middle
+``xd_out{p}``                           out   46     east                   deliver, middle to spine
+``xd_in{p}``                            in    46     east                   deliver, spine to egress
+``cr_out{p}``                           out   4      east                   {valid, source}
+``cr_in{p}``                            in    8      east                   one credit line per destination
+``vq_out{p}``                           out   8      east                   almost-full bit per queue
+``vq_in{p}``                            in    8      east                   status of the middle reached in the next slot
 ``slot_num``, ``slot_phase``            in    3, 2   south                  slot broadcast
 ``asg_valid``, ``asg_event``,
 ``asg_dest``                            in    1, 16, 3 south                assignment broadcast
