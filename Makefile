@@ -275,10 +275,31 @@ $(TILE_VIEW_FILES) &: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb $(TILE_FLOW)/abstr
 tile-views: $(TILE_VIEW_FILES)
 
 # hand-off views of both levels
-views: $(TILE_VIEW_FILES) $(TILE_RESULTS)/6_final.odb
-	mkdir -p $(BUILD)/views
-	cp $(TILE_VIEW_FILES) $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.sdc \
-	  $(TILE_RESULTS)/6_final.spef $(BUILD)/views/
+# The top's views come the same way, one session a corner, from the routed
+# top; its GDS is the assembled block, with the tiles' layouts inside.
+TOP_VIEW_DIR = $(BUILD)/views/ebs_top
+TOP_VIEW_FILES = $(TOP_VIEW_DIR)/ebs_top.lef $(TOP_VIEW_DIR)/ebs_top_slow.lib $(TOP_VIEW_DIR)/ebs_top_typ.lib $(TOP_VIEW_DIR)/ebs_top_fast.lib
+
+$(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_VIEW_DIR)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_views.odb
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_views.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_views.spef
+	for corner in fast typ slow; do \
+	  $(TOP_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views \
+	    ADDITIONAL_TYP_LIBS=$(TILE_VIEW_DIR)/ebs_tile_typ.lib || exit 1; \
+	done
+	mv $(TOP_RESULTS)/ebs_top_fast.lib $(TOP_RESULTS)/ebs_top_typ.lib $(TOP_RESULTS)/ebs_top_slow.lib $(TOP_RESULTS)/ebs_top.lef $(TOP_VIEW_DIR)/
+
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+# ebs_top.gds is the assembled block; ebs_top_spine.gds holds the top level's own
+# layout, with each tile an empty cell.
+views: $(TILE_VIEW_FILES) $(TILE_RESULTS)/6_final.odb $(TOP_VIEW_FILES)
+	mkdir -p $(BUILD)/views/ebs_tile
+	cp $(TILE_VIEW_FILES) $(BUILD)/views/ebs_tile/
+	for file in gds v sdc spef; do cp $(TILE_RESULTS)/6_final.$$file $(BUILD)/views/ebs_tile/ebs_tile.$$file; done
+	for file in gds v sdc spef; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_VIEW_DIR)/ebs_top.$$file; done
+	$(PYTHON_EXE) scripts/spine_gds.py $(TOP_VIEW_DIR)/ebs_top.gds ebs_tile $(TOP_VIEW_DIR)/ebs_top_spine.gds
 
 clean:
 	rm -rf $(BUILD)
