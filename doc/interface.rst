@@ -46,8 +46,9 @@ the port is valid-only. ``rx{n}_throttle`` at 1 asks the source to stop. A
 source that sees the throttle at 1 in cycle t may still send words up to cycle
 t+15 and sends none from cycle t+16 until it sees the throttle at 0 again. The
 ingress accepts every word that a source sends within this rule. A word that
-a source sends against it can be lost; its fragment then ends with err and
-counts one fragment error. ``rx{n}_throttle`` is 1 during a core reset.
+a source sends against it can be lost; its fragment then leaves as an
+in-order subset of its words, ends at its own eof with err, and counts one
+fragment error (a CRC error may be counted as well). ``rx{n}_throttle`` is 1 during a core reset.
 
 Egress
 ~~~~~~
@@ -118,7 +119,8 @@ two egresses returning credits to one source in one cycle     both count (one cr
 a cell written and read in one SRAM in one cycle              never on one address: a middle queue reads only complete cells, and
                                                               a window entry is written only after its credit came back, which
                                                               follows its last read; the wrappers assert it in simulation
-an APB access to a core register during a core reset          ends at once with ``apb_pslverr``, pending or new; no effect
+an APB access to a core register during a core reset          ends with ``apb_pslverr`` within two pclk cycles, pending or new;
+                                                              no effect
 an APB access to a core register when ``presetn`` falls       abandoned on the APB side; a write already sent to the core may or
                                                               may not take effect
 a counter read in the cycle of its increment                  the read returns the count without that increment; the count is
