@@ -57,3 +57,7 @@ against = "mean"
 [[goal]]
 figure = "bench_throughput_words_per_cycle"
 min = 7.99
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
