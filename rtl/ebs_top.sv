@@ -271,14 +271,16 @@ module ebs_top
   );
 
   // scan
-  // Top chain c of 0..5 runs through chains 2(c%2) and 2(c%2)+1 of tile c/2,
-  // chain 6 through all four chains of tile 3, each then through spine flops.
-  // The flow stitches the spine flops and drives scan_out, and chain 7 holds
-  // the pclk flops alone, so the chain ends stay open here.
+  // Top chains 0 to 4 each run through two chains of one tile (chain c
+  // through chains 2(c%2) and 2(c%2)+1 of tile c/2), chain 5 through the last
+  // two chains of tile 2 and the first of tile 3, and chain 6 through the
+  // last three chains of tile 3, each then through spine flops. The flow
+  // stitches the spine flops and drives scan_out, and chain 7 holds the pclk
+  // flops alone, so the chain ends stay open here.
   assign tile_scan_in[0] = {tile_scan_out[0][2], scan_in[1], tile_scan_out[0][0], scan_in[0]};
   assign tile_scan_in[1] = {tile_scan_out[1][2], scan_in[3], tile_scan_out[1][0], scan_in[2]};
   assign tile_scan_in[2] = {tile_scan_out[2][2], scan_in[5], tile_scan_out[2][0], scan_in[4]};
-  assign tile_scan_in[3] = {tile_scan_out[3][2:0], scan_in[6]};
+  assign tile_scan_in[3] = {tile_scan_out[3][2], tile_scan_out[3][1], scan_in[6], tile_scan_out[2][3]};
   assign scan_out = '0;
 
   // tile 0, ports 0 and 1

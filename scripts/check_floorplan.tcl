@@ -587,8 +587,8 @@ proc top_chains {} {
     set through [expr {[llength $tiles] ? "tile chains [join $tiles {, }]" : "no tile chain"}]
     pass "chain $c runs from scan_in\[$c\] to scan_out\[$c\] through $through and $spine spine flops"
     set expected [dict get {0 {u_tile0/0 u_tile0/1} 1 {u_tile0/2 u_tile0/3} 2 {u_tile1/0 u_tile1/1}
-      3 {u_tile1/2 u_tile1/3} 4 {u_tile2/0 u_tile2/1} 5 {u_tile2/2 u_tile2/3}
-      6 {u_tile3/0 u_tile3/1 u_tile3/2 u_tile3/3} 7 {}} $c]
+      3 {u_tile1/2 u_tile1/3} 4 {u_tile2/0 u_tile2/1} 5 {u_tile2/2 u_tile2/3 u_tile3/0}
+      6 {u_tile3/1 u_tile3/2 u_tile3/3} 7 {}} $c]
     check {$tiles eq $expected} "chain $c passes the tile chains of its plan ([expr {[llength $expected] ? [join $expected {, }] : "none"}])"
     set kinds [lsort -unique $clocks]
     check {$kinds in {clk pclk}} "chain $c holds flops of one clock ([expr {[llength $kinds] ? $kinds : "none"}])"

@@ -105,16 +105,19 @@ foreach inst $flops {
 }
 
 # chain starts
-# Clock chains 0 to 5 go on from the second of the two tile chains that each
-# one holds, chain 6 from the last of tile 3's four; chain 7 starts at its port.
+# Clock chains 0 to 4 go on from the second of the two tile chains that each
+# one holds, chain 5 from tile 3's first chain after tile 2's last two, and
+# chain 6 from the last of tile 3's other three; chain 7 starts at its port.
 set starts {}
 set tile_lengths {}
-for {set c 0} {$c < 6} {incr c} {
+for {set c 0} {$c < 5} {incr c} {
   lappend starts [[$block findInst u_tile[expr {$c / 2}]] findITerm "scan_out\[[expr {2 * ($c % 2) + 1}]\]"]
   lappend tile_lengths [expr {2 * $tile_chain}]
 }
+lappend starts [[$block findInst u_tile3] findITerm "scan_out\[0\]"]
+lappend tile_lengths [expr {3 * $tile_chain}]
 lappend starts [[$block findInst u_tile3] findITerm "scan_out\[3\]"]
-lappend tile_lengths [expr {4 * $tile_chain}]
+lappend tile_lengths [expr {3 * $tile_chain}]
 set start_points {}
 foreach iterm $starts {
   lassign [$iterm getAvgXY] found x y
@@ -125,8 +128,9 @@ foreach iterm $starts {
 }
 
 # shares of the clock chains
-# Each spine flop in turn goes to the shortest clock chain, so chain 6, which
-# already holds four tile chains, takes spine flops only once the others reach it.
+# Each spine flop in turn goes to the shortest clock chain, so chains 5 and 6,
+# which already hold three tile chains, take spine flops only once the others
+# reach them.
 set shares [lrepeat 7 0]
 set totals $tile_lengths
 set clock_flops 0
