@@ -124,7 +124,7 @@ an APB access to a core register during a core reset          ends with ``apb_ps
 an APB access to a core register when ``presetn`` falls       abandoned on the APB side; a write already sent to the core may or
                                                               may not take effect
 a counter read in the cycle of its increment                  the read returns the count without that increment; the count is
-                                                              sampled one clk cycle before the register file takes it
+                                                              sampled two clk cycles before the register file takes it
 COUNTER_CLEAR and an increment in one cycle                   the counter becomes 0
 ============================================================ ===================================================================
 

@@ -66,25 +66,42 @@ module ebs_counters
     end
   end
 
-  // read port, registered beside the counters
-  // The register file holds the selects for several cycles before it takes the
-  // value, so the registered count is always that of the selected counter,
-  // one cycle old. The register keeps the wide read multiplexer among the
-  // counters, so only its 32 bits travel to the register file.
-  logic [31:0] selected;
+  // read port, registered beside the counters on each side of the hub
+  // The ports of tiles 0 and 2 (0, 1, 4 and 5) have their counters west of
+  // the vertical arm, and those of tiles 1 and 3 east of it. Each side selects
+  // among its own counters and registers the count beside them, so only 32
+  // bits of each side travel on to the read register, which picks the side.
+  // The register file holds the selects for at least three cycles before it
+  // takes the value, so both stages hold the selected counter by then.
+  logic [1:0][31:0] side_data;
 
-  always_comb begin
-    selected = '0;
-    if (read_counter < 3'd6) begin
-      selected = counts[read_port][read_counter];
+  for (genvar side = 0; side < 2; side++) begin : gen_side
+    logic [31:0] selected;
+    logic [31:0] data;
+
+    always_comb begin
+      selected = '0;
+      if (read_counter < 3'd6) begin
+        selected = counts[{read_port[2], 1'(side), read_port[0]}][read_counter];
+      end
     end
+
+    always_ff @(posedge clk or negedge rst_n[2 * side]) begin
+      if (!rst_n[2 * side]) begin
+        data <= '0;
+      end else begin
+        data <= selected;
+      end
+    end
+
+    assign side_data[side] = data;
   end
 
   always_ff @(posedge clk or negedge rst_n[0]) begin
     if (!rst_n[0]) begin
       read_data <= '0;
     end else begin
-      read_data <= selected;
+      read_data <= side_data[read_port[1]];
     end
   end
 

@@ -67,8 +67,18 @@ export HUB_CENTRE_INSTANCES =
 export HUB_CLEAR = 60
 export HUB_CLEAR_ADJUSTMENT = 0.0
 export SPINE_WEST_INSTANCES = u_apb_regs u_assign u_reset u_control_reset
-export SPINE_WEST_LENGTH = 450
-export SPINE_INSTANCES = u_counters gen_counter_reset
+# The west end holds about 15,000 um2 of cells; 250 um of the arm keep it under 40% and leave the rest of
+# the west half to the counters of the four western ports.
+export SPINE_WEST_LENGTH = 250
+# Ports 0, 1, 4 and 5 have their tiles west of the vertical arm and ports 2, 3, 6 and 7 east of it; the
+# read stage of each side stands with that side's counters, and the read register on the west side.
+export SPINE_INSTANCES = u_counters.gen_port[0]:outer_west gen_counter_reset[0]:outer_west u_counters.gen_port[1]:outer_west \
+  gen_counter_reset[1]:outer_west u_counters.gen_port[2]:outer_east gen_counter_reset[2]:outer_east \
+  u_counters.gen_port[3]:outer_east gen_counter_reset[3]:outer_east u_counters.gen_port[4]:outer_west \
+  gen_counter_reset[4]:outer_west u_counters.gen_port[5]:outer_west gen_counter_reset[5]:outer_west \
+  u_counters.gen_port[6]:outer_east gen_counter_reset[6]:outer_east u_counters.gen_port[7]:outer_east \
+  gen_counter_reset[7]:outer_east u_counters.gen_side[0]:outer_west \
+  u_counters.gen_side[1]:outer_east u_counters:outer_west
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl
 export PORT_BUFFER = sg13g2_buf_2

@@ -34,9 +34,8 @@ set arm_boxes(clear) [list \
   [list $arm_west [expr { $arm_south - $clear }] $arm_east $arm_south] \
   [list $arm_west $arm_north $arm_east [expr { $arm_north + $clear }]]]
 set west_end [expr { [$core xMin] + [ord::microns_to_dbu $::env(SPINE_WEST_LENGTH)] }]
-set arm_boxes(outer) [list \
-  [list $west_end $arm_south [expr { $centre_x - $radius }] $arm_north] \
-  [list [expr { $centre_x + $radius }] $arm_south [$core xMax] $arm_north]]
+set arm_boxes(outer_west) [list [list $west_end $arm_south [expr { $centre_x - $radius }] $arm_north]]
+set arm_boxes(outer_east) [list [list [expr { $centre_x + $radius }] $arm_south [$core xMax] $arm_north]]
 set arm_boxes(west) [list [list [$core xMin] $arm_south $west_end $arm_north]]
 
 # Synthesis names only the registers, so the logic in front of them is found by walking back from their
@@ -44,7 +43,16 @@ set arm_boxes(west) [list [list [$core xMin] $arm_south $west_end $arm_north]]
 # left out, because their buffers serve the whole spine. Database names escape the brackets of flattened
 # arrays, so an instance name may be followed by a backslash.
 proc starts { block instance claimed } {
-  set pattern "^${instance}"
+  set pattern ^
+  foreach char [split $instance ""] {
+    if { $char in {[ ]} } {
+      append pattern "\\\\?\\" $char
+    } elseif { $char eq "." } {
+      append pattern {\.}
+    } else {
+      append pattern $char
+    }
+  }
   append pattern {[./\\[]}
   set found {}
   foreach inst [$block getInsts] {
@@ -124,7 +132,7 @@ proc facing_arm { members arm_south arm_north margin } {
 
 set claimed {}
 set margin [ord::microns_to_dbu 5.0]
-set parts {centre horizontal_west horizontal_east vertical_south vertical_north both outer west}
+set parts {centre horizontal_west horizontal_east vertical_south vertical_north both outer_west outer_east west}
 foreach part $parts {
   set held($part) {}
 }
@@ -208,12 +216,19 @@ foreach instance $::env(SPINE_WEST_INSTANCES) {
   }
   lappend held(west) {*}$members
 }
-foreach instance $::env(SPINE_INSTANCES) {
+# Each entry of SPINE_INSTANCES names the part of the horizontal arm that holds it: outer_west or outer_east
+# beyond the hub, or west beside the pins. A port's counters and their reset branch stand on its tile's
+# side, so that no reset branch spans the hub.
+foreach entry $::env(SPINE_INSTANCES) {
+  lassign [split $entry :] instance part
+  if { $part ni {outer_west outer_east west} } {
+    utl::error FLW 834 "SPINE_INSTANCES entry $entry names no part of the arm"
+  }
   set members [cone $block $instance $claimed]
   foreach inst $members {
     dict set claimed $inst $instance
   }
-  lappend held(outer) {*}$members
+  lappend held($part) {*}$members
 }
 
 # A crossbar that faces both arms shares them with the other crossbar, since regions cannot overlap.
