@@ -1,8 +1,8 @@
 # antenna diodes at the tiles
 # The tile's abstract carries no antenna values, so a net that crosses its edge can break the antenna rule
 # in the assembled layout while the router's own check passes. Each tile input gets a diode beside its pin,
-# and each gate that a tile output drives gets one beside it. Nets that join a tile pin straight to a port
-# cross only the die margin, which holds no rows, and get none.
+# and each gate that a tile output drives gets one beside it. The nets between a tile pin and its port
+# buffer in the band, a few microns long, carry far too little metal to break the rule, and get none.
 # The diodes come after the global route, so that the first route judges the hub without them; the routes
 # of the nets that they join, and of the cells that legalizing moves, are then updated.
 # The update accepts the few gcells that the global route left over capacity, which the detailed router
@@ -18,6 +18,10 @@ foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
       continue
     }
     if { [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set span [$net getTermBBox]
+    if { [$span dx] + [$span dy] < [ord::microns_to_dbu 40.0] } {
       continue
     }
     if { [$iterm isInputSignal] } {

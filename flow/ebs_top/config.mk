@@ -33,6 +33,9 @@ export SPINE_ARM_WIDTH = 165
 export SPINE_HORIZONTAL_ARM_WIDTH = 162
 export SPINE_ARM_LIMIT = 166
 export DIE_MARGIN = 10
+# Three rows between the die edge and each row of tiles hold the chip-side port buffers; the tiles' halo
+# cuts the row beside them, so the buffers take the middle row.
+export PORT_BAND_ROWS = 3
 export DIE_AREA_LIMIT = 7.0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
@@ -43,6 +46,7 @@ export ROUTE_ADJUST_UPPER = 0.1
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/tiles.tcl
 # A narrow halo keeps the spine's cells clear of the tile pins along the tile edges.
 export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
 # scan flops go in before the grid is built, whose global connections then reach them
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl

@@ -25,16 +25,17 @@ set margin_x [snap_up $::env(DIE_MARGIN) $site_width]
 set margin_y [snap_up $::env(DIE_MARGIN) $row_height]
 set arm_x [snap_up $::env(SPINE_ARM_WIDTH) $site_width]
 set arm_y [snap_up $::env(SPINE_HORIZONTAL_ARM_WIDTH) $row_height]
+set band_y [expr { $::env(PORT_BAND_ROWS) * $row_height }]
 if { $arm_x > $::env(SPINE_ARM_LIMIT) || $arm_y > $::env(SPINE_ARM_LIMIT) } {
   utl::error FLW 802 "spine arms of $arm_x x $arm_y um exceed $::env(SPINE_ARM_LIMIT) um"
 }
 
 # die and core
 set die_width [expr { 2 * $tile_width + $arm_x + 2 * $margin_x }]
-set die_height [expr { 2 * $tile_height + $arm_y + 2 * $margin_y }]
-puts [format "die %.2f x %.2f um (%.3f mm2), tiles %.2f x %.2f um, arms %.2f and %.2f um" \
+set die_height [expr { 2 * $tile_height + $arm_y + 2 * $margin_y + 2 * $band_y }]
+puts [format "die %.2f x %.2f um (%.3f mm2), tiles %.2f x %.2f um, arms %.2f and %.2f um, port bands %.2f um" \
   $die_width $die_height [expr { $die_width * $die_height / 1e6 }] \
-  $tile_width $tile_height $arm_x $arm_y]
+  $tile_width $tile_height $arm_x $arm_y $band_y]
 # The die follows the tile, so a tile that outgrows its share only warns here; the area against the
 # specification's limit is a listed miss, not a reason to stop the floorplan.
 set die_area_mm2 [expr { $die_width * $die_height / 1e6 }]

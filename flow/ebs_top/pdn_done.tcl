@@ -9,3 +9,5 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   }
 }
 puts "grid: released $released keep-outs over the tiles"
+
+source [file join [file dirname [info script]] port_buffers.tcl]

@@ -15,9 +15,40 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# port bands kept for their buffers
+# A spine cell that legalizing or repair put in a band would stand far from its nets, as a reset
+# synchronizer once did, 1,500 um from its tap, so the bands stay blocked to the end, all but the sites
+# of the port buffers themselves, which must lie outside any blockage.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band [expr { $::env(PORT_BAND_ROWS) * $row_height }]
+foreach y [list [$core yMin] [expr { [$core yMax] - $band }]] {
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$inst getPlacementStatus] eq "FIRM" && [$box yMin] >= $y && [$box yMax] <= $y + $band } {
+      dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  for {set level $y} {$level < $y + $band} {incr level $row_height} {
+    set left [$core xMin]
+    set taken [expr { [dict exists $spans $level] ? [lsort -integer -index 0 [dict get $spans $level]] : {} }]
+    foreach span $taken {
+      lassign $span start end
+      if { $start > $left } {
+        odb::dbBlockage_create $block $left $level $start [expr { $level + $row_height }]
+      }
+      set left [expr { max($left, $end) }]
+    }
+    if { $left < [$core xMax] } {
+      odb::dbBlockage_create $block $left $level [$core xMax] [expr { $level + $row_height }]
+    }
+  }
+}
+
 # west edge port buffers
-# The rx and tx ports are wired straight to their tile pins across the die margin, which holds no rows, so
-# only the ports on the west edge get a buffer of their own, beside the pin.
+# The rx and tx ports have theirs in the port bands since the floorplan; the ports on the west edge get a
+# buffer of their own here, beside the pin.
 set count 0
 # The scan outputs already have the buffers that close their chains.
 foreach port [get_ports {trig_* apb_* rst_n presetn scan_en scan_in* test_mode}] {

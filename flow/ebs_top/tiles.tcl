@@ -1,8 +1,11 @@
 # tiles in a 2x2 around the spine
+# The rows of the port bands lie between the core's north and south edges and the tiles.
 # Each orientation turns the tile's local east and south edges towards the arms, so the corner that every
 # placement shares with the spine is the tile's local south-east corner.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band [expr { $::env(PORT_BAND_ROWS) * $row_height }]
 set placements {
   u_tile0 R0 west north
   u_tile1 MY east north
@@ -21,9 +24,9 @@ foreach {name orient side_x side_y} $placements {
     set x [expr { [$core xMax] - [$master getWidth] }]
   }
   if { $side_y eq "south" } {
-    set y [$core yMin]
+    set y [expr { [$core yMin] + $band }]
   } else {
-    set y [expr { [$core yMax] - [$master getHeight] }]
+    set y [expr { [$core yMax] - [$master getHeight] - $band }]
   }
   $inst setOrient $orient
   $inst setLocation $x $y

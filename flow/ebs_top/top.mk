@@ -47,7 +47,7 @@ top_def = ODB_FILE=$(1) DEF_FILE=$(1).def $(PNR_EXE) -exit -no_init $(FLOW_HOME)
 
 $(TOP_WORK)/stamps/floorplan.sum: $(TOP_NETLIST) FORCE
 	$(call stamp,$(TOP_SETTINGS),$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) \
-	  $(call TOP_HOOKS,config.mk floorplan.tcl tracks.tcl fastroute.tcl tiles.tcl pins.tcl pdn.tcl pdn_done.tcl scan_swap.tcl))
+	  $(call TOP_HOOKS,config.mk floorplan.tcl tracks.tcl fastroute.tcl tiles.tcl pins.tcl pdn.tcl pdn_done.tcl port_buffers.tcl rows.tcl scan_swap.tcl))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/stamps/floorplan.sum
 	mkdir -p $(TOP_RESULTS)
