@@ -58,3 +58,23 @@ foreach corner $::env(CORNERS) {
       [expr { $pin_arrival + $insertion }] $insertion [expr { $mean - $pin_arrival - $insertion }]]
   }
 }
+
+# hold buffers
+# Hold repair inserts delay cells, and names some of its buffers holdN; their share is taken of the
+# standard cells' area, without fill, decap, tap and end cells.
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { ![string match CORE* [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP} ||
+       [regexp {fill|decap} [$master getName]] } {
+    continue
+  }
+  set area [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  set cell_area [expr { $cell_area + $area }]
+  if { [regexp {^sg13g2_dlygate} [$master getName]] || [regexp {(^|/)hold[0-9]+$} [$inst getName]] } {
+    set hold_area [expr { $hold_area + $area }]
+  }
+}
+puts [format "htree: hold buffers %.2f%% of cell area (%.0f of %.0f um2)" [expr { 100.0 * $hold_area / $cell_area }] \
+  $hold_area $cell_area]
