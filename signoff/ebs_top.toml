@@ -72,8 +72,8 @@ reason = "the APB domain's copy of the core reset is released through a pclk syn
 [[crossing]]
 scheme = "other"
 from = ["u_apb_regs.hold_address"]
-to = ["u_counters.gen_side"]
-reason = "the counters' read stage of each side samples the held address every cycle; the register file takes the read register's value only after the request has passed its synchronizer, at least three cycles after the address last changed, so a capture that the change upset has left both stages by then; the bench checks every counter read"
+to = ["u_counters.gen_side*", "u_counters.read_data"]
+reason = "the counters' read stages, each side's register and the read register that picks the side by a held address bit, sample the held address every cycle; the register file takes the read register's value only after the request has passed its synchronizer, at least three cycles after the address last changed, so a capture that the change upset has left both stages by then; the bench checks every counter read"
 
 [[crossing]]
 scheme = "qualified"

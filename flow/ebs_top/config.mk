@@ -87,6 +87,12 @@ export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl
 export PORT_BUFFER = sg13g2_buf_2
 export PLACE_DENSITY = 0.50
+# Capacitance keeps 30% in hand at placement and global route: the tile outputs drive about 1.2 mm across
+# the hub to eight multiplexers, and sign-off's extraction reads such a net about 10% over the flow's own,
+# which took one to 307.9 fF against 300 with 20% in hand, where the routed repair could no longer win a
+# round.
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 20
 # Timing-driven global placement buffers nets while the regions still close the arms, and those buffers can
 # only land in the free ends of the vertical arm, far from their nets. The top's paths have room for setup,
 # so global placement goes by wire length alone.
@@ -111,9 +117,10 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # global route
-# The first routes judge the hub's congestion on the placement as it stands, before any repair moves it, and
-# their database is kept where overflow remains, so that the crowded places can be looked at.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Limits and timing are repaired once more on the global routes, whose wires are nearer the routed ones
+# than placement's estimate: the tile outputs that cross the hub read 10% more capacitance at sign-off
+# than the routed repair's own extraction, so they need the margins while buffers can still be placed.
+export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/taps.tcl
 

@@ -191,7 +191,22 @@ while { 1 } {
     lappend assignment $iterm $tap
   }
   set fewest [lindex [lsort -stride 2 -index 1 -integer $counts] 0]
-  if { [dict get $counts $fewest] >= $::env(HTREE_SPINE_MIN_SINKS) || [llength $candidates] == 1 } {
+  # Each half branch drives its two leaves and one chain a tap, within the library's fanout of 8.
+  set crowded {}
+  foreach half {west east} {
+    set members [lmap tap $candidates {
+      lassign $tap name x row
+      expr { ($x < $centre_x || ($x == $centre_x && $row == $north_row)) == ($half eq "west") ? $name : [continue] }
+    }]
+    if { [llength $members] > 6 } {
+      set crowded [lindex [lsort -stride 2 -index 1 -integer [dict filter $counts script {name count} {
+        expr { $name in $members }
+      }]] 0]
+    }
+  }
+  if { $crowded ne "" } {
+    set fewest $crowded
+  } elseif { [dict get $counts $fewest] >= $::env(HTREE_SPINE_MIN_SINKS) || [llength $candidates] == 1 } {
     break
   }
   set candidates [lsearch -all -inline -not -index 0 $candidates $fewest]

@@ -81,6 +81,11 @@ foreach bterm [$block getBTerms] {
   }
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
+
+  # The tile's own budget holds at its pin, where the tile buffers the port again, so repair adds no cell
+  # between the band buffer and the tile: a hold buffer there cost a tx_ready input 0.32 ns of setup.
+  $net setDoNotTouch 1
+  $inner setDoNotTouch 1
 }
 global_connect
 puts "port buffers: $inputs inputs and $outputs outputs in the bands at the north and south edges"
