@@ -44,6 +44,8 @@ foreach quadrant {nw ne sw se} {
   }
 }
 namespace eval balance {}
+# On the global routes, the second pass only moves chain stages and feeds; new feeds need the tree builder.
+set ::balance::routed [expr { [info exists ::balance_on_routes] && $::balance_on_routes }]
 set ::balance::target [expr { [mean $tile_pins] + $tile_insertion }]
 
 # groups
@@ -292,7 +294,7 @@ for {set round 1} {$round <= 8} {incr round} {
     }
   }
   dict for {feed arrivals} $feed_arrivals {
-    set tap [dict get $feed_sources $feed]
+    regexp {^(htree_spine_[ns][0-9]+)_gate[0-9]+$} $feed -> tap
     lassign [dict get $chains $tap] stage arrivals_of_chain
     set chain [chain_of $tap]
     set source [[[$block findInst ${feed}_buffer] findITerm A] getNet]
@@ -312,7 +314,7 @@ for {set round 1} {$round <= 8} {incr round} {
   set new_feeds {}
   dict for {group arrivals} $groups {
     lassign $group tap gate feed
-    if { $gate eq "" || $feed ne "" } {
+    if { $gate eq "" || $feed ne "" || $::balance::routed } {
       continue
     }
     lassign [dict get $chains $tap] stage arrivals_of_chain
@@ -355,7 +357,7 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
   detailed_placement
-  estimate_parasitics -placement
+  estimate_parasitics [expr { $::balance::routed ? "-global_routing" : "-placement" }]
 }
 
 set after [measure_groups]

@@ -122,7 +122,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # than the routed repair's own extraction, so they need the margins while buffers can still be placed.
 export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -allow_congestion -verbose
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/taps.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/routes_balance.tcl
 
 # detailed route
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl

@@ -73,7 +73,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/stamps/cts.sum
 	$(call top_def,$@)
 
 $(TOP_WORK)/stamps/grt.sum: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/4_cts.odb $(call TOP_HOOKS,config.mk fastroute.tcl taps.tcl))
+	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/4_cts.odb $(call TOP_HOOKS,config.mk fastroute.tcl routes_balance.tcl balance.tcl taps.tcl))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/stamps/grt.sum
 	$(TOP_FLOW) do-grt
