@@ -18,7 +18,9 @@ reference = $(SYNTHESIS_EXE) ref --top $(1) -o $(2) --findings $(2).findings \
 
 # place and route: laypnr takes OpenROAD's command line and the stock flow's scripts
 PNR_EXE ?= $(shell command -v laypnr)
-FLOW_THREADS ?= 8
+# Placement, the tree and routing repeat exactly only at one thread count, so it is fixed here and in
+# each stage's content stamp.
+FLOW_THREADS := 8
 
 # simulation: poppy, four-state; sim FILELIST, TOP, SEED
 SIMULATOR_EXE ?= $(shell command -v poppy)
