@@ -138,6 +138,7 @@ TOP_SYNTH_CMD = $(call synthesize,ebs_top,$(dir $(TOP_NETLIST)),$(TOP_RTL),$(TOP
 TOP_WORK = $(BUILD)/ebs_top
 TILE_VIEW_DIR := $(TILE)/views
 TILE_VIEWS = $(TILE_VIEW_DIR)
+TILE_GDS = $(TILE_RESULTS)/6_final.gds
 -include $(ROOT)/flow/ebs_top/top.mk
 
 synth-top:
@@ -221,8 +222,8 @@ CHECK_LISTED := ^FAIL (outline|die)
 
 ci:
 	scripts/selftest.sh
-	signoff run signoff/ebs_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tile
-	signoff run signoff/ebs_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+	signoff run signoff/ebs_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile
+	signoff run signoff/ebs_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	$(MAKE) tile-route
 	$(MAKE) tile-check > $(BUILD)/tile_check.log 2>&1 || true
 	cat $(BUILD)/tile_check.log
@@ -237,14 +238,20 @@ ci:
 	$(MAKE) equiv-tile equiv-top
 	signoff run signoff/ebs_top.toml --early $(TOP_RESULTS)/3_place.odb.def --out $(BUILD)/signoff/ci_top_early
 
-# sign-off from a clean build of every level
+# sign-off from a clean build of every level, then the project's own checks
+# The build folder is emptied, not removed, since it may be a link to another
+# disk. Both sign-off runs and every check run, and the target fails if any
+# of them failed.
 signoff:
-	rm -rf $(BUILD)
+	mkdir -p $(BUILD) && find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 	$(MAKE) tile-final
 	$(MAKE) views
-	$(if $(wildcard $(ROOT)/flow/ebs_top/top.mk),$(MAKE) top-final,@echo "signoff: the top has no flow yet"; exit 1)
-	signoff run signoff/ebs_tile.toml
-	signoff run signoff/ebs_top.toml
+	$(MAKE) top-final
+	status=0; \
+	signoff run signoff/ebs_tile.toml --out $(TILE_SIGNOFF_RUN) || status=1; \
+	signoff run signoff/ebs_top.toml --out $(TOP_SIGNOFF_RUN) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # tile views
 # Each corner's timing view is written in a session of its own, fast first,

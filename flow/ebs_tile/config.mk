@@ -67,6 +67,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # place
+# The placer's seed is fixed at its default (see the router's below).
+export GLOBAL_PLACEMENT_ARGS = -random_seed 1
 export PLACE_DENSITY = 0.70
 # Timing-driven placement rebuffers the reset net as a chain along the port
 # registers, which stand in rows at the edges; repair_design builds its tree.
@@ -106,4 +108,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # detailed route
+# The router's seed is fixed at its default, as is the placer's; with them and the thread count fixed, a
+# rebuild repeats the layout of record.
+export OR_SEED = 0
 export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW)/routed_repair.tcl

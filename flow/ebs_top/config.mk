@@ -86,6 +86,8 @@ export SPINE_INSTANCES = u_counters.gen_port[0]:outer_west gen_counter_reset[0]:
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl
 export PORT_BUFFER = sg13g2_buf_2
+# The placer's seed is fixed at its default (see the router's below).
+export GLOBAL_PLACEMENT_ARGS = -random_seed 1
 export PLACE_DENSITY = 0.50
 # Capacitance keeps 30% in hand at placement and global route: the tile outputs drive about 1.2 mm across
 # the hub to eight multiplexers, and sign-off's extraction reads such a net about 10% over the flow's own,
@@ -125,5 +127,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/routes_balance.tcl
 
 # detailed route
+# The router's seed is fixed at its default, as is the placer's; with them and the thread count fixed, a
+# rebuild repeats the layout of record.
+export OR_SEED = 0
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/routed_repair.tcl
