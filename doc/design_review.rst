@@ -104,3 +104,40 @@ V5    the top's reset, a single net from the core synchronizer to every   major 
 V6    hub registers stood on the far side of the centre from the tile     major    each crossbar held on the side of the pins that its registers    global route of the top (runs/)
       pins that they drive, which doubled the wires across the centre              drive, and the centre kept clear of cells
 ===== =================================================================== ======== ================================================================ ===================================================
+
+Closure review
+--------------
+
+The changes made for closure (the port bands, the counters by side with
+their read stage, the top's scan chain plan and the spine's clock balancing)
+were reviewed in the same way, by a reviewer given only the requirements and
+the changed specification. The three outline attempts changed neither the
+ingress buffering nor the arms of record.
+
+===== =================================================================== ======== ================================================================ ===================================================
+id    failing case                                                        severity fix or reason for none                                           covered by
+===== =================================================================== ======== ================================================================ ===================================================
+C1    the spine target is the tile pin plus the first max_clock_tree_path major    none: with this target the measured skew and hold meet their     run top-route-closure: flat core skew 0.551 ns;
+      entry, the tile's latest register at the smallest slew, not the              limits                                                           sign-off port skew 0.032 ns, hold +0.075 ns
+      mean port-register arrival, so the spine lands late and the tree
+      spread budget is spent
+C2    the tile budget gave the tile the whole chip-side budget, with no   major    the band leg is stated in the tile budget with its measured      sign-off slack of the top through the band buffers
+      share for the band buffer and its wire                                       delay (0.12 ns); the tile's slack on those paths covers it       and the tile's views (run top-route-closure: +0.436
+                                                                                                                                                    ns on ``tx5_ready``)
+C3    the band rows had no stated supply feed, so their rails would be    major    none needed: the spine's TopMetal1 straps run over the bands,    sign-off grid and ir (run top-route-closure: worst
+      fed only at the vertical arm                                                 which lie outside the tiles; the grid paragraph now says so      drop 0.71% of 1.5%, at a band buffer)
+C4    the share figures ignored the bands, and no attempt cut the 36% of  major    the Area paragraph gives the share with the bands and states the records of the three attempts; signoff/pending
+      cell area that 62% at the share needs                                        miss as arithmetic; latch storage is excluded by full scan
+C5    the Floorplan section gave a 2.63 mm die and a 10 um margin while   minor    one set of die figures, with the margins snapped to the site and the specification, Floorplan
+      the Area paragraph gave 2961.60 x 2982.42 um                                 row grid
+C6    with the counters beside their tiles an ``ev_*`` hop is 0.1 to 0.5  minor    none in the plan: hold repair at the top pads a short hop,       sign-off hold of the top (run top-route-closure)
+      mm, short of the 0.30 ns minimum delay that the tile budget assumes          within the hold share
+C7    tile chain joins at the top are plain wires, shorter than the 0.60  minor    none in the plan: shift-mode hold is repaired at the top         sign-off hold in shift mode; scan shift simulation
+      ns that the scan ports' minimum delays assume
+C8    a counter read "in the cycle of its increment" cannot be observed   minor    none: the interface gives the two-cycle sampling, and the bench  bench counter checks after each drain
+      at the pins, and two cycles of increments are now missed                     compares counters after traffic has drained
+C9    the hold cost of the uncommon clock under OCV is 0.35 ns, not 0.18  minor    none in the design: flat hold is measured                        ``scripts/flat_timing.tcl`` (boundary hold)
+      ns, since both sides derate
+C10   the tile budget still times ``rst_n`` from the west arm over 2 mm,  minor    none: the budget is looser than the path, so it holds            sign-off slack and hold of both levels
+      while each tile has its own reset branch beside it
+===== =================================================================== ======== ================================================================ ===================================================

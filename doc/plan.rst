@@ -325,6 +325,27 @@ shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz
 Register banks with an enable are clock-gated, and each clock gate's test
 enable is ``scan_en``.
 
+The tile cuts its 7,311 flops into four chains of equal length. The top's
+eight chains take the sixteen tile chains and the spine's flops as below;
+the spine's clk flops fill the shorter chains, and chain 7 holds the pclk
+flops alone. Sixteen tile chains over seven clk chains leave two chains with
+three, so the longest chain cannot be shorter than three tile chains. The
+lengths are those of the scan shift simulation on the routed top (run
+``top-route-closure``).
+
+===== ==================================== ========
+chain tile chains                          flops
+===== ==================================== ========
+0     tile 0 chains 0, 1                   4,196
+1     tile 0 chains 2, 3                   4,197
+2     tile 1 chains 0, 1                   4,196
+3     tile 1 chains 2, 3                   4,196
+4     tile 2 chains 0, 1                   4,195
+5     tile 2 chains 2, 3, tile 3 chain 0   5,483
+6     tile 3 chains 1, 2, 3                5,484
+7     none (pclk flops)                    90
+===== ==================================== ========
+
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 asynchronous at the pins and are released through two-stage synchronizers in
 the spine. The synchronized core reset then feeds sixteen branches
@@ -355,8 +376,13 @@ Floorplan
 ---------
 
 The die is a near-square of about 2.63 x 2.63 mm and never more than 2645.75 um
-a side (7 mm2). The four tiles stand in a 2x2 around a cross-shaped spine with
-a 10 um margin at the die edge. Every wire between the west and east halves
+a side (7 mm2); the die of record is larger (see Area). The four tiles stand
+in a 2x2 around a cross-shaped spine with a 10 um margin at the die edge, on
+the site and row grid 10.08 um at the west and east edges and 11.34 um at the
+north and south edges, and a band of three rows (11.34 um) between the margin
+and each row of tiles on the north and south edges. Each of the 592
+``rx*`` and ``tx*`` ports has a buffer in the middle row of its band, straight
+over the tile pin that it serves, and the bands hold no other cell. Every wire between the west and east halves
 of the die crosses the horizontal arm at the centre, and every wire between
 the north and south halves the vertical arm, and each crossbar alone brings
 368 wires to its crossing. So both arms are as wide as the 166 um limit
@@ -396,9 +422,12 @@ in the vertical arm. Each hub register and its multiplexer stand on the side
 of the centre of the tile pins that they drive, so only the source wires
 cross the centre. The centre square and 60 um of each arm beside it hold no
 cells, so that all their tracks serve the crossing wires. ``ebs_assign``,
-``ebs_apb_regs``, ``ebs_reset`` and the trigger registers sit at the west end
-of the horizontal arm near their pins, and ``ebs_counters`` in the rest of
-the horizontal arm beyond the hub. Tiles route signals on Metal1 to Metal5 and
+``ebs_apb_regs``, ``ebs_reset`` and the trigger registers sit in the west
+250 um of the horizontal arm near their pins. The counters of each port and
+their reset branch stand in the horizontal arm beyond the hub on the side of
+the port's tile (ports 0, 1, 4 and 5 west, 2, 3, 6 and 7 east), and each side
+selects and registers its own counters' count, so only 32 bits of each side
+travel to the read register. Tiles route signals on Metal1 to Metal5 and
 carry their grid on TopMetal1. The top routes signals up to TopMetal1, over
 the tiles between their straps, and carries its grid on TopMetal1 and
 TopMetal2.
@@ -418,10 +447,18 @@ The first placements measured it. The routed tile of run
 1,140,447 um2 of placeable area, 61.4% at the outline of record, 1388.16 x
 1387.26 um, which was derived at 62% from the measured cell area and the
 macros' keep-outs (``flow/ebs_tile/config.mk``). With arms of 165.12 and
-162.54 um the die is 2961.60 x 2959.74 um (8.77 mm2). The tile that fits
-7 mm2 (1237 um) placed at 86% and failed global routing at 91.6% after the
-clock tree (record *Tile: outline at the 7 mm2 share of the die*). So the
-derived outline is the outline of record and the die area is an open miss.
+162.54 um and the port bands the die is 2961.60 x 2982.42 um (8.83 mm2).
+Three attempts at the 7 mm2 share failed global routing: the frozen netlist
+at 1237 um (91.6% after the tree), a netlist with every flop store sized to
+its bound (90.8%) and trimmed keep-outs and channels with the vertical arm
+at what its wires need (90.5%), in the records *Tile: outline at the 7 mm2
+share of the die*, *Tile: area recovery at the 7 mm2 share* and *Tile:
+outline by placeable area*. At the share, without the port bands, a tile may
+hold 452,000 to 467,000 um2 of cells at 62% (about 8,000 um2 less with the
+bands), against about 700,000 um2, so 62% at the share needs a third of the
+cell area gone, and flops are 70% of it; the smallest die whose tile routes
+globally at 62% is about 8.5 mm2. So the derived outline is the
+outline of record and the die area is an open miss.
 Flops are 70% of the tile's cell area: the two 32-word ingress buffers, the
 window tags and the 64-entry assignment table.
 
@@ -429,11 +466,14 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``4e018eb`` (*Register the counters' read port
-beside the counters*), the last change to ``rtl/``, made for the top's
-global route. The reset branches before it came from the top's placed
-timing, and the outline above follows the cell area of the frozen RTL. From
-here on an RTL change needs a reason from a report, a review or a failing
-test.
+beside the counters*), made for the top's global route. The reset branches
+before it came from the top's placed timing, and the outline above follows
+the cell area of the frozen RTL. From here on an RTL change needs a reason
+from a report, a review or a failing test. Two changes to the top's RTL
+followed, neither of which touches the tile: the scan wiring of the chains
+above (the scan report's 7,311-flop chain), and the counters' read stage by
+side (153,306 tracks of global-route overflow at a read multiplexer that
+gathered all 48 counters at one end of the arm).
 
 Clock tree and power grid
 -------------------------
@@ -444,11 +484,17 @@ by the same length, and north and south to the four tile clock pins at the
 midpoints of the tiles' inner edges. Its branches have equal lengths and equal
 buffers, for an arrival spread of 100 ps or less at the taps. The spine's own
 registers hang on taps at even steps along the horizontal arm, which the
-branch drives through a chain of six buffers each. The chain brings the
-spine's registers to the tile pin's arrival plus the tile's insertion delay
-(the first entry of ``max_clock_tree_path`` in the tile's slow view), so port
-registers on both sides of a boundary see about one arrival. The tree report
-of each top run gives the spine registers' mean arrival against that target.
+branch drives through a chain of buffers each, and no half branch drives more
+than six chains. Every spine branch, gated or free, is built to one target
+arrival, the tile pin's arrival plus the tile's insertion delay (the first
+entry of ``max_clock_tree_path`` in the tile's slow view), so port registers
+on both sides of a boundary see one arrival. Once the tree is built, each
+tap's chain is lengthened or shortened from its own registers' mean arrival,
+and each clock gate is fed from the chain stage that brings its registers to
+the target; on the global routes the chains and feeds are set once more from
+the routed estimate. The tree report of each top run gives the tap spread,
+the spine registers' arrivals against the target and the hold buffers'
+share of the top's cell area.
 
 ============================ =========== ======================================
 quantity                     limit       share
@@ -462,7 +508,7 @@ insertion delay              5.1 ns      to any flop
 
 Each tile has Metal1 rails, Metal5 straps over its SRAMs (whose supply pins
 run upright on Metal4) and TopMetal1 straps, which carry its supply pins. The
-top has TopMetal1 straps in the spine and TopMetal2 straps across the die that
+top has TopMetal1 straps in the spine and over the port bands, and TopMetal2 straps across the die that
 join the tiles' TopMetal1 pins, fed at both ends on the west and east edges.
 The static drop limit of 3% (36 mV) is shared out: 1.5% for the top's grid and
 1.5% for the tile's, since their drops add.

@@ -50,3 +50,11 @@ top-grt-radius-500,ebs_top,global route,0.71,0.00,-,283,-,-,top-03-centre-crossi
 top-route-first,ebs_top,detailed route,0.70,0.00,-,634,0,-,top-03-centre-crossing.rst
 tile-route-signoff,ebs_tile,sign-off,0.08,0.00,0.04,-,0,699970,signoff-01-first-full-pass.rst
 top-route-signoff,ebs_top,sign-off,0.07,0.00,0.02,1938,0,365832,signoff-01-first-full-pass.rst
+tile-grt-7mm2-before,ebs_tile,global route,-2.79,-35.50,-,18116,-,691622,tile-09-area-recovery.rst
+tile-grt-7mm2-recovered,ebs_tile,global route,0.15,0.00,-,11118,-,662261,tile-09-area-recovery.rst
+tile-grt-recovered-derived,ebs_tile,global route,-0.07,-0.09,-,3275,-,669597,tile-09-area-recovery.rst
+tile-grt-placeable-share,ebs_tile,global route,-0.58,-40.46,-,7920,-,681497,tile-10-placeable-area.rst
+tile-grt-placeable-smallest,ebs_tile,global route,-0.45,-1.96,-,3873,-,697898,tile-10-placeable-area.rst
+top-grt-read-west,ebs_top,global route,-,-,-,153306,-,-,top-04-closure.rst
+top-grt-read-by-side,ebs_top,global route,-0.22,-,-,205,-,-,top-04-closure.rst
+top-route-closure,ebs_top,sign-off,0.44,0.00,0.08,198,0,369922,top-04-closure.rst

@@ -17,16 +17,16 @@ ebs_tile,wire_length_um,2.18117e+06
 ebs_top,bench_steady_end_ns,67494
 ebs_top,bench_steady_start_ns,28444
 ebs_top,bench_throughput_words_per_cycle,8
-ebs_top,cell_area_um2,365832
-ebs_top,core_area_um2,8.63919e+06
-ebs_top,die_area_um2,8.76557e+06
-ebs_top,excepted_endpoints,6110
+ebs_top,cell_area_um2,369922
+ebs_top,core_area_um2,8.7059e+06
+ebs_top,die_area_um2,8.83274e+06
+ebs_top,excepted_endpoints,6494
 ebs_top,exceptions,26
-ebs_top,hold_slack_ns,0.019225
+ebs_top,hold_slack_ns,0.075428
 ebs_top,max_delays_ns,72.81
 ebs_top,period_ns,7.81
-ebs_top,power_mw,230.699
-ebs_top,setup_slack_ns,0.067806
-ebs_top,synth_cells,14626
-ebs_top,timed_endpoints,19788
-ebs_top,wire_length_um,1.97336e+06
+ebs_top,power_mw,232.256
+ebs_top,setup_slack_ns,0.436298
+ebs_top,synth_cells,14615
+ebs_top,timed_endpoints,20172
+ebs_top,wire_length_um,1.79628e+06
