@@ -58,3 +58,4 @@ tile-grt-placeable-smallest,ebs_tile,global route,-0.45,-1.96,-,3873,-,697898,ti
 top-grt-read-west,ebs_top,global route,-,-,-,153306,-,-,top-04-closure.rst
 top-grt-read-by-side,ebs_top,global route,-0.22,-,-,205,-,-,top-04-closure.rst
 top-route-closure,ebs_top,sign-off,0.44,0.00,0.08,198,0,369922,top-04-closure.rst
+tile-route-closure,ebs_tile,sign-off,0.08,0.00,0.04,-,0,699970,top-04-closure.rst
