@@ -168,7 +168,10 @@ equiv-top: $(TOP_EQUIVALENCE_NETLIST)
 	$(call equivalence,ebs_top,$(TOP_WORK)/equivalence,$(TOP_RTL),ebs_tile,$(SLOW_LIBS),$(TOP_EQUIVALENCE_NETLIST),,clk pclk,scan_out,scan_en=0)
 
 # project checks on the final data of both levels
-# Each check fails on its own; run make -k checks to see every figure.
+# Each check fails on its own; run make -k checks to see every figure. The
+# clock report comes last, since it fails on the listed SRAM advance. At the
+# top the drop solver's TopMetal2 nodes lie up to 4.3 um from the strap's
+# vias at the west edge, so a via node may lie 4.5 um from its via.
 CHECKS := $(BUILD)/checks
 TILE_SIGNOFF_RUN ?= $(BUILD)/signoff/tile_rec
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/top_rec
@@ -194,10 +197,10 @@ checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb
 	python3 scripts/xbar_latency.py --top $(TOP_RESULTS)/6_final.v --tile $(TILE_RESULTS)/6_final.v
 	python3 scripts/hold_share.py --def $(TOP_RESULTS)/6_final.def --level top $(TOP_LEFS)
 	python3 scripts/channels.py --def $(TOP_RESULTS)/6_final.def $(TOP_LEFS)
-	env $(FLAT_INPUTS) $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
 	env $(FLAT_INPUTS) $(PNR_EXE) -no_init -exit scripts/flat_timing.tcl
-	python3 scripts/em_check.py --def $(TOP_SIGNOFF_RUN)/layout/final.def $(TOP_CELL_LEFS) \
+	python3 scripts/em_check.py --def $(TOP_SIGNOFF_RUN)/layout/final.def $(TOP_CELL_LEFS) --via-reach 4.5 \
 	  --current $(TOP_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TOP_SIGNOFF_RUN)/ir/VSS.current.csv
+	env $(FLAT_INPUTS) $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
 
 # protocol models
 model:
