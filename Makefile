@@ -169,7 +169,8 @@ equiv-top: $(TOP_EQUIVALENCE_NETLIST)
 
 # project checks on the final data of both levels
 # Each check fails on its own; run make -k checks to see every figure. The
-# clock report comes last, since it fails on the listed SRAM advance. At the
+# clock report comes last, at the fast corner and then at the slow one, where
+# it fails on the listed SRAM advance. At the
 # top the drop solver's TopMetal2 nodes lie up to 4.3 um from the strap's
 # vias at the west edge, so a via node may lie 4.5 um from its via.
 CHECKS := $(BUILD)/checks
@@ -195,12 +196,13 @@ checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb
 	scripts/xprop_check.sh --out $(CHECKS)/xprop_rtl
 	scripts/xprop_check.sh --out $(CHECKS)/xprop_netlist $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
 	python3 scripts/xbar_latency.py --top $(TOP_RESULTS)/6_final.v --tile $(TILE_RESULTS)/6_final.v
-	python3 scripts/hold_share.py --def $(TOP_RESULTS)/6_final.def --level top $(TOP_LEFS)
+	python3 scripts/hold_share.py --def $(TOP_RESULTS)/6_final.def --level top --tile-def $(TILE_RESULTS)/6_final.def $(TOP_LEFS)
 	python3 scripts/channels.py --def $(TOP_RESULTS)/6_final.def $(TOP_LEFS)
 	env $(FLAT_INPUTS) $(PNR_EXE) -no_init -exit scripts/flat_timing.tcl
 	python3 scripts/em_check.py --def $(TOP_SIGNOFF_RUN)/layout/final.def $(TOP_CELL_LEFS) --via-reach 4.5 \
 	  --current $(TOP_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TOP_SIGNOFF_RUN)/ir/VSS.current.csv
-	env $(FLAT_INPUTS) $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
+	env $(FLAT_INPUTS) CLOCK_CORNER=fast_1p32V_m40C $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
+	env $(FLAT_INPUTS) CLOCK_CORNER=slow_1p08V_125C $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
 
 # protocol models
 model:
@@ -315,8 +317,12 @@ clean:
 	rm -rf $(BUILD)
 
 # scaled copies of the layout pictures for the documents
+# The block's picture is drawn from the assembled GDS, so the SRAMs inside
+# the tiles show as well as the spine.
 .PHONY: doc-pictures
 doc-pictures:
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_VIEW_DIR)/ebs_top.gds $(BUILD)/ebs_block_layout.png --size 700
+	convert $(BUILD)/ebs_block_layout.png -resize 400x400 -strip -colors 64 PNG8:doc/pictures/ebs_block_layout.png
 	convert $(TILE)/pictures/ebs_tile_routed_layout.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_tile_routed.png
 	convert $(TILE)/pictures/ebs_tile_grt_congestion.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_tile_grt_congestion.png
 	convert $(TOP_PICTURES)/ebs_top_routed_layout.png -resize 400x400 -strip -colors 64 PNG8:doc/pictures/ebs_top_layout.png

@@ -16,6 +16,24 @@ set hub_patterns [setting FLAT_HUB {u_spread* u_deliver* u_return*}]
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# port groups of the tile budget; the port numbers are ties at the top, so no path runs through them
+set port_groups [setting FLAT_PORT_GROUPS {
+  xs_xd_in {xs_in* xd_in*}
+  cr_vq_in {cr_in* vq_in*}
+  slot_asg {slot_num* slot_phase* asg_*}
+  cfg_idle {cfg_idle_limit*}
+  port_id {port_id0* port_id1*}
+  xs_xd_out {xs_out* xd_out*}
+  cr_vq_out {cr_out* vq_out*}
+  events {ev_*}
+  rx_in {rx*_valid rx*_data*}
+  rx_throttle {rx*_throttle}
+  tx_out {tx*_valid tx*_data*}
+  tx_ready {tx*_ready}
+  reset {rst_n}
+}]
+set untimed_groups [setting FLAT_UNTIMED_GROUPS {port_id}]
+
 proc spef_of {level corner} {
   set file [setting FLAT_[string toupper $level]_SPEF ""]
   if {$file ne ""} { return $file }
@@ -158,6 +176,26 @@ if {[info exists ::env(FLAT_SESSION)]} {
       }
     }
     puts "FIGURE boundary_checks_$tag $found"
+
+    # worst slack through each port group of each tile, the budget's four placements
+    if {$mode eq "func"} {
+      foreach {group patterns} $::port_groups {
+        foreach tile $tiles {
+          set pins [get_pins -quiet [lmap pattern $patterns { string cat $tile/ $pattern }]]
+          if {![llength $pins]} { fail "no pin of $tile matches $patterns" }
+          foreach delay [expr {[string match slow* $corner] ? {max min} : {min}}] {
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $paths]} {
+              puts "FIGURE port_${check}_ns_${group}_${tile}_$tag none"
+              continue
+            }
+            set worst [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+            puts "FIGURE port_${check}_ns_${group}_${tile}_$tag [format %.3f $worst]"
+          }
+        }
+      }
+    }
     report_checks -path_delay min_max -format end -group_path_count 5
   } error]} {
     fail $error
@@ -187,7 +225,7 @@ foreach mode [setting FLAT_MODES {func shift}] {
     set text [read $stream]
     close $stream
     foreach line [split $text "\n"] {
-      if {[regexp {^(FIGURE|PATH|NOTE|ERROR) } $line]} { puts $line }
+      if {[regexp {^(FIGURE|PATH|NOTE|ERROR) } $line] && ![string match "FIGURE port_*" $line]} { puts $line }
       if {[regexp {^FIGURE (\S+) (\S+)} $line -> name value]} { dict set figures $name $value }
     }
     if {$status} { lappend problems "session $mode $corner failed, see $log" }
@@ -227,6 +265,35 @@ foreach mode [setting FLAT_MODES {func shift}] {
     }
   }
 }
+# table of the port groups
+set table [open $out/port_groups.csv w]
+puts $table "group,tile,setup_slow_ns,hold_slow_ns,hold_fast_ns"
+foreach {group patterns} $port_groups {
+  foreach tile $tiles {
+    set row [list $group $tile]
+    foreach name [list port_setup_ns_${group}_${tile}_func_slow_1p08V_125C port_hold_ns_${group}_${tile}_func_slow_1p08V_125C \
+                       port_hold_ns_${group}_${tile}_func_fast_1p32V_m40C] {
+      if {![dict exists $figures $name]} {
+        lappend problems "$name was not measured"
+        lappend row ""
+        continue
+      }
+      set value [dict get $figures $name]
+      if {$group in $untimed_groups} {
+        if {$value ne "none"} { lappend problems "$name: a path runs through a tied port ($value)" }
+      } elseif {$value eq "none"} {
+        lappend problems "$name: no path through the group"
+      } elseif {$value < 0} {
+        lappend problems "$name $value ns"
+      }
+      lappend row $value
+    }
+    puts $table [join $row ,]
+    puts "PORTS [format {%-12s %-8s %8s %8s %8s} {*}$row]"
+  }
+}
+close $table
+
 foreach problem $problems { puts "ERROR $problem" }
 if {[llength $problems]} {
   puts "FAIL flat_timing: [llength $problems] problems"

@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-USAGE = "hold_share.py --def LAYOUT.def [--lef LEF ...] [--pattern REGEX] [--limit 2.0]"
+USAGE = "hold_share.py --def LAYOUT.def [--tile-def TILE.def [--tiles 4]] [--lef LEF ...] [--pattern REGEX] [--limit 2.0]"
 
 
 class Failure(Exception):
@@ -79,59 +79,76 @@ def main():
     parser.add_argument("--delay-cells", default=r"^sg13g2_dlygate", help="masters counted as hold cells")
     parser.add_argument("--limit", type=float, default=2.0, help="largest share in percent (exclusive)")
     parser.add_argument("--level", default="", help="name printed with the figures")
+    parser.add_argument("--tile-def", help="DEF of the hardened tile, counted as well for the whole block")
+    parser.add_argument("--tiles", type=int, default=4, help="copies of the tile in the block")
     arguments = parser.parse_args()
 
     try:
         macros = read_macros(arguments.lef or default_lefs())
-        components = read_components(arguments.layout)
-        if not components:
-            raise Failure("the DEF holds no component")
         pattern = re.compile(arguments.pattern)
         delay = re.compile(arguments.delay_cells)
-        total = named_area = delay_area = hold_area = 0.0
-        named = delays = hold = cells = 0
-        missing = sorted({master for _, master in components if master not in macros or macros[master]["area"] is None})
-        if missing:
-            raise Failure(f"masters missing from the LEF: {', '.join(missing[:10])}")
-        for name, master in components:
-            macro = macros[master]
-            if not standard_cell(macro, master):
-                continue
-            cells += 1
-            area = macro["area"]
-            total += area
-            by_name = bool(pattern.search(name))
-            by_master = bool(delay.search(master))
-            if by_name:
-                named += 1
-                named_area += area
-            if by_master:
-                delays += 1
-                delay_area += area
-            if by_name or by_master:
-                hold += 1
-                hold_area += area
-        if total <= 0:
-            raise Failure("no standard-cell area found")
+        level = count(arguments.layout, macros, pattern, delay)
+        block = None
+        if arguments.tile_def:
+            tile = count(arguments.tile_def, macros, pattern, delay)
+            block = {key: level[key] + arguments.tiles * tile[key] for key in level}
     except (Failure, OSError, ValueError) as error:
         print(f"ERROR {error}")
         print("FAIL hold_share: could not count")
         return 1
 
-    share = 100.0 * hold_area / total
     prefix = f"{arguments.level}_" if arguments.level else ""
-    print(f"FIGURE {prefix}standard_cells {cells}")
-    print(f"FIGURE {prefix}standard_cell_area_um2 {total:.1f}")
-    print(f"FIGURE {prefix}hold_repair_cells {named}")
-    print(f"FIGURE {prefix}hold_repair_area_um2 {named_area:.1f}")
-    print(f"FIGURE {prefix}delay_cells {delays}")
-    print(f"FIGURE {prefix}delay_cell_area_um2 {delay_area:.1f}")
-    print(f"FIGURE {prefix}hold_cells {hold}")
-    print(f"FIGURE {prefix}hold_cell_area_um2 {hold_area:.1f}")
+    verdict = report(prefix, level, arguments.limit)
+    if block:
+        verdict = report(f"block_{arguments.tiles}_tiles_", block, arguments.limit) and verdict
+    return 0 if verdict else 1
+
+
+def count(path, macros, pattern, delay):
+    components = read_components(path)
+    if not components:
+        raise Failure(f"{path} holds no component")
+    missing = sorted({master for _, master in components if master not in macros or macros[master]["area"] is None})
+    if missing:
+        raise Failure(f"masters missing from the LEF: {', '.join(missing[:10])}")
+    figures = dict.fromkeys(("cells", "area", "named", "named_area", "delays", "delay_area", "hold", "hold_area"), 0)
+    for name, master in components:
+        macro = macros[master]
+        if not standard_cell(macro, master):
+            continue
+        area = macro["area"]
+        figures["cells"] += 1
+        figures["area"] += area
+        by_name = bool(pattern.search(name))
+        by_master = bool(delay.search(master))
+        if by_name:
+            figures["named"] += 1
+            figures["named_area"] += area
+        if by_master:
+            figures["delays"] += 1
+            figures["delay_area"] += area
+        if by_name or by_master:
+            figures["hold"] += 1
+            figures["hold_area"] += area
+    if figures["area"] <= 0:
+        raise Failure(f"no standard-cell area found in {path}")
+    return figures
+
+
+def report(prefix, figures, limit):
+    share = 100.0 * figures["hold_area"] / figures["area"]
+    print(f"FIGURE {prefix}standard_cells {figures['cells']}")
+    print(f"FIGURE {prefix}standard_cell_area_um2 {figures['area']:.1f}")
+    print(f"FIGURE {prefix}hold_repair_cells {figures['named']}")
+    print(f"FIGURE {prefix}hold_repair_area_um2 {figures['named_area']:.1f}")
+    print(f"FIGURE {prefix}delay_cells {figures['delays']}")
+    print(f"FIGURE {prefix}delay_cell_area_um2 {figures['delay_area']:.1f}")
+    print(f"FIGURE {prefix}hold_cells {figures['hold']}")
+    print(f"FIGURE {prefix}hold_cell_area_um2 {figures['hold_area']:.1f}")
     print(f"FIGURE {prefix}hold_share_pct {share:.3f}")
-    verdict = "PASS" if share < arguments.limit else "FAIL"
-    print(f"{verdict} hold_share: {share:.3f}% of standard-cell area, under {arguments.limit}%")
-    return 0 if verdict == "PASS" else 1
+    passed = share < limit
+    print(f"{'PASS' if passed else 'FAIL'} hold_share: {prefix.rstrip('_') or 'level'} {share:.3f}% of standard-cell area, under {limit}%")
+    return passed
 
 
 if __name__ == "__main__":
