@@ -1,5 +1,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= $(ROOT)/build
+VIEWS := $(BUILD)/views
+VIEW_SPEFS = $(foreach level,ebs_tile ebs_top,$(foreach corner,rcmax rcnom rcmin,$(VIEWS)/$(level)/$(level)_$(corner).spef))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -178,8 +180,8 @@ TILE_SIGNOFF_RUN ?= $(BUILD)/signoff/tile_rec
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/top_rec
 TOP_LEFS = $(foreach lef,$(LEFS) $(TILE_LEF),--lef $(lef))
 TOP_CELL_LEFS = $(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef) $(TILE_LEF),--cell-lef $(lef))
-FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef FLAT_OUT=$(CHECKS)/flat
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(CHECKS)/parasitics/ebs_top \
+  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_PARASITICS=$(CHECKS)/parasitics/ebs_tile FLAT_OUT=$(CHECKS)/flat
 
 .PHONY: checks checks-tile checks-top
 checks: checks-tile checks-top
@@ -191,7 +193,10 @@ checks-tile: $(TILE_RESULTS)/6_final.odb
 	python3 scripts/em_check.py --def $(TILE_SIGNOFF_RUN)/layout/final.def \
 	  --current $(TILE_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TILE_SIGNOFF_RUN)/ir/VSS.current.csv
 
-checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb
+checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
+	for level in ebs_tile ebs_top; do mkdir -p $(CHECKS)/parasitics/$$level && \
+	  ln -sf $(VIEWS)/$$level/$${level}_rcmax.spef $(CHECKS)/parasitics/$$level/slow_1p08V_125C.spef && \
+	  ln -sf $(VIEWS)/$$level/$${level}_rcmin.spef $(CHECKS)/parasitics/$$level/fast_1p32V_m40C.spef || exit 1; done
 	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
 	scripts/xprop_check.sh --out $(CHECKS)/xprop_rtl
 	scripts/xprop_check.sh --out $(CHECKS)/xprop_netlist $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
@@ -250,7 +255,7 @@ ci:
 signoff:
 	mkdir -p $(BUILD) && find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 	$(MAKE) tile-final
-	$(MAKE) views
+	$(MAKE) views RUN_NAME=$(RUN_NAME)
 	$(MAKE) top-final
 	status=0; \
 	signoff run signoff/ebs_tile.toml --out $(TILE_SIGNOFF_RUN) || status=1; \
@@ -303,15 +308,49 @@ $(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb
 	done
 	mv $(TOP_RESULTS)/ebs_top_fast.lib $(TOP_RESULTS)/ebs_top_typ.lib $(TOP_RESULTS)/ebs_top_slow.lib $(TOP_RESULTS)/ebs_top.lef $(TOP_VIEW_DIR)/
 
-# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF by
+# extraction corner and the SDC of each mode, each text view headed with the
+# commit and the run
 # ebs_top.gds is the assembled block; ebs_top_spine.gds holds the top level's own
 # layout, with each tile an empty cell.
-views: $(TILE_VIEW_FILES) $(TILE_RESULTS)/6_final.odb $(TOP_VIEW_FILES)
-	mkdir -p $(BUILD)/views/ebs_tile
-	cp $(TILE_VIEW_FILES) $(BUILD)/views/ebs_tile/
-	for file in gds v sdc spef; do cp $(TILE_RESULTS)/6_final.$$file $(BUILD)/views/ebs_tile/ebs_tile.$$file; done
-	for file in gds v sdc spef; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_VIEW_DIR)/ebs_top.$$file; done
+VIEW_MODES := func shift
+RUN_NAME ?= make-$(or $(firstword $(MAKECMDGOALS)),all)
+VIEWS_COMMIT = $(shell git -C $(ROOT) rev-parse --short HEAD)$(if $(shell git -C $(ROOT) status --porcelain --untracked-files=no),-modified)
+
+# parasitics as sign-off extracts them: the flow's rules, cut resistances from the technology LEF
+views_spef = VIEWS_ODB=$(2)/6_final.odb VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEWS_OUT=$(VIEWS)/$(1) VIEWS_NAME=$(1) \
+  $(PNR_EXE) -exit -no_init $(ROOT)/scripts/views_spef.tcl
+
+# resolved constraints of every mode: LEVEL, RESULTS, LIBERTY
+views_sdc = for mode in $(VIEW_MODES); do \
+  VIEWS_ODB=$(2)/6_final.odb VIEWS_SPEF=$(VIEWS)/$(1)/$(1)_rcmax.spef VIEWS_LIBERTY='$(3)' \
+  VIEWS_CONSTRAINTS=$(ROOT)/constraints VIEWS_MODE=$$mode VIEWS_OUT=$(VIEWS)/$(1) VIEWS_NAME=$(1) \
+  $(PNR_EXE) -exit -no_init $(ROOT)/scripts/views_sdc.tcl || exit 1; done
+
+# extraction corners: the rules hold one model, and sign-off takes 1.12 and 0.88
+# times its capacitance for max and min RC
+define spef_corners
+$(VIEWS)/$(1)/$(1)_rcnom.spef: $(2)/6_final.odb $(ROOT)/scripts/views_spef.tcl
+	$$(call views_spef,$(1),$(2))
+$(VIEWS)/$(1)/$(1)_rcmax.spef: $(VIEWS)/$(1)/$(1)_rcnom.spef $(ROOT)/scripts/spef_scale.py
+	python3 scripts/spef_scale.py $(VIEWS)/$(1)/$(1)_rcnom.spef $(VIEWS)/$(1)/$(1)_rcmax.spef --factor 1.12
+$(VIEWS)/$(1)/$(1)_rcmin.spef: $(VIEWS)/$(1)/$(1)_rcnom.spef $(ROOT)/scripts/spef_scale.py
+	python3 scripts/spef_scale.py $(VIEWS)/$(1)/$(1)_rcnom.spef $(VIEWS)/$(1)/$(1)_rcmin.spef --factor 0.88
+endef
+$(eval $(call spef_corners,ebs_tile,$(TILE_RESULTS)))
+$(eval $(call spef_corners,ebs_top,$(TOP_RESULTS)))
+
+views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_SPEFS)
+	mkdir -p $(VIEWS)/ebs_tile
+	rm -f $(VIEWS)/MANIFEST.rst $(VIEWS)/*/*.sdc
+	cp $(TILE_VIEW_FILES) $(VIEWS)/ebs_tile/
+	for file in gds v; do cp $(TILE_RESULTS)/6_final.$$file $(VIEWS)/ebs_tile/ebs_tile.$$file; done
+	for file in gds v; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_VIEW_DIR)/ebs_top.$$file; done
 	$(PYTHON_EXE) scripts/spine_gds.py $(TOP_VIEW_DIR)/ebs_top.gds ebs_tile $(TOP_VIEW_DIR)/ebs_top_spine.gds
+	$(call views_sdc,ebs_tile,$(TILE_RESULTS),$(SLOW_LIBS))
+	$(call views_sdc,ebs_top,$(TOP_RESULTS),$(SLOW_LIBS) $(TILE_VIEW_DIR)/ebs_tile_slow.lib)
+	$(PYTHON_EXE) scripts/views_manifest.py $(VIEWS) --commit $(VIEWS_COMMIT) --run $(RUN_NAME)
 
 clean:
 	rm -rf $(BUILD)

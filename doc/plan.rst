@@ -416,7 +416,7 @@ placement, and the deliver crossbar's, the credits' and the queue status's
 pins on the east edge, which faces the vertical arm.
 
 In the spine the hub (both crossbars' multiplexers and hub registers, 736
-flops, and the return networks) sits within about 450 um of the centre: the
+flops, and the return networks) sits within 500 um of the centre: the
 spread crossbar in the horizontal arm, the deliver crossbar and the returns
 in the vertical arm. Each hub register and its multiplexer stand on the side
 of the centre of the tile pins that they drive, so only the source wires

@@ -85,8 +85,8 @@ Chip side
 ---------
 
 The chip-side ports take the top's budgets, less the leg through the port
-band: the tile's north edge lies 21.42 um from the die edge (a 10.08 um margin
-and the 11.34 um band), and each port passes a ``sg13g2_buf_2`` in the band
+band: the tile's north edge lies 22.68 um from the die edge (an 11.34 um
+margin, three rows, and the 11.34 um band), and each port passes a ``sg13g2_buf_2`` in the band
 straight over its tile pin. At the slow corner the buffer and its wires take
 about 0.12 ns (0.005 ns of pin wire, 0.116 ns of buffer, 0.001 ns to the tile
 pin on ``tx*_ready``, run ``top-route-closure``). The tile's port registers

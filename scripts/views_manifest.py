@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import re
+import sys
+
+MANIFEST = 'MANIFEST.rst'
+LIBERTY_CORNERS = ('slow', 'typ', 'fast')
+SPEF_CORNERS = {'rcmax': 'capacitance of rcnom times 1.12', 'rcnom': 'the extraction rules, one model', 'rcmin': 'capacitance of rcnom times 0.88'}
+MODES = ('func', 'shift')
+COMMENTS = {'.lef': ('# ', ''), '.sdc': ('# ', ''), '.lib': ('/* ', ' */'), '.v': ('// ', ''), '.spef': ('// ', '')}
+HEADER = re.compile(r'^(#|//|/\*) hand-off view of commit \S+, run ')
+
+
+def fail(message):
+    print(f'ERROR: {message}')
+    sys.exit(1)
+
+
+def expected_views(level):
+    names = [f'{level}.gds', f'{level}.lef', f'{level}.v']
+    names += [f'{level}_{corner}.lib' for corner in LIBERTY_CORNERS]
+    names += [f'{level}_{corner}.spef' for corner in SPEF_CORNERS]
+    names += [f'{level}.{mode}.sdc' for mode in MODES]
+    return names
+
+
+def kind_of(level, name):
+    stem, extension = os.path.splitext(name)
+    suffix = stem[len(level):].lstrip('_.') if stem.startswith(level) else ''
+    if extension == '.gds':
+        return 'GDS'
+    if extension == '.lef':
+        return 'LEF'
+    if extension == '.v':
+        return 'netlist'
+    if extension == '.lib' and suffix in LIBERTY_CORNERS:
+        return f'Liberty {suffix}'
+    if extension == '.spef' and suffix in SPEF_CORNERS:
+        return f'SPEF {suffix}'
+    if extension == '.sdc' and suffix in MODES:
+        return f'SDC {suffix}'
+    fail(f'{level}/{name} is no known kind of view')
+
+
+def cell_types(netlist):
+    # instance lines start with the cell name, escaped or not
+    types = set()
+    with open(netlist, errors='replace') as text:
+        for line in text:
+            match = re.match(r'\s*(\\?[A-Za-z_][\w$]*)\s+\\?\S+\s*\(', line)
+            if match:
+                types.add(match.group(1))
+    return types
+
+
+def notes_of(level, kind, name, levels, types):
+    lower = sorted(other for other in levels if other != level and other in types[level])
+    srams = any(cell.startswith('RM_IHPSG13') for other in [level] + lower for cell in types[other])
+    notes = []
+    if kind.startswith('Liberty'):
+        if lower:
+            notes.append(f'estimate, rests on the Liberty of {", ".join(lower)}')
+        if srams:
+            notes.append("arcs through SRAMs rest on the kit's SRAM Liberty")
+    elif kind == 'LEF':
+        notes.append('abstract')
+    elif kind.startswith('SPEF'):
+        notes.append(SPEF_CORNERS[kind.split()[1]])
+        if lower:
+            notes.append(f'own nets only, {", ".join(lower)} as blocks')
+    elif kind == 'netlist':
+        notes.append('physical-only cells left out')
+    elif kind == 'GDS' and name != f'{level}.gds':
+        notes.append(f'{level} level alone' + (f', {", ".join(lower)} as empty cells' if lower else ''))
+    return ', '.join(notes)
+
+
+def add_header(path, line):
+    # replace a header from an earlier run
+    temporary = path + '.header'
+    with open(path, 'rb') as source, open(temporary, 'wb') as target:
+        first = source.readline()
+        target.write(line.encode() + b'\n')
+        if not HEADER.match(first.decode(errors='replace')):
+            target.write(first)
+        while block := source.read(1 << 20):
+            target.write(block)
+    os.replace(temporary, path)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, 'rb') as source:
+        while block := source.read(1 << 20):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = '  '.join('=' * width for width in widths)
+    lines = [rule, '  '.join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
+    lines += ['  '.join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows[1:]]
+    return lines + [rule]
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Head the hand-off views with their commit and list them.')
+    parser.add_argument('views', help='folder with one subfolder of views per level')
+    parser.add_argument('--commit', required=True, help='commit id, with -modified for a changed work tree')
+    parser.add_argument('--run', required=True, help='name of the run that made the views')
+    arguments = parser.parse_args()
+
+    if not re.fullmatch(r'[0-9a-f]{7,40}(-modified)?', arguments.commit):
+        fail(f'{arguments.commit!r} is no commit id')
+    if not re.fullmatch(r'[\w.+-]+', arguments.run):
+        fail(f'{arguments.run!r} is no run name')
+    if not os.path.isdir(arguments.views):
+        fail(f'{arguments.views} is no folder')
+    levels = sorted(entry.name for entry in os.scandir(arguments.views) if entry.is_dir())
+    if not levels:
+        fail(f'{arguments.views} holds no level folders')
+
+    # every view present, readable and of a known kind
+    files = {}
+    for level in levels:
+        folder = os.path.join(arguments.views, level)
+        names = sorted(entry.name for entry in os.scandir(folder) if entry.is_file())
+        missing = [name for name in expected_views(level) if name not in names]
+        if missing:
+            fail(f'{level} lacks {", ".join(missing)}')
+        for name in names:
+            path = os.path.join(folder, name)
+            try:
+                with open(path, 'rb') as source:
+                    source.read(1)
+            except OSError as error:
+                fail(f'cannot read {path}: {error.strerror}')
+        files[level] = {name: kind_of(level, name) for name in names}
+    types = {level: cell_types(os.path.join(arguments.views, level, f'{level}.v')) for level in levels}
+
+    # header lines and rows
+    rows = [('Level', 'File', 'Kind', 'Size', 'SHA-256', 'Note')]
+    for level in levels:
+        for name, kind in files[level].items():
+            path = os.path.join(arguments.views, level, name)
+            extension = os.path.splitext(name)[1]
+            if extension in COMMENTS:
+                opening, closing = COMMENTS[extension]
+                add_header(path, f'{opening}hand-off view of commit {arguments.commit}, run {arguments.run}{closing}')
+            rows.append((level, name, kind, str(os.path.getsize(path)), sha256(path),
+                         notes_of(level, kind, name, levels, types)))
+
+    title = 'Hand-off views'
+    text = [title, '=' * len(title), '',
+            f'The views were made from commit {arguments.commit} in run {arguments.run}. '
+            'Every text view begins with a comment line that names both, and sizes (bytes) and checksums '
+            'are those of the files with that line.', '']
+    with open(os.path.join(arguments.views, MANIFEST), 'w') as manifest:
+        manifest.write('\n'.join(text + table(rows)) + '\n')
+    print(f'views_manifest: {len(rows) - 1} views of {len(levels)} levels in {os.path.join(arguments.views, MANIFEST)}')
+
+
+if __name__ == '__main__':
+    main()
