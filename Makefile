@@ -1,7 +1,9 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= $(ROOT)/build
 VIEWS := $(BUILD)/views
-VIEW_SPEFS = $(foreach level,ebs_tile ebs_top,$(foreach corner,rcmax rcnom rcmin,$(VIEWS)/$(level)/$(level)_$(corner).spef))
+TILE_PARASITICS = $(BUILD)/signoff/parasitics_tile/parasitics
+TOP_PARASITICS = $(BUILD)/signoff/parasitics_top/parasitics
+VIEW_SPEFS = $(TILE_PARASITICS)/slow_1p08V_125C.spef $(TOP_PARASITICS)/slow_1p08V_125C.spef
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -180,8 +182,8 @@ TILE_SIGNOFF_RUN ?= $(BUILD)/signoff/tile_rec
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/top_rec
 TOP_LEFS = $(foreach lef,$(LEFS) $(TILE_LEF),--lef $(lef))
 TOP_CELL_LEFS = $(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef) $(TILE_LEF),--cell-lef $(lef))
-FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(CHECKS)/parasitics/ebs_top \
-  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_PARASITICS=$(CHECKS)/parasitics/ebs_tile FLAT_OUT=$(CHECKS)/flat
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(TOP_PARASITICS) \
+  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_PARASITICS=$(TILE_PARASITICS) FLAT_OUT=$(CHECKS)/flat
 
 .PHONY: checks checks-tile checks-top
 checks: checks-tile checks-top
@@ -194,9 +196,6 @@ checks-tile: $(TILE_RESULTS)/6_final.odb
 	  --current $(TILE_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TILE_SIGNOFF_RUN)/ir/VSS.current.csv
 
 checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
-	for level in ebs_tile ebs_top; do mkdir -p $(CHECKS)/parasitics/$$level && \
-	  ln -sf $(VIEWS)/$$level/$${level}_rcmax.spef $(CHECKS)/parasitics/$$level/slow_1p08V_125C.spef && \
-	  ln -sf $(VIEWS)/$$level/$${level}_rcmin.spef $(CHECKS)/parasitics/$$level/fast_1p32V_m40C.spef || exit 1; done
 	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
 	scripts/xprop_check.sh --out $(CHECKS)/xprop_rtl
 	scripts/xprop_check.sh --out $(CHECKS)/xprop_netlist $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
@@ -308,8 +307,8 @@ $(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb
 	done
 	mv $(TOP_RESULTS)/ebs_top_fast.lib $(TOP_RESULTS)/ebs_top_typ.lib $(TOP_RESULTS)/ebs_top_slow.lib $(TOP_RESULTS)/ebs_top.lef $(TOP_VIEW_DIR)/
 
-# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF by
-# extraction corner and the SDC of each mode, each text view headed with the
+# hand-off views of both levels: GDS, LEF, Liberty and SPEF by corner, netlist
+# and the SDC of each mode, each text view headed with the
 # commit and the run
 # ebs_top.gds is the assembled block; ebs_top_spine.gds holds the top level's own
 # layout, with each tile an empty cell.
@@ -317,29 +316,21 @@ VIEW_MODES := func shift
 RUN_NAME ?= make-$(or $(firstword $(MAKECMDGOALS)),all)
 VIEWS_COMMIT = $(shell git -C $(ROOT) rev-parse --short HEAD)$(if $(shell git -C $(ROOT) status --porcelain --untracked-files=no),-modified)
 
-# parasitics as sign-off extracts them: the flow's rules, cut resistances from the technology LEF
-views_spef = VIEWS_ODB=$(2)/6_final.odb VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEWS_OUT=$(VIEWS)/$(1) VIEWS_NAME=$(1) \
-  $(PNR_EXE) -exit -no_init $(ROOT)/scripts/views_spef.tcl
-
-# resolved constraints of every mode: LEVEL, RESULTS, LIBERTY
+# resolved constraints of every mode: LEVEL, RESULTS, LIBERTY, PARASITICS
 views_sdc = for mode in $(VIEW_MODES); do \
-  VIEWS_ODB=$(2)/6_final.odb VIEWS_SPEF=$(VIEWS)/$(1)/$(1)_rcmax.spef VIEWS_LIBERTY='$(3)' \
+  VIEWS_ODB=$(2)/6_final.odb VIEWS_SPEF=$(4)/slow_1p08V_125C.spef VIEWS_LIBERTY='$(3)' \
   VIEWS_CONSTRAINTS=$(ROOT)/constraints VIEWS_MODE=$$mode VIEWS_OUT=$(VIEWS)/$(1) VIEWS_NAME=$(1) \
   $(PNR_EXE) -exit -no_init $(ROOT)/scripts/views_sdc.tcl || exit 1; done
 
-# extraction corners: the rules hold one model, and sign-off takes 1.12 and 0.88
-# times its capacitance for max and min RC
-define spef_corners
-$(VIEWS)/$(1)/$(1)_rcnom.spef: $(2)/6_final.odb $(ROOT)/scripts/views_spef.tcl
-	$$(call views_spef,$(1),$(2))
-$(VIEWS)/$(1)/$(1)_rcmax.spef: $(VIEWS)/$(1)/$(1)_rcnom.spef $(ROOT)/scripts/spef_scale.py
-	python3 scripts/spef_scale.py $(VIEWS)/$(1)/$(1)_rcnom.spef $(VIEWS)/$(1)/$(1)_rcmax.spef --factor 1.12
-$(VIEWS)/$(1)/$(1)_rcmin.spef: $(VIEWS)/$(1)/$(1)_rcnom.spef $(ROOT)/scripts/spef_scale.py
-	python3 scripts/spef_scale.py $(VIEWS)/$(1)/$(1)_rcnom.spef $(VIEWS)/$(1)/$(1)_rcmin.spef --factor 0.88
-endef
-$(eval $(call spef_corners,ebs_tile,$(TILE_RESULTS)))
-$(eval $(call spef_corners,ebs_top,$(TOP_RESULTS)))
+# parasitics of each level, from sign-off's own extraction of the final layout
+# The flow's rules hold one model, so the three corners' files hold the same
+# values; sign-off's timing takes 1.12 and 0.88 times their capacitance for
+# max and min RC.
+$(TILE_PARASITICS)/slow_1p08V_125C.spef: $(TILE_RESULTS)/6_final.odb
+	signoff run signoff/ebs_tile.toml --only parasitics --out $(dir $(TILE_PARASITICS))
+
+$(TOP_PARASITICS)/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.odb $(TILE_VIEW_FILES)
+	signoff run signoff/ebs_top.toml --only parasitics --out $(dir $(TOP_PARASITICS))
 
 views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_SPEFS)
 	mkdir -p $(VIEWS)/ebs_tile
@@ -348,8 +339,11 @@ views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_SPEFS)
 	for file in gds v; do cp $(TILE_RESULTS)/6_final.$$file $(VIEWS)/ebs_tile/ebs_tile.$$file; done
 	for file in gds v; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_VIEW_DIR)/ebs_top.$$file; done
 	$(PYTHON_EXE) scripts/spine_gds.py $(TOP_VIEW_DIR)/ebs_top.gds ebs_tile $(TOP_VIEW_DIR)/ebs_top_spine.gds
-	$(call views_sdc,ebs_tile,$(TILE_RESULTS),$(SLOW_LIBS))
-	$(call views_sdc,ebs_top,$(TOP_RESULTS),$(SLOW_LIBS) $(TILE_VIEW_DIR)/ebs_tile_slow.lib)
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  cp $(TILE_PARASITICS)/$$corner.spef $(VIEWS)/ebs_tile/ebs_tile_$${corner%%_*}.spef && \
+	  cp $(TOP_PARASITICS)/$$corner.spef $(VIEWS)/ebs_top/ebs_top_$${corner%%_*}.spef || exit 1; done
+	$(call views_sdc,ebs_tile,$(TILE_RESULTS),$(SLOW_LIBS),$(TILE_PARASITICS))
+	$(call views_sdc,ebs_top,$(TOP_RESULTS),$(SLOW_LIBS) $(TILE_VIEW_DIR)/ebs_tile_slow.lib,$(TOP_PARASITICS))
 	$(PYTHON_EXE) scripts/views_manifest.py $(VIEWS) --commit $(VIEWS_COMMIT) --run $(RUN_NAME)
 
 clean:

@@ -7,7 +7,7 @@ import sys
 
 MANIFEST = 'MANIFEST.rst'
 LIBERTY_CORNERS = ('slow', 'typ', 'fast')
-SPEF_CORNERS = {'rcmax': 'capacitance of rcnom times 1.12', 'rcnom': 'the extraction rules, one model', 'rcmin': 'capacitance of rcnom times 0.88'}
+SPEF_CORNERS = {'slow': 'max RC: sign-off times this capacitance by 1.12', 'typ': 'nominal RC', 'fast': 'min RC: sign-off times this capacitance by 0.88'}
 MODES = ('func', 'shift')
 COMMENTS = {'.lef': ('# ', ''), '.sdc': ('# ', ''), '.lib': ('/* ', ' */'), '.v': ('// ', ''), '.spef': ('// ', '')}
 HEADER = re.compile(r'^(#|//|/\*) hand-off view of commit \S+, run ')

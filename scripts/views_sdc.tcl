@@ -31,6 +31,9 @@ set ::env(SIGNOFF_MODE) $mode
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
+foreach clock [all_clocks] {
+  puts [format "views_sdc: mean arrival of %s at its registers %.3f ns" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
 
 # resolved constraints
 file mkdir $::env(VIEWS_OUT)
