@@ -135,12 +135,12 @@ Clock at the registers
 ----------------------
 
 Every budget counts from the mean clock arrival at the tile's registers, which
-the tile's own tree sets. On the routed tile (run *tile-route-record*, record
-*Tile: clock tree and routing*) that arrival is 1.44 ns after the ``clk`` pin
-at the slow corner and 0.63 ns at the fast one, and all but 42 registers lie
-within 0.15 ns of it at the slow corner. The SRAM clock pins are tapped 0.20 to
-0.24 ns ahead of it at the slow corner and 0.08 to 0.10 ns at the fast one.
-The spine's trees are balanced to this arrival. Every input, ``clk`` included,
+the tile's own tree sets. On the routed tile, with sign-off's parasitics at
+the slow corner, that arrival is 1.70 ns after the ``clk`` pin, and sign-off
+gives the tile a clock skew of 0.27 ns (run ``tile-route-advance``). The SRAM
+clock pins are tapped 0.08 to 0.28 ns ahead of the mean arrival of their tile
+at the slow corner, and 0.03 to 0.12 ns ahead at the fast one (flat over both
+levels, run ``checks-advance``). The spine's trees are balanced to this arrival. Every input, ``clk`` included,
 is driven by an ``sg13g2_buf_4`` in the constraints, and every output sees
 10 fF.
 
@@ -156,3 +156,57 @@ between a tile output and the hub register's hold check (the -min output
 delay), so neither side of a boundary pads its port paths for hold. The
 derated uncommon clock at the slow corner takes about 0.18 ns of that margin,
 and the hold uncertainty 0.05 ns.
+
+The four placements
+-------------------
+
+Flat timing over both levels shows the budget holding in every placement. It
+reads both final netlists with sign-off's parasitics of each level, the top's
+functional constraints and the 5% derates, and gives the worst slack of the
+paths through each group of tile ports at each tile instance (run
+``RUNNAME``, ``build/checks/flat/port_groups.csv``). The chip-side groups
+run from the block's ports through the port band, so their slack holds the
+block's own budgets as well. The port numbers are tied at the top, so no path
+runs through them.
+
+Setup at the slow corner, in ns:
+
+============================== ============== ============== ============== ==============
+ports                          u_tile0 (R0)   u_tile1 (MY)   u_tile2 (MX)   u_tile3 (R180)
+============================== ============== ============== ============== ==============
+``xs_in*``, ``xd_in*``         +6.037         +6.067         +6.012         +6.084
+``cr_in*``, ``vq_in*``         +6.200         +6.201         +6.095         +6.222
+``slot_*``, ``asg_*``          +3.956         +2.938         +3.955         +2.939
+``cfg_idle_limit``             +5.141         +4.463         +5.136         +4.464
+``port_id0``, ``port_id1``     no path        no path        no path        no path
+``xs_out*``, ``xd_out*``       +3.071         +2.905         +3.302         +3.271
+``cr_out*``, ``vq_out*``       +3.862         +3.557         +4.275         +4.152
+``ev_*``                       +5.388         +5.258         +5.028         +4.975
+``rx*_valid``, ``rx*_data``    +1.281         +1.291         +1.282         +1.293
+``rx*_throttle``               +1.453         +1.367         +1.392         +1.366
+``tx*_valid``, ``tx*_data``    +3.055         +2.968         +2.993         +2.968
+``tx*_ready``                  +0.735         +0.745         +0.735         +0.747
+``rst_n``                      +2.671         +2.531         +2.620         +2.416
+============================== ============== ============== ============== ==============
+
+Hold at the fast corner, in ns. Hold at the slow corner is larger in every
+group and instance.
+
+============================== ============== ============== ============== ==============
+ports                          u_tile0 (R0)   u_tile1 (MY)   u_tile2 (MX)   u_tile3 (R180)
+============================== ============== ============== ============== ==============
+``xs_in*``, ``xd_in*``         +0.040         +0.064         +0.034         +0.077
+``cr_in*``, ``vq_in*``         +0.106         +0.097         +0.116         +0.103
+``slot_*``, ``asg_*``          +0.286         +0.153         +0.284         +0.154
+``cfg_idle_limit``             +0.243         +0.550         +0.242         +0.549
+``port_id0``, ``port_id1``     no path        no path        no path        no path
+``xs_out*``, ``xd_out*``       +0.389         +0.383         +0.386         +0.418
+``cr_out*``, ``vq_out*``       +0.446         +0.446         +0.422         +0.460
+``ev_*``                       +0.511         +0.555         +0.573         +0.605
+``rx*_valid``, ``rx*_data``    +0.095         +0.095         +0.095         +0.095
+``rx*_throttle``               +0.114         +0.119         +0.113         +0.171
+``tx*_valid``, ``tx*_data``    +0.109         +0.114         +0.109         +0.172
+``tx*_ready``                  +0.107         +0.107         +0.107         +0.107
+``rst_n``                      +0.448         +0.493         +0.466         +0.546
+============================== ============== ============== ============== ==============
+
