@@ -173,10 +173,10 @@ equiv-top: $(TOP_EQUIVALENCE_NETLIST)
 
 # project checks on the final data of both levels
 # Each check fails on its own; run make -k checks to see every figure. The
-# clock report comes last, at the fast corner and then at the slow one, where
-# it fails on the listed SRAM advance. At the
-# top the drop solver's TopMetal2 nodes lie up to 4.3 um from the strap's
-# vias at the west edge, so a via node may lie 4.5 um from its via.
+# tile's channel check comes last in its recipe, since it fails on the listed
+# utilization. At the top the drop solver's TopMetal2 nodes lie up to 4.3 um
+# from the strap's vias at the west edge, so a via node may lie 4.5 um from
+# its via.
 CHECKS := $(BUILD)/checks
 TILE_SIGNOFF_RUN ?= $(BUILD)/signoff/tile_rec
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/top_rec
@@ -191,9 +191,9 @@ checks: checks-tile checks-top
 checks-tile: $(TILE_RESULTS)/6_final.odb
 	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_tile $(TILE_RESULTS)/6_final.v
 	python3 scripts/hold_share.py --def $(TILE_RESULTS)/6_final.def --level tile
-	python3 scripts/channels.py --def $(TILE_RESULTS)/6_final.def
 	python3 scripts/em_check.py --def $(TILE_SIGNOFF_RUN)/layout/final.def \
 	  --current $(TILE_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TILE_SIGNOFF_RUN)/ir/VSS.current.csv
+	python3 scripts/channels.py --def $(TILE_RESULTS)/6_final.def
 
 checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
 	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
