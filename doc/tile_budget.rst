@@ -164,7 +164,7 @@ Flat timing over both levels shows the budget holding in every placement. It
 reads both final netlists with sign-off's parasitics of each level, the top's
 functional constraints and the 5% derates, and gives the worst slack of the
 paths through each group of tile ports at each tile instance (run
-``RUNNAME``, ``build/checks/flat/port_groups.csv``). The chip-side groups
+``checks-advance``, ``build/checks/flat/port_groups.csv``). The chip-side groups
 run from the block's ports through the port band, so their slack holds the
 block's own budgets as well. The port numbers are tied at the top, so no path
 runs through them.

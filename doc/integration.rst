@@ -1,0 +1,410 @@
+Fafnir-EBS integration notes
+============================
+
+Fafnir-EBS is the event builder of the detector data-aggregation ASIC, built
+in IHP SG13G2 at 128 MHz. The chip receives it as one hard block,
+``ebs_top``, in which four placements of the hardened port-pair tile
+``ebs_tile`` stand around a cross-shaped spine that holds both crossbars. The
+24 SRAM macros lie inside the tiles. The tile is signed off (SIGNOFF PASS,
+run ``tile-route-advance``). All checks of the top's sign-off pass but the
+die area, so the block is not signed off (run ``top-route-advance``, see
+Open items). What is seen at the ports and registers is given in the
+interface, and the derivation of the floorplan, clocking and budgets in the
+specification.
+
+Outline
+-------
+
+The block is a rectangle of 2961.60 x 2982.42 um (8.83 mm2, run
+``top-route-advance``), with its origin at the south-west corner. Each tile is
+1388.16 x 1387.26 um. The vertical arm of the spine is 165.12 um wide
+(x from 1398.24 to 1563.36 um) and the horizontal arm 162.54 um, or 43 rows
+(y from 1409.94 to 1572.48 um). The tiles stand 10.08 um from the west and
+east edges and 22.68 um from the north and south edges, which is an
+11.34 um margin and a band of three rows that holds the chip-side port
+buffers. The specification, section Floorplan, derives these sizes.
+
+========= ============= ========================= ================================
+instance  orientation   lower-left corner (um)    ports (local 0, local 1)
+========= ============= ========================= ================================
+u_tile0   R0            10.08, 1572.48            0, 1
+u_tile1   MY            1563.36, 1572.48          3, 2
+u_tile2   MX            10.08, 22.68              4, 5
+u_tile3   R180          1563.36, 22.68            7, 6
+========= ============= ========================= ================================
+
+The top routes its signals on Metal2 to TopMetal1 and carries its grid on
+TopMetal1 and TopMetal2. Over the tiles it routes on TopMetal1 between the
+tiles' straps. The tiles route on Metal1 to Metal5.
+
+Pins
+----
+
+Signal pins lie on the north, south and west edges. The east edge has none.
+Ports 0 to 3 are on the north edge and ports 4 to 7 on the south edge, in port
+order from west to east. Clock, reset, trigger, APB and scan pins are on the
+west edge, within the horizontal arm. The positions below follow from the pin
+scripts and the outline of run ``top-route-closure``, and were read back from
+the routed top's DEF.
+
+Each ``rx`` and ``tx`` pin is on Metal2, 0.2 um wide and 0.8 um deep, and
+stands straight over the tile pin that its net reaches, so the pitch within a
+port is the tile's, 3.84 um. Behind each pin an ``sg13g2_buf_2`` in the middle
+row of the port band drives the tile pin (inputs) or the port (outputs). Tiles
+1 and 3 are mirrored, so their ports list their pins in the reverse order. A
+range is written in the order of the pins, so ``rx0_data[0:34]`` starts with
+bit 0 at the west.
+
+===== ==== ============================================================ ==================
+edge  port pins from west to east                                       pin centres, x (um)
+===== ==== ============================================================ ==================
+north 0    ``rx0_data[0:34]``, ``rx0_throttle``, ``rx0_valid``,         215.04 to 495.36
+           ``tx0_data[0:34]``, ``tx0_ready``, ``tx0_valid``
+north 1    as port 0                                                    909.12 to 1189.44
+north 2    ``tx2_valid``, ``tx2_ready``, ``tx2_data[34:0]``,            1772.16 to 2052.48
+           ``rx2_valid``, ``rx2_throttle``, ``rx2_data[34:0]``
+north 3    as port 2                                                    2466.24 to 2746.56
+south 4    as port 0                                                    215.04 to 495.36
+south 5    as port 0                                                    909.12 to 1189.44
+south 6    as port 2                                                    1772.16 to 2052.48
+south 7    as port 2                                                    2466.24 to 2746.56
+===== ==== ============================================================ ==================
+
+The west edge pins are on Metal3, 0.8 um deep and 0.2 um wide, at a pitch of
+0.84 um. ``clk`` takes the middle of the die's height, where the clock trunk
+runs, and each group starts 3.36 um from it.
+
+=============================================================== ======================
+pins from south to north                                        pin centres, y (um)
+=============================================================== ======================
+``scan_out[7:0]``                                               1458.45 to 1464.33
+``scan_in[7:0]``                                                1465.17 to 1471.05
+``test_mode``, ``scan_en``                                      1471.89, 1472.73
+``trig_event[15:0]``                                            1473.57 to 1486.17
+``trig_valid``, ``rst_n``                                       1487.01, 1487.85
+``clk``                                                         1491.21
+``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,           1494.57 to 1497.93
+``apb_pwrite``
+``apb_paddr[0:11]``                                             1498.77 to 1508.01
+``apb_pwdata[0:31]``                                            1508.85 to 1534.89
+``apb_prdata[0:31]``                                            1535.73 to 1561.77
+``apb_pready``, ``apb_pslverr``                                 1562.61, 1563.45
+=============================================================== ======================
+
+Inside the block, the tile's abstract has its chip-side pins on its local
+north edge (Metal4, 3.84 um pitch, each port centred on its half of the
+edge), the spread crossbar, broadcast, configuration, event, reset and test
+pins on its local south edge (Metal4, 1.92 um pitch, ending 11.52 um from the
+inner corner), and the deliver crossbar, credit and queue-status pins on its
+local east edge (Metal3, 1.68 um pitch, from 10.08 um). Its ``clk`` pin is at
+the midpoint of the local south edge. The interface, section Tile ports,
+lists the tile's ports.
+
+Clock
+-----
+
+``clk`` enters at the middle of the west edge. A scripted H-tree carries it
+along the horizontal arm to the centre of the die, splits it east and west by
+equal lengths, and takes it north and south to the four tile clock pins at the
+midpoints of the tiles' inner edges. The trunk has an ``sg13g2_buf_16`` at
+intervals of at most 700 um, starting 10 um inside the core. A centre buffer
+drives one half-branch buffer on each side, 20 um from the centre, and each
+half branch drives one leaf buffer (``sg13g2_buf_16``) at each of its tiles'
+pin positions, in the rows beside the middle of the arm. The tree's nets are
+routed on Metal5 and TopMetal1 and are kept from later repair.
+
+The spine's registers hang on ``sg13g2_buf_8`` taps at even steps along the
+horizontal arm. Each tap is fed from its half branch through a chain of
+``sg13g2_buf_8`` delay stages (eight before balancing), a tap keeps at least
+40 clock sinks, and no half branch drives more than six chains. The trees below
+the taps, behind the clock gates and on ``pclk`` are built by the tree builder
+with a skew bound of 0.1 ns.
+
+Each spine branch is built to one target arrival, the arrival at the tile
+clock pin plus the tile's insertion delay, which is the first entry of
+``max_clock_tree_path`` in the tile's slow Liberty. Each tap's chain is then
+lengthened or shortened from its registers' mean arrival, each clock gate is
+fed from the chain stage that brings its registers to the target, and both
+are set once more on the global routes. So the tile's port registers and the
+hub registers on the other side of each boundary see one arrival.
+
+The block's port budgets count from the mean clock arrival at its port
+registers, with the insertion delay excluded. The chip must therefore balance
+the clock of each neighbour (link receivers, serializers and the trigger
+source) to the mean ``clk`` arrival at the block's port registers, and the
+APB master's clock to the mean ``pclk`` arrival at the register file.
+Sign-off gives these means over the top's registers (run
+``top-route-advance``):
+
+======== =============== =============== ===============
+clock    slow corner     typical         fast corner
+======== =============== =============== ===============
+``clk``  2.569 ns        1.647 ns        1.144 ns
+``pclk`` 0.620 ns        0.388 ns        0.255 ns
+======== =============== =============== ===============
+
+The resolved SDC views give the register clock pin that each budget is
+counted from.
+
+The figures below are flat over both levels, from the clock reports of
+``make checks`` with sign-off's parasitics, and the hold-buffer counts of the
+routed DEFs (run ``checks-advance``). A tap arrival is the arrival at the
+first cells on a tile's ``clk`` pin, and the insertion delay runs to the
+latest flop of the block.
+
+=============================================== ========== ========================= =========================
+quantity                                        limit      slow corner               fast corner
+=============================================== ========== ========================= =========================
+tap arrival, ``u_tile0``, ``u_tile1``           none       1.015 ns, 1.027 ns        0.484 ns, 0.484 ns
+tap arrival, ``u_tile2``, ``u_tile3``           none       1.015 ns, 1.027 ns        0.484 ns, 0.484 ns
+tap arrival spread                              0.1 ns     0.012 ns                  0.001 ns
+insertion delay to the latest flop              5.1 ns     2.948 ns                  1.376 ns
+core-domain skew, SRAM clock pins included      0.6 ns     0.480 ns                  0.223 ns
+SRAM clock advance on its tile's mean arrival   0.3 ns     0.282 ns at most          0.123 ns at most
+=============================================== ========== ========================= =========================
+
+================================================ ========== ============ ==========================
+hold buffers, share of standard-cell area        limit      measured     run
+================================================ ========== ============ ==========================
+in the tile                                      2%         1.15%        ``checks-advance``
+in the top's own cells                           2%         1.64%        ``checks-advance``
+over the whole block (the top and four tiles)    2%         1.21%        ``checks-advance``
+================================================ ========== ============ ==========================
+
+Sign-off's own clock check at the top gives the ``clk`` port registers a
+skew of 0.052 ns at the slow corner and 0.031 ns at the fast one (limit
+0.5 ns), and the ``pclk`` port registers 0.418 ns (limit 0.75 ns), in run
+``top-route-advance``.
+
+Port budgets
+------------
+
+The budgets below are the specification's limits, locked for each level. A
+delay is the share of the cycle taken outside the block at the slow corner
+with 5% OCV, counted from the mean clock arrival at the port registers. The
+last column is what is left inside the block once the setup uncertainty is
+taken off (the specification, section Timing budgets). The constraints drive
+each input from an ``sg13g2_buf_4`` and load each output with 10 fF.
+
+===================================== ===== ====== ======== ======== ===========
+ports                                 dir   clock  max (ns) min (ns) inside (ns)
+===================================== ===== ====== ======== ======== ===========
+``rx*_valid``, ``rx*_data``           in    clk    5.1      0.0      2.48
+``rx*_throttle``                      out   clk    5.1      0.0      2.48
+``tx*_valid``, ``tx*_data``           out   clk    3.5      0.0      4.08
+``tx*_ready``                         in    clk    3.9      0.0      3.68
+``trig_valid``, ``trig_event``        in    clk    3.1      0.0      4.48
+``apb_paddr``, ``apb_psel``,          in    pclk   10.0     0.0      14.25
+``apb_penable``, ``apb_pwrite``,
+``apb_pwdata``
+``apb_prdata``, ``apb_pready``,       out   pclk   10.0     0.0      14.25
+``apb_pslverr``
+``scan_in``                           in    clk    3.9      0.0      static
+``scan_out``                          out   clk    3.5      0.0      static
+===================================== ===== ====== ======== ======== ===========
+
+In the functional mode the constraints hold ``test_mode`` and ``scan_en`` at 0
+and time ``scan_in[7]`` and ``scan_out[7]``, whose chain holds the pclk flops,
+at 10 ns on ``pclk``. In the shift mode both clocks run at 40 ns, and the
+limits ask for at least 3.1 ns on each input and 3.5 ns on each output. The
+shift constraints keep the functional budgets on the chip-side and trigger
+ports and give the APB and scan ports 10 ns, which meets those limits.
+
+``rst_n`` and ``presetn`` are asynchronous. Their release is taken by
+synchronizers, so the constraints bound only the wire to them (7.81 ns for
+``rst_n`` and 25 ns for ``presetn``) and check no hold.
+
+The tile's budgets are given in the tile port budget. Its section The four
+placements gives the worst flat setup and hold slack through each group of
+tile ports at each of the four tile instances (run ``checks-advance``): every
+group meets its budget in every placement, the chip-side groups with at least
++1.28 ns of setup and +0.095 ns of hold.
+
+Supply grid
+-----------
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the
+TopMetal2 straps, which run from the west edge to the east edge across the
+whole die. They are 10 um wide, with ``VDD`` and ``VSS`` alternating 50 um
+apart (each net on a 100 um pitch), and one pair lies in the horizontal arm.
+Each strap is a pin where it meets the west and east edges. The chip's grid
+must join each strap at both ends, because the block's grid is designed to
+be fed from both edges.
+
+Under TopMetal2 the top has TopMetal1 straps, 2.2 um wide on a 75.6 um
+pitch, in the spine and over the port bands, and Metal1 rails in its rows.
+Over the tiles, TopMetal2 drops vias onto the tiles' TopMetal1 straps
+(2.2 um on a 75.6 um pitch), which are the tile's supply pins. Inside a tile,
+the Metal1 rails join those straps, and Metal5 straps (2.0 um on a 20 um
+pitch) over each SRAM take its Metal4 supply pins up to TopMetal1.
+
+The drops of the two levels add, so the specification's static drop limit of
+3% (36 mV) is shared out between them.
+
+============================ ================ =============================== =========================
+figure                       limit            measured                        run
+============================ ================ =============================== =========================
+static drop, ``ebs_tile``    1.5% (18 mV)     0.13%                           ``tile-route-advance``
+static drop, ``ebs_top``     1.5% (18 mV)     0.71%                           ``top-route-advance``
+DC current density, tile     technology LEF   24.3% of the limit at most      ``checks-advance``
+DC current density, top      technology LEF   26.2% of the limit at most      ``checks-advance``
+============================ ================ =============================== =========================
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low, asserted asynchronously and released through two-stage
+synchronizers at the west end of the horizontal arm. Each must be held low
+for at least 100 ns, which covers four pclk cycles and twelve clk cycles.
+
+The synchronized core reset feeds sixteen branches, one for each tile, each
+port's counters, each crossbar, the centre of the hub and the control logic.
+Each branch releases through a two-stage synchronizer of its own beside its
+registers, and the tiles take their branch on their ``rst_n`` pin. All core
+registers leave reset four clk cycles after ``rst_n`` rises. The APB domain's
+copy of the core reset is released two pclk cycles after the core
+synchronizer, and the APB domain leaves reset two pclk cycles after
+``presetn`` rises. What the ports show during and after each reset is given in
+the interface, section Resets.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` must both be 0 in the functional mode and both 1
+in the shift mode, in which ``clk`` and ``pclk`` run at 25 MHz (40 ns). With
+``test_mode`` at 1, the reset synchronizers and branches are bypassed, so
+``rst_n`` and ``presetn`` act directly on the registers. With ``scan_en`` at
+1, each flop takes its scan input, the clock gates are open and both enables
+of each SRAM are held low. The SRAMs are not on the chains and their BIST
+inputs are tied off.
+
+Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The tile cuts its 7,311
+flops into four chains. Each of the top's clk chains takes two or three tile
+chains, the spine's clk flops fill the shorter chains, and chain 7 holds the
+pclk flops alone, so no chain mixes the two clocks. The lengths are those of
+the scan shift simulation on the routed top, which passes through all eight
+chains (run ``checks-advance``).
+
+===== ======= ======================================= ========
+chain clock   tile chains                             flops
+===== ======= ======================================= ========
+0     clk     tile 0 chains 0, 1                      4,196
+1     clk     tile 0 chains 2, 3                      4,197
+2     clk     tile 1 chains 0, 1                      4,196
+3     clk     tile 1 chains 2, 3                      4,196
+4     clk     tile 2 chains 0, 1                      4,195
+5     clk     tile 2 chains 2, 3, tile 3 chain 0      5,483
+6     clk     tile 3 chains 1, 2, 3                   5,484
+7     pclk    none                                    90
+===== ======= ======================================= ========
+
+Views
+-----
+
+``make views`` writes the views of each level into ``build/views/ebs_tile``
+and ``build/views/ebs_top``, and a manifest beside them names the commit and
+the run that they come from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``ebs_tile``
+     - ``ebs_top``
+   * - layout
+     - ``ebs_tile.gds``
+     - ``ebs_top.gds``, the assembled block with the tiles and SRAMs inside,
+       and ``ebs_top_spine.gds``, the top level alone with the tiles as
+       empty cells
+   * - abstract
+     - ``ebs_tile.lef``
+     - ``ebs_top.lef``
+   * - Liberty, slow (1.08 V, 125 C)
+     - ``ebs_tile_slow.lib``
+     - ``ebs_top_slow.lib``
+   * - Liberty, typical (1.20 V, 25 C)
+     - ``ebs_tile_typ.lib``
+     - ``ebs_top_typ.lib``
+   * - Liberty, fast (1.32 V, -40 C)
+     - ``ebs_tile_fast.lib``
+     - ``ebs_top_fast.lib``
+   * - final netlist
+     - ``ebs_tile.v``
+     - ``ebs_top.v``
+   * - SPEF, max RC
+     - ``ebs_tile_rcmax.spef``
+     - ``ebs_top_rcmax.spef``
+   * - SPEF, nominal RC
+     - ``ebs_tile_rcnom.spef``
+     - ``ebs_top_rcnom.spef``
+   * - SPEF, min RC
+     - ``ebs_tile_rcmin.spef``
+     - ``ebs_top_rcmin.spef``
+   * - SDC, functional mode
+     - ``ebs_tile.func.sdc``
+     - ``ebs_top.func.sdc``
+   * - SDC, shift mode
+     - ``ebs_tile.shift.sdc``
+     - ``ebs_top.shift.sdc``
+
+Each Liberty view is written in a separate session with one corner loaded,
+from the final constraints without their driving cells, because a driving
+cell would count the clock port's driver into every arc. The flow's
+extraction rules hold one model, which gives the nominal SPEF, with the
+resistance of each via taken from the technology LEF. Max and min RC take
+1.12 and 0.88 times its capacitance, as the sign-off's corners do. Slow
+timing pairs with max RC, typical with nominal and fast with min RC. The
+kit also holds min, nominal and max rule files written for another flow;
+they give 2.4 to 3.3 times the capacitance of the flow's rules on this
+layout and are not used. The SDC of each mode is written out with the
+budgets resolved against a register clock pin of the routed tree, so it
+reads without the project's scripts. ``MANIFEST.rst`` lists every view with
+its size and checksum, and each text view starts with a comment line that
+names the commit and the run.
+
+The tile's abstract blocks Metal1 to Metal5 over the whole tile and TopMetal1
+only at its straps, which are its supply pins. The top's Liberty rests on the
+tile's Liberty, which is an abstract, so its arcs are estimates. Arcs through
+the SRAMs rest on the PDK's SRAM Liberty. Note that the PDK gives the SRAM's
+fast view at 1.32 V and -55 C, which the fast corner uses.
+
+Open items
+----------
+
+These items stand open in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - die area, a goal of the locked limits
+     - 8,832,735 um2 (2961.60 x 2982.42 um) against 7,000,000 um2. Flops are
+       70% of the tile's cell area, and the tile derived at 62% utilization
+       is 1388.16 x 1387.26 um. Three attempts at the 7 mm2 share failed
+       global routing (91.6%, 90.8% and 90.5% utilization after the tree),
+       and the smallest die whose tile routes globally at 62% is about
+       8.5 mm2 (records *Tile: outline at the 7 mm2 share of the die*,
+       *Tile: area recovery* and *Tile: placeable area*).
+     - ``top-route-advance``
+   * - tile outline
+     - The floorplan check fails the tile outline of 1388.16 x 1387.26 um
+       against the 7 mm2 share of 1237.875 um, for the same reason.
+     - ``make ci`` (floorplan check)
+   * - tile utilization
+     - 60.87% of the placeable area after routing, against 62% +- 1. The
+       outline is the one derived at 62% and fixed at RTL freeze; with the
+       later SRAM clock taps the tile holds 5,799 um2 less cell area.
+     - ``checks-advance``
+   * - planned cell counts
+     - The locked planned sizes (54,000 cells a tile and 50,000 for the top)
+       are twice the requirements' estimates of 27,000 and 25,000 cells.
+       Synthesis gives 21,224 cells a tile and 14,729 in the spine, 94,398
+       over all levels.
+     - ``top-route-advance``
+   * - bench run time
+     - The twelve bench runs took 33.6 s on a quiet machine and 41 to 51 s
+       under load, against 40 s.
+     - ``tile-route-signoff`` (33.6 s), ``top-route-advance`` (51 s)
