@@ -44,7 +44,7 @@ Signal pins lie on the north, south and west edges. The east edge has none.
 Ports 0 to 3 are on the north edge and ports 4 to 7 on the south edge, in port
 order from west to east. Clock, reset, trigger, APB and scan pins are on the
 west edge, within the horizontal arm. The positions below follow from the pin
-scripts and the outline of run ``top-route-closure``, and were read back from
+scripts and the outline of run ``top-route-advance``, and were read back from
 the routed top's DEF.
 
 Each ``rx`` and ``tx`` pin is on Metal2, 0.2 um wide and 0.8 um deep, and
@@ -110,8 +110,11 @@ midpoints of the tiles' inner edges. The trunk has an ``sg13g2_buf_16`` at
 intervals of at most 700 um, starting 10 um inside the core. A centre buffer
 drives one half-branch buffer on each side, 20 um from the centre, and each
 half branch drives one leaf buffer (``sg13g2_buf_16``) at each of its tiles'
-pin positions, in the rows beside the middle of the arm. The tree's nets are
-routed on Metal5 and TopMetal1 and are kept from later repair.
+pin positions, in the rows beside the middle of the arm. The trunk and the
+half branches are routed on Metal5 and TopMetal1 and kept from later repair.
+The router takes the rest: each leaf net runs about 78 um on Metal4 to its
+tile pin, and the tap chains run mostly on Metal3 and Metal2 (run
+``top-route-advance``).
 
 The spine's registers hang on ``sg13g2_buf_8`` taps at even steps along the
 horizontal arm. Each tap is fed from its half branch through a chain of
@@ -133,8 +136,8 @@ registers, with the insertion delay excluded. The chip must therefore balance
 the clock of each neighbour (link receivers, serializers and the trigger
 source) to the mean ``clk`` arrival at the block's port registers, and the
 APB master's clock to the mean ``pclk`` arrival at the register file.
-Sign-off gives these means over the top's registers (run
-``top-route-advance``):
+Sign-off gives these means over the top's port registers, 22 on ``clk`` and
+84 on ``pclk`` (run ``top-route-advance``):
 
 ======== =============== =============== ===============
 clock    slow corner     typical         fast corner
@@ -218,7 +221,7 @@ The tile's budgets are given in the tile port budget. Its section The four
 placements gives the worst flat setup and hold slack through each group of
 tile ports at each of the four tile instances (run ``checks-advance``): every
 group meets its budget in every placement, the chip-side groups with at least
-+1.28 ns of setup and +0.095 ns of hold.
++0.735 ns of setup (``tx*_ready``) and +0.095 ns of hold.
 
 Supply grid
 -----------
@@ -226,7 +229,8 @@ Supply grid
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the
 TopMetal2 straps, which run from the west edge to the east edge across the
 whole die. They are 10 um wide, with ``VDD`` and ``VSS`` alternating 50 um
-apart (each net on a 100 um pitch), and one pair lies in the horizontal arm.
+apart (each net on a 100 um pitch), and three of them lie in the horizontal
+arm.
 Each strap is a pin where it meets the west and east edges. The chip's grid
 must join each strap at both ends, because the block's grid is designed to
 be fed from both edges.
@@ -332,15 +336,15 @@ the run that they come from.
    * - final netlist
      - ``ebs_tile.v``
      - ``ebs_top.v``
-   * - SPEF, max RC
-     - ``ebs_tile_rcmax.spef``
-     - ``ebs_top_rcmax.spef``
-   * - SPEF, nominal RC
-     - ``ebs_tile_rcnom.spef``
-     - ``ebs_top_rcnom.spef``
-   * - SPEF, min RC
-     - ``ebs_tile_rcmin.spef``
-     - ``ebs_top_rcmin.spef``
+   * - SPEF, slow corner (max RC)
+     - ``ebs_tile_slow.spef``
+     - ``ebs_top_slow.spef``
+   * - SPEF, typical corner (nominal RC)
+     - ``ebs_tile_typ.spef``
+     - ``ebs_top_typ.spef``
+   * - SPEF, fast corner (min RC)
+     - ``ebs_tile_fast.spef``
+     - ``ebs_top_fast.spef``
    * - SDC, functional mode
      - ``ebs_tile.func.sdc``
      - ``ebs_top.func.sdc``
@@ -350,14 +354,15 @@ the run that they come from.
 
 Each Liberty view is written in a separate session with one corner loaded,
 from the final constraints without their driving cells, because a driving
-cell would count the clock port's driver into every arc. The flow's
-extraction rules hold one model, which gives the nominal SPEF, with the
-resistance of each via taken from the technology LEF. Max and min RC take
-1.12 and 0.88 times its capacitance, as the sign-off's corners do. Slow
-timing pairs with max RC, typical with nominal and fast with min RC. The
-kit also holds min, nominal and max rule files written for another flow;
-they give 2.4 to 3.3 times the capacitance of the flow's rules on this
-layout and are not used. The SDC of each mode is written out with the
+cell would count the clock port's driver into every arc. The SPEF of each
+corner is sign-off's own extraction of the final layout, with each via's
+resistance from the technology LEF. The flow's extraction rules hold one
+model, so the three files hold the same values, and sign-off's timing takes
+1.12 times their capacitance at the slow corner (max RC) and 0.88 times at
+the fast one (min RC); an STA of the chip should do the same. The kit also
+holds min, nominal and max rule files written for another flow; they gave 2.4
+to 3.3 times the capacitance of the flow's rules on this layout (run
+``views-magic-rules``) and are not used. The SDC of each mode is written out with the
 budgets resolved against a register clock pin of the routed tree, so it
 reads without the project's scripts. ``MANIFEST.rst`` lists every view with
 its size and checksum, and each text view starts with a comment line that
@@ -387,7 +392,8 @@ These items stand open in ``signoff/pending``.
        global routing (91.6%, 90.8% and 90.5% utilization after the tree),
        and the smallest die whose tile routes globally at 62% is about
        8.5 mm2 (records *Tile: outline at the 7 mm2 share of the die*,
-       *Tile: area recovery* and *Tile: placeable area*).
+       *Tile: area recovery at the 7 mm2 share* and *Tile: outline by
+       placeable area*).
      - ``top-route-advance``
    * - tile outline
      - The floorplan check fails the tile outline of 1388.16 x 1387.26 um
@@ -405,6 +411,10 @@ These items stand open in ``signoff/pending``.
        over all levels.
      - ``top-route-advance``
    * - bench run time
-     - The twelve bench runs took 33.6 s on a quiet machine and 41 to 51 s
-       under load, against 40 s.
-     - ``tile-route-signoff`` (33.6 s), ``top-route-advance`` (51 s)
+     - The twelve bench runs took 45 s and 51 s, against 40 s.
+     - ``tile-route-advance``, ``top-route-advance``
+   * - H-tree layers
+     - Each leaf net of the H-tree, about 78 um from its leaf buffer to the
+       tile clock pin, runs on Metal4, since only the trunk and the half
+       branches are held to Metal5 and TopMetal1.
+     - ``top-route-advance``

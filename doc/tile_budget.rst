@@ -86,14 +86,15 @@ Chip side
 
 The chip-side ports take the top's budgets, less the leg through the port
 band: the tile's north edge lies 22.68 um from the die edge (an 11.34 um
-margin, three rows, and the 11.34 um band), and each port passes a ``sg13g2_buf_2`` in the band
-straight over its tile pin. At the slow corner the buffer and its wires take
-about 0.12 ns (0.005 ns of pin wire, 0.116 ns of buffer, 0.001 ns to the tile
-pin on ``tx*_ready``, run ``top-route-closure``). The tile's port registers
-are the registers that the top's budgets count from, and the tile meets the
-figures below with room for that leg: the top's worst setup path, at
-+0.436 ns, is a ``tx*_ready`` input through its band buffer into the tile.
-No repair cell stands between band buffer and tile pin.
+margin and the 11.34 um band of three rows), and each port passes a
+``sg13g2_buf_2`` in the band straight over its tile pin. At the slow corner
+the buffer and its wires take about 0.12 ns (0.005 ns of pin wire, 0.116 ns
+of buffer, 0.001 ns to the tile pin on ``tx*_ready``, run
+``top-route-advance``). The tile's port registers are the registers that the
+top's budgets count from, and the tile meets the figures below with room for
+that leg: the top's worst setup path, at +0.743 ns in the same run, is a
+``tx*_ready`` input through its band buffer into the tile. No repair cell
+stands between band buffer and tile pin.
 
 ===================== ===== ========== ========== ============================
 ports                 dir   max        min        the tile must meet

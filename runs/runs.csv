@@ -62,3 +62,6 @@ tile-route-closure,ebs_tile,sign-off,0.08,0.00,0.04,-,0,699970,top-04-closure.rs
 tile-route-advance,ebs_tile,sign-off,0.24,0.00,0.07,-,0,694171,tile-11-sram-advance.rst
 top-route-advance,ebs_top,sign-off,0.74,0.00,0.07,-,0,373977,tile-11-sram-advance.rst
 checks-advance,both,project checks,0.24,0.00,0.03,-,-,-,tile-11-sram-advance.rst
+checks-closure,both,project checks,0.08,0.00,0.04,-,-,-,tile-11-sram-advance.rst
+checks-router-spef,both,project checks,-0.003,-,-,-,-,-,tile-11-sram-advance.rst
+views-magic-rules,ebs_tile,extraction,-8.95,-,-,-,-,-,tile-11-sram-advance.rst
