@@ -6,9 +6,9 @@ in IHP SG13G2 at 128 MHz. The chip receives it as one hard block,
 ``ebs_top``, in which four placements of the hardened port-pair tile
 ``ebs_tile`` stand around a cross-shaped spine that holds both crossbars. The
 24 SRAM macros lie inside the tiles. The tile is signed off (SIGNOFF PASS,
-run ``tile-route-advance``). All checks of the top's sign-off pass but the
-die area, so the block is not signed off (run ``top-route-advance``, see
-Open items). What is seen at the ports and registers is given in the
+runs ``tile-route-advance`` and ``release-1.0``). All checks of the top's
+sign-off pass but the die area, so the block is not signed off (runs
+``top-route-advance`` and ``release-1.0``, see Open items). What is seen at the ports and registers is given in the
 interface, and the derivation of the floorplan, clocking and budgets in the
 specification.
 
@@ -367,6 +367,13 @@ budgets resolved against a register clock pin of the routed tree, so it
 reads without the project's scripts. ``MANIFEST.rst`` lists every view with
 its size and checksum, and each text view starts with a comment line that
 names the commit and the run.
+
+The kit's DRC and LVS passed on the tile's GDS (run ``release-1.0``, tile)
+and on the assembled GDS (run ``release-1.0``, top). At the top, sign-off
+takes each tile as a black box, covered by the tile's passing run on the
+same GDS, and at both levels the SRAMs as the kit's black boxes. Neither run
+checks density, and ``ebs_top_spine.gds`` is not checked on its own. The
+views of release 1.0 come from commit ``7f717ff``, run ``release-1.0``.
 
 The tile's abstract blocks Metal1 to Metal5 over the whole tile and TopMetal1
 only at its straps, which are its supply pins. The top's Liberty rests on the

@@ -65,3 +65,5 @@ checks-advance,both,project checks,0.24,0.00,0.03,-,-,-,tile-11-sram-advance.rst
 checks-closure,both,project checks,0.08,0.00,0.04,-,-,-,tile-11-sram-advance.rst
 checks-router-spef,both,project checks,-0.003,-,-,-,-,-,tile-11-sram-advance.rst
 views-magic-rules,ebs_tile,extraction,-8.95,-,-,-,-,-,tile-11-sram-advance.rst
+release-1.0,both,sign-off,0.24,0.00,0.03,-,0,-,release-1.0.rst
+lock-handoff,both,lock,-,-,-,-,-,-,tile-11-sram-advance.rst
