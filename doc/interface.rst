@@ -46,9 +46,11 @@ the port is valid-only. ``rx{n}_throttle`` at 1 asks the source to stop. A
 source that sees the throttle at 1 in cycle t may still send words up to cycle
 t+15 and sends none from cycle t+16 until it sees the throttle at 0 again. The
 ingress accepts every word that a source sends within this rule. A word that
-a source sends against it can be lost; its fragment then leaves as an
-in-order subset of its words, ends at its own eof with err, and counts one
-fragment error (a CRC error may be counted as well). ``rx{n}_throttle`` is 1 during a core reset.
+a source sends against it can be lost. Its fragment then leaves as the words
+that came before the lost word, in order, the last of them marked eof and
+err; the words from the lost word to the fragment's eof are dropped, and one
+fragment error is counted. Where the lost word is the sof, no word of the
+fragment leaves. ``rx{n}_throttle`` is 1 during a core reset.
 
 Egress
 ~~~~~~
