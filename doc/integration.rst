@@ -420,6 +420,11 @@ These items stand open in ``signoff/pending``.
    * - bench run time
      - The twelve bench runs took 45 s and 51 s, against 40 s.
      - ``tile-route-advance``, ``top-route-advance``
+   * - bench check of a lost word
+     - For a fragment that lost a word, the bench accepts any in-order
+       subset of its words ending with eof and err, where the interface
+       gives the exact words that leave.
+     - none (found by reading the bench)
    * - H-tree layers
      - Each leaf net of the H-tree, about 78 um from its leaf buffer to the
        tile clock pin, runs on Metal4, since only the trunk and the half
