@@ -214,8 +214,10 @@ shift constraints keep the functional budgets on the chip-side and trigger
 ports and give the APB and scan ports 10 ns, which meets those limits.
 
 ``rst_n`` and ``presetn`` are asynchronous. Their release is taken by
-synchronizers, so the constraints bound only the wire to them (7.81 ns for
-``rst_n`` and 25 ns for ``presetn``) and check no hold.
+synchronizers, so the functional constraints bound only the wire to them
+(7.81 ns for ``rst_n`` and 25 ns for ``presetn``) and check no hold. In the
+shift mode, where ``test_mode`` bypasses the synchronizers, both reach every
+register within 40 ns.
 
 The tile's budgets are given in the tile port budget. Its section The four
 placements gives the worst flat setup and hold slack through each group of
@@ -264,9 +266,13 @@ for at least 100 ns, which covers four pclk cycles and twelve clk cycles.
 
 The synchronized core reset feeds sixteen branches, one for each tile, each
 port's counters, each crossbar, the centre of the hub and the control logic.
-Each branch releases through a two-stage synchronizer of its own beside its
-registers, and the tiles take their branch on their ``rst_n`` pin. All core
-registers leave reset four clk cycles after ``rst_n`` rises. The APB domain's
+Each branch releases through a two-stage synchronizer of its own, and the
+tiles take their branch on their ``rst_n`` pin. The flow places the
+counters' and the control logic's branches beside their registers; the
+others stand in the spine, 0.7 to 1.2 mm from what they reset (run
+``release-1.0``). Every reset register of the core leaves reset four clk
+cycles after ``rst_n`` rises, or one cycle later where the release meets the
+clock edge. The APB domain's
 copy of the core reset is released two pclk cycles after the core
 synchronizer, and the APB domain leaves reset two pclk cycles after
 ``presetn`` rises. What the ports show during and after each reset is given in
@@ -288,7 +294,7 @@ flops into four chains. Each of the top's clk chains takes two or three tile
 chains, the spine's clk flops fill the shorter chains, and chain 7 holds the
 pclk flops alone, so no chain mixes the two clocks. The lengths are those of
 the scan shift simulation on the routed top, which passes through all eight
-chains (run ``checks-advance``).
+chains (runs ``checks-advance`` and ``release-1.0``).
 
 ===== ======= ======================================= ========
 chain clock   tile chains                             flops

@@ -352,9 +352,11 @@ the spine. The synchronized core reset then feeds sixteen branches
 (``ebs_reset_branch``), one for each tile, each port's counters, each
 crossbar, the centre of the hub (slot counter and returns) and the control
 logic (assignment and the register file's core side). Each branch
-resynchronizes the release with a two-stage synchronizer of its own, placed
-beside its registers, so that no single reset net spans the die and the
-recovery paths stay short. All branches have the same depth, so every core
+resynchronizes the release with a two-stage synchronizer of its own, so that
+no single reset net spans the die. The flow places
+the counters' and the control logic's branches beside their registers; the
+tiles', the crossbars' and the centre's branches stand in the spine, 0.7 to
+1.2 mm from what they reset, and their recovery paths meet timing there. All branches have the same depth, so every core
 register leaves reset in the same cycle, four clk cycles after ``rst_n``
 rises. The tiles get their branch on their ``rst_n`` pin. The APB domain
 also keeps its own copy of the core reset, set at once by ``rst_n`` and
