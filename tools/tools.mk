@@ -21,6 +21,9 @@ PNR_EXE ?= $(shell command -v laypnr)
 # Placement, the tree and routing repeat exactly only at one thread count, so it is fixed here and in
 # each stage's content stamp.
 FLOW_THREADS := 8
+# The H-tree's leaf nets end on register clock pins, so their layers are set per net, by the router's
+# own command.
+export HTREE_LAYERS_TCL := $(ROOT)/tools/htree_layers.tcl
 
 # simulation: poppy, four-state; sim FILELIST, TOP, SEED
 SIMULATOR_EXE ?= $(shell command -v poppy)
