@@ -257,10 +257,15 @@ set_dont_touch $htree_nets
 
 # layers of the tree
 # The trunk and branch nets reach no register, so the clock layer range keeps them on Metal5 and TopMetal1.
-# The leaves end on the tile pins; the router's own setting, where one is given, holds them there too.
-if { [info exists ::env(HTREE_LAYERS_TCL)] } {
-  source $::env(HTREE_LAYERS_TCL)
+# A leaf net ends on a tile's clock pin, which the tile's timing view makes a register clock, so the
+# global router counts it as a leaf of the clock and gives it the signal layers; it then took Metal4 the
+# whole way to the pin. The router's own per-net setting holds the leaf nets to the clock layers, with
+# vias down only at the buffer's and the tile's pins.
+set htree_leaf_nets {htree_leaf_nw htree_leaf_ne htree_leaf_sw htree_leaf_se}
+if { ![info exists ::env(HTREE_LAYERS_TCL)] } {
+  utl::error FLW 844 "HTREE_LAYERS_TCL is not set, so the leaf nets of the tree would take the signal layers"
 }
+source $::env(HTREE_LAYERS_TCL)
 puts [format "htree: %d trunk segments of %.1f um, branches of %.1f um, %d spine taps for %d registers and gates" \
   $segments $step $reach [llength $spine_taps] [llength $sinks]]
 

@@ -66,7 +66,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/stamps/place.sum
 
 $(TOP_WORK)/stamps/cts.sum: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/3_place.odb $(TOP_SDC_FUNC) \
-	  $(call TOP_HOOKS,config.mk htree.tcl cts_repair.tcl balance.tcl test_drivers.tcl taps.tcl))
+	  $(call TOP_HOOKS,config.mk htree.tcl cts_repair.tcl balance.tcl test_drivers.tcl taps.tcl) $(HTREE_LAYERS_TCL))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/stamps/cts.sum
 	$(TOP_FLOW) do-cts
