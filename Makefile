@@ -202,6 +202,7 @@ checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
 	python3 scripts/xbar_latency.py --top $(TOP_RESULTS)/6_final.v --tile $(TILE_RESULTS)/6_final.v
 	python3 scripts/hold_share.py --def $(TOP_RESULTS)/6_final.def --level top --tile-def $(TILE_RESULTS)/6_final.def $(TOP_LEFS)
 	python3 scripts/channels.py --def $(TOP_RESULTS)/6_final.def $(TOP_LEFS)
+	python3 scripts/htree_leaves.py --def $(TOP_RESULTS)/6_final.def
 	env $(FLAT_INPUTS) $(PNR_EXE) -no_init -exit scripts/flat_timing.tcl
 	python3 scripts/em_check.py --def $(TOP_SIGNOFF_RUN)/layout/final.def $(TOP_CELL_LEFS) --via-reach 4.5 \
 	  --current $(TOP_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TOP_SIGNOFF_RUN)/ir/VSS.current.csv

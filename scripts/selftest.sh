@@ -35,6 +35,11 @@ expect 0 hold_good python3 scripts/hold_share.py --def "$cases/hold/good.def"
 expect 1 hold_over python3 scripts/hold_share.py --def "$cases/hold/over.def"
 expect 1 hold_missing python3 scripts/hold_share.py --def "$cases/hold/absent.def"
 
+# layers of the H-tree's leaf nets
+expect 0 htree_good python3 scripts/htree_leaves.py --def "$cases/htree/good.def"
+expect 1 htree_low python3 scripts/htree_leaves.py --def "$cases/htree/low.def"
+expect 1 htree_missing python3 scripts/htree_leaves.py --def "$cases/htree/absent.def"
+
 # channels and utilization
 expect 0 channels_good python3 scripts/channels.py --def "$cases/channels/good.def"
 expect 1 channels_wide python3 scripts/channels.py --def "$cases/channels/wide.def"
