@@ -97,7 +97,7 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE)/stamps/grt.sum
 	$(call write_def,$@,$(TILE_RESULTS)/5_1_grt.def)
 
 $(TILE)/stamps/route.sum: $(TILE_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/5_1_grt.odb $(TILE_FLOW)/config.mk $(TILE_FLOW)/routed_repair.tcl)
+	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/5_1_grt.odb $(TILE_FLOW)/config.mk $(ROOT)/tools/routed_repair_tile.tcl)
 
 $(TILE_RESULTS)/5_route.odb: $(TILE)/stamps/route.sum
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

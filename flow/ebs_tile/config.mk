@@ -111,4 +111,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # The router's seed is fixed at its default, as is the placer's; with them and the thread count fixed, a
 # rebuild repeats the layout of record.
 export OR_SEED = 0
-export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW)/routed_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/routed_repair_tile.tcl

@@ -131,4 +131,4 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/routes_balance.tcl
 # rebuild repeats the layout of record.
 export OR_SEED = 0
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/routed_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/routed_repair_top.tcl

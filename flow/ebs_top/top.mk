@@ -80,7 +80,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/stamps/grt.sum
 	$(call top_def,$@)
 
 $(TOP_WORK)/stamps/route.sum: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/5_1_grt.odb $(call TOP_HOOKS,config.mk antennas.tcl routed_repair.tcl))
+	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/5_1_grt.odb $(call TOP_HOOKS,config.mk antennas.tcl) $(TOP_ROOT)/tools/routed_repair_top.tcl)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/stamps/route.sum
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
