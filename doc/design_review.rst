@@ -103,6 +103,13 @@ V5    the top's reset, a single net from the core synchronizer to every   major 
       core register, became a chain of sixty buffers (-4.69 ns)                    registers, all of one depth                                      ``resets`` and ``workload``
 V6    hub registers stood on the far side of the centre from the tile     major    each crossbar held on the side of the pins that its registers    global route of the top (runs/)
       pins that they drive, which doubled the wires across the centre              drive, and the centre kept clear of cells
+V7    mutant: the framer's running CRC without its reset survives,        minor    none: a fragment whose sof was lost leaves no word, so no word   listed as a surviving mutant; the reasoning is from
+      because every fragment reaches the framer with its sof word first,           reads the register before a sof has loaded it; the proof cannot  the RTL, not from a run
+      and that word takes the initial value in place of the register               show this with the memories cut out
+V8    mutant: the carry into the upper half of a counter, stuck at 0,     minor    none in the design: ``cells_out`` counts at most one cell in     bench ``counter_carry``, run on its own (265,792
+      survives, since no bench run carries a counter past 0xFFFF                   four cycles and has no preset, so the cheapest carry takes       cycles); it fails on the mutant
+                                                                                   262,144 cycles, beyond the time budget of the design's bench
+                                                                                   runs
 ===== =================================================================== ======== ================================================================ ===================================================
 
 Closure review

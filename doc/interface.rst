@@ -175,7 +175,9 @@ Resets
 Each reset must stay low for at least 100 ns. With ``test_mode`` at 1 the
 ``rst_n`` and ``presetn`` pins drive every reset of their domain directly,
 past the synchronizers and the core reset's branches, so a reset then acts
-and ends with its pin, also while the clocks stand still.
+and ends with its pin, also while the clocks stand still. With ``test_mode``
+at 1 and ``scan_en`` at 0 the switch otherwise works as in functional mode,
+and carries traffic, counts and answers register accesses.
 
 ========================= ===================================================================================
 event                     outcome

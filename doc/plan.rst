@@ -540,3 +540,61 @@ trees and about 1 mm of wire on every boundary path. Under 5% OCV, the
 uncommon clock latency of such a pair, about 3.5 ns at the slow corner, costs
 about 0.18 ns of hold margin, which that wire covers. Hold buffers stay under
 2% of cell area at each level.
+
+Verification
+------------
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Four mutants survive the design's bench runs. Three of them change nothing at
+the ports, and the fourth needs more cycles than the runs can spend.
+
+``rtl/ebs_apb_regs.sv`` line 130, the state taken as idle in the logic of
+``respond_error``, gives the request state the idle state's error decode. In
+the request state ``apb_pready`` is 0, and an APB master holds ``apb_psel``,
+``apb_penable`` and ``apb_paddr`` until it rises, so the idle decode sees a
+held access to a core register and gives exactly the core reset, as the
+request state does. Only a master that breaks the protocol could tell them
+apart.
+
+``rtl/ebs_tile.sv`` line 122, ``xs_in0_q`` without its reset, keeps a stale
+crossbar word over a reset. In functional mode, and in test mode with the
+clock running, the register loads the hub's zeros during the reset. After a
+reset with the clock stopped, the slot registers read phase 3 in the first
+cycle, so the middle stage takes the stale word as word 2 of a cell for queue
+0, slot 0. It writes that word and the cell's count and error bits, but moves
+no pointer, and the next cell written to that slot rewrites all of them before
+the slot can be read.
+
+``rtl/ebs_framer.sv`` line 80, ``crc_q`` without its reset, is read only for a
+word without sof. Every fragment reaches the framer with its sof word first,
+because a fragment whose sof was lost leaves no word. The sof word uses the
+initial CRC in place of ``crc_q`` and loads it, so the value left after a
+reset is never read. The proof cannot show this, since it cuts out the
+memories that feed the framer.
+
+``rtl/ebs_counters.sv`` line 29, ``low == 16'hFFFF`` stuck at 0 in
+``high_enable``, stops the carry into a counter's upper half. It shows at the
+pins only once a count passes 0xFFFF. The counters have no preset, and
+``cells_out`` counts at most one cell in four cycles, so the cheapest test
+takes 65,536 cells, or 262,144 cycles. The bench test ``counter_carry`` carries
+``cells_in`` and ``cells_out`` of every port past 0xFFFF in 265,792 cycles,
+which took 47.7 s of simulation (``+test=counter_carry +seed=13``). That is more
+than the 40 s allowed for all the design's bench runs together, so it is run on
+its own and is not one of them. With the mutant applied by hand it fails with
+``counter 1 of port 4 reads 224, expected 65760``.
+
+Three earlier survivors are answered by bench checks at the ports.
+
+=============================== ============================================ ==============================================================
+mutant                          change                                       answered by
+=============================== ============================================ ==============================================================
+``rtl/ebs_tile.sv`` 86          ``asg_valid_q`` without its reset            run ``resets``: a reset with the clock stopped after a run of
+                                                                             triggers, then an untriggered fragment of event 0 at every
+                                                                             port must miss
+``rtl/ebs_reset_branch.sv`` 19  ``rst_n`` inverted in the test-mode select   run ``resets``: traffic and counter reads with ``test_mode``
+                                                                             kept at 1 after that reset
+``rtl/ebs_ingress.sv`` 162      ``!stage_valid_q`` stuck at 1 in             run ``errors``: a sof sent while the ingress buffer is full,
+                                ``stage_available``                          after a fragment that lost words
+=============================== ============================================ ==============================================================

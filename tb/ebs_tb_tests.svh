@@ -296,6 +296,7 @@
       stopped_clock_reset("rst_n with clk stopped in mid-traffic");
     end
     check_counters("after the resets with clk stopped");
+    test_mode_reset("rst_n in test mode under a stream of triggers");
     random_traffic_mix();
     apb_write(ADDR_DEST_ENABLE, 32'h0000_007E);
     traffic_on = 1'b1;
@@ -706,6 +707,7 @@
     traffic_stop();
     drain("random errors");
     check_counters("errors");
+    lost_sof();
   endtask
 
   // assignment misses, aliasing of E and E+64, late triggers, DEST_ENABLE
@@ -1181,6 +1183,164 @@
     check_counters("random mix");
   endtask
 
+  // rst_n with clk stopped and test_mode at 1, in the cycle after a run of triggers: the broadcast registers must
+  // not write a table entry once the clock resumes, and with test_mode kept at 1 every reset branch and counter
+  // must follow the pin
+  task automatic test_mode_reset(string what);
+    int stop_mark;
+    int mark;
+    int tags [$];
+    shape_t shape;
+    MarkSet marks;
+    traffic_stop();
+    flush_sources();
+    wait_cycles(2);
+    if (dest_enable_model == 8'h00) apb_write(ADDR_DEST_ENABLE, 32'h0000_00FF);
+
+    // a trigger in each of the last 20 cycles before the stop
+    for (int i = 0; i < 24; i++) begin
+      mark = push_trigger(next_event);
+      next_event++;
+      if (i == 19) stop_mark = mark;
+    end
+    while (!mark_time.exists(stop_mark)) wait_cycles(1);
+    trigger_queue.delete();
+    wait_cycles(1);
+    clk_hold = 1'b1;
+    if (clk) @(negedge clk);
+    #(period_ns);
+    test_mode = 1'b1;
+    clear_of_edges(100.0);
+    rst_n = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    resets_applied++;
+    reset_reference();
+    for (int p = 0; p < PORTS; p++) source_quiet[p] = 1'b1;
+
+    // event 0 untriggered at every port, a stray word, then a triggered event
+    for (int p = 0; p < PORTS; p++) begin
+      shape = plain_shape(5);
+      tags.push_back(push_fragment(p, 16'h0000, shape, mark));
+      push_stray(p, 1, 1'b0);
+    end
+    if (next_event % TABLE_DEPTH == 0) next_event++;
+    marks = push_event(next_event, 8'hFF, 6);
+    next_event++;
+    #(period_ns);
+    clk_hold = 1'b0;
+
+    drain(what);
+    foreach (tags[i]) expect_outcome(tags[i], OUTCOME_MISS, -1, {what, ": untriggered fragment of event 0"});
+    foreach (marks.tags[i]) expect_outcome(marks.tags[i], OUTCOME_HIT, 0, {what, ": fragment of the first trigger"});
+    check_counters({what, ": counters with test_mode at 1"});
+    test_mode = 1'b0;
+  endtask
+
+  // each source breaks the throttle rule against a stopped egress and starts its next fragment while its buffer is
+  // still full: the first fragment leaves shortened, ending in eof and err, and the second loses its sof, so none
+  // of its words leave
+  task automatic lost_sof();
+    shape_t shape;
+    int mark;
+    int first_trigger;
+    int second_trigger;
+    int first_tag [PORTS];
+    int second_tag [PORTS];
+    int dest;
+    int length;
+    int left;
+    longint start;
+    logic [15:0] second_event;
+    Fragment fragment;
+    dest = random_range(0, PORTS - 1);
+    length = 120;
+    apb_write(ADDR_DEST_ENABLE, 32'(1 << dest));
+    ready_force[dest] = 0;
+    first_trigger = push_trigger(next_event);
+    second_event = next_event + 16'd1;
+    second_trigger = push_trigger(second_event);
+    for (int s = 0; s < PORTS; s++) begin
+      source_lag[s] = 1 << 20;
+      shape = plain_shape(length);
+      shape.dependency = first_trigger;
+      shape.offset = TRIG_LEAD_MIN;
+      first_tag[s] = next_tag;
+      lossy_tag[first_tag[s]] = 1'b1;
+      void'(push_fragment(s, next_event, shape, mark));
+      shape = plain_shape(8);
+      shape.dependency = second_trigger;
+      shape.offset = TRIG_LEAD_MIN;
+      second_tag[s] = push_fragment(s, second_event, shape, mark);
+    end
+    next_event += 16'd2;
+
+    start = cycle;
+    forever begin
+      left = 0;
+      for (int s = 0; s < PORTS; s++) if (source_queue[s].size() > 0 || rx_valid[s]) left++;
+      if (left == 0 || cycle - start > 4000) break;
+      wait_cycles(1);
+    end
+    wait_cycles(TRIG_LEAD_MIN + 8);
+
+    // the reference took each second fragment as delivered: take it back, and count its fragment error
+    for (int s = 0; s < PORTS; s++) begin
+      checks++;
+      if (rx_throttle[s] !== 1'b1) fail($sformatf("bench: ingress %0d was not throttled when its second fragment ended", s));
+      fragment = tag_fragment.exists(second_tag[s]) ? tag_fragment[second_tag[s]] : null;
+      if (fragment == null || !fragment.finalized || fragment.optional || fragment.dests.size() != 1 || fragment.dests[0] != dest) begin
+        fail($sformatf("bench: the second fragment of source %0d was not settled for egress %0d", s, dest));
+        continue;
+      end
+      for (int j = flow[s][dest].size() - 1; j >= 0; j--) if (flow[s][dest][j] == fragment) flow[s][dest].delete(j);
+      fragment.done = 1'b1;
+      count_low[s][CELLS_IN] -= fragment.cells;
+      count_high[s][CELLS_IN] -= fragment.cells;
+      count_low[dest][CELLS_OUT] -= fragment.cells;
+      count_high[dest][CELLS_OUT] -= fragment.cells;
+      count_event(s, FRAG_ERRORS, 1, 1'b1);
+    end
+
+    ready_force[dest] = -1;
+    set_lag_all(LINK_LAG);
+    drain("second fragments whose sof was lost");
+    for (int s = 0; s < PORTS; s++) begin
+      expect_outcome(first_tag[s], OUTCOME_HIT, dest, $sformatf("fragment of source %0d that overflowed", s));
+      checks++;
+      fragment = tag_fragment.exists(first_tag[s]) ? tag_fragment[first_tag[s]] : null;
+      if (fragment == null || !fragment.done) fail($sformatf("fragment of source %0d that overflowed never left", s));
+      else if (fragment.lossy_delivered >= length)
+        fail($sformatf("bench: the fragment that source %0d sent against the throttle lost no word", s));
+      checks++;
+      if (tag_delivered.exists(second_tag[s])) fail($sformatf("tx%0d: the fragment of source %0d whose sof was lost left", dest, s));
+    end
+    apb_write(ADDR_DEST_ENABLE, 32'h0000_00FF);
+    check_counters("second fragments whose sof was lost");
+  endtask
+
+  // cells_in and cells_out carried past 0xFFFF at every port; this takes 262,144 cycles or more, beyond the
+  // bench's time budget, so it is run on its own and is not one of the design's bench runs
+  task automatic test_counter_carry();
+    bit reached;
+    begin_run();
+    set_lag_all(LINK_LAG);
+    set_ready_all(READY_ALWAYS, 100);
+    traffic_defaults();
+    traffic_length_low = (window / 2) * 4;
+    traffic_length_high = (window / 2) * 4;
+    traffic_lead_events = 3;
+    traffic_on = 1'b1;
+    do begin
+      wait_cycles(1000);
+      reached = 1'b1;
+      for (int p = 0; p < PORTS; p++) reached &= (count_low[p][CELLS_OUT] > 65600 && count_low[p][CELLS_IN] > 65600);
+    end while (!reached);
+    traffic_stop();
+    drain("counters past 0xFFFF");
+    check_counters("counters past 0xFFFF");
+  endtask
+
   `include "ebs_tb_cases.svh"
 
   task automatic run_test(string name);
@@ -1195,6 +1355,7 @@
       "link": test_link();
       "apb": test_apb();
       "random": test_random();
+      "counter_carry": test_counter_carry();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", name));
     endcase
