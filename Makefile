@@ -176,7 +176,9 @@ equiv-top: $(TOP_EQUIVALENCE_NETLIST)
 # tile's channel check comes last in its recipe, since it fails on the listed
 # utilization. At the top the drop solver's TopMetal2 nodes lie up to 4.3 um
 # from the strap's vias at the west edge, so a via node may lie 4.5 um from
-# its via.
+# its via. The carry of the counters past 0xFFFF takes 265,792 cycles, more
+# than the design's bench runs can spend, so its bench test runs here in the
+# simulator.
 CHECKS := $(BUILD)/checks
 TILE_SIGNOFF_RUN ?= $(BUILD)/signoff/tile_rec
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/top_rec
@@ -198,6 +200,9 @@ checks-tile: $(TILE_RESULTS)/6_final.odb
 checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
 	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
 	scripts/xprop_check.sh --out $(CHECKS)/xprop_rtl
+	$(MAKE) --no-print-directory sim SIM_BUILD=$(CHECKS)/counter_carry SIM_PLUSARGS='+test=counter_carry +seed=13' \
+	  > $(CHECKS)/counter_carry.log 2>&1; status=$$?; grep -E '^(BENCH|test counter_carry)' $(CHECKS)/counter_carry.log; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(CHECKS)/counter_carry.log
 	scripts/xprop_check.sh --out $(CHECKS)/xprop_netlist $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
 	python3 scripts/xbar_latency.py --top $(TOP_RESULTS)/6_final.v --tile $(TILE_RESULTS)/6_final.v
 	python3 scripts/hold_share.py --def $(TOP_RESULTS)/6_final.def --level top --tile-def $(TILE_RESULTS)/6_final.def $(TOP_LEFS)
@@ -218,12 +223,13 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(SRAM_DIR)/verilog
 SIM_BUILD := $(BUILD)/sim
 SIM_SEED ?= 1
+SIM_PLUSARGS ?= +test=workload +seed=1
 SIM_FILES = $(ALL_RTL) $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
   $(foreach m,$(MACROS),$(SRAM_MODELS)/$(m).v) $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(ROOT)/tb/ebs_tb_pkg.sv $(ROOT)/tb/ebs_tb.sv
 sim:
 	mkdir -p $(SIM_BUILD)
-	( echo '+define+FUNCTIONAL' ; echo '+incdir+$(ROOT)/tb' ; printf '%s\n' $(SIM_FILES) ) > $(SIM_BUILD)/files.f
+	( echo '+define+FUNCTIONAL' ; echo '+incdir+$(ROOT)/tb' ; printf '%s\n' $(SIM_FILES) $(SIM_PLUSARGS) ) > $(SIM_BUILD)/files.f
 	cd $(SIM_BUILD) && $(call simulate,$(SIM_BUILD)/files.f,ebs_tb,$(SIM_SEED))
 
 # continuous integration: sign-off's early groups, both flows and the floorplan check

@@ -581,8 +581,8 @@ pins only once a count passes 0xFFFF. The counters have no preset, and
 takes 65,536 cells, or 262,144 cycles. The bench test ``counter_carry`` carries
 ``cells_in`` and ``cells_out`` of every port past 0xFFFF in 265,792 cycles,
 which took 47.7 s of simulation (``+test=counter_carry +seed=13``). That is more
-than the 40 s allowed for all the design's bench runs together, so it is run on
-its own and is not one of them. With the mutant applied by hand it fails with
+than the 40 s allowed for all the design's bench runs together, so it is not
+one of them and runs in the top's project checks (``make checks``) instead. With the mutant applied by hand it fails with
 ``counter 1 of port 4 reads 224, expected 65760``.
 
 Three earlier survivors are answered by bench checks at the ports.
