@@ -110,11 +110,12 @@ midpoints of the tiles' inner edges. The trunk has an ``sg13g2_buf_16`` at
 intervals of at most 700 um, starting 10 um inside the core. A centre buffer
 drives one half-branch buffer on each side, 20 um from the centre, and each
 half branch drives one leaf buffer (``sg13g2_buf_16``) at each of its tiles'
-pin positions, in the rows beside the middle of the arm. The trunk and the
-half branches are routed on Metal5 and TopMetal1 and kept from later repair.
-The router takes the rest: each leaf net runs about 78 um on Metal4 to its
-tile pin, and the tap chains run mostly on Metal3 and Metal2 (run
-``top-route-advance``).
+pin positions, in the rows beside the middle of the arm. The trunk, the half
+branches and the four leaf nets are routed on Metal5 and TopMetal1 and kept
+from later repair. Each leaf net runs about 75 um on TopMetal1 and drops to
+the tile's Metal4 clock pin beside the tile's edge, with at most 1.6 um of
+wire below Metal5 at its two pins (run ``top-htree-leaves``). The tap chains are
+left to the router and run mostly on Metal3 and Metal2.
 
 The spine's registers hang on ``sg13g2_buf_8`` taps at even steps along the
 horizontal arm. Each tap is fed from its half branch through a chain of
@@ -151,27 +152,33 @@ counted from.
 
 The figures below are flat over both levels, from the clock reports of
 ``make checks`` with sign-off's parasitics, and the hold-buffer counts of the
-routed DEFs (run ``checks-advance``). A tap arrival is the arrival at the
+routed DEFs (run ``top-htree-leaves``, whose top differs from release 1.0's
+only in the routes of the tree's leaf nets and is not yet signed off). A tap
+arrival is the arrival at the
 first cells on a tile's ``clk`` pin, and the insertion delay runs to the
 latest flop of the block.
 
 =============================================== ========== ========================= =========================
 quantity                                        limit      slow corner               fast corner
 =============================================== ========== ========================= =========================
-tap arrival, ``u_tile0``, ``u_tile1``           none       1.015 ns, 1.027 ns        0.484 ns, 0.484 ns
-tap arrival, ``u_tile2``, ``u_tile3``           none       1.015 ns, 1.027 ns        0.484 ns, 0.484 ns
-tap arrival spread                              0.1 ns     0.012 ns                  0.001 ns
-insertion delay to the latest flop              5.1 ns     2.948 ns                  1.376 ns
-core-domain skew, SRAM clock pins included      0.6 ns     0.480 ns                  0.223 ns
+tap arrival, ``u_tile0``, ``u_tile1``           none       1.010 ns, 1.027 ns        0.480 ns, 0.484 ns
+tap arrival, ``u_tile2``, ``u_tile3``           none       1.010 ns, 1.028 ns        0.480 ns, 0.485 ns
+tap arrival spread                              0.1 ns     0.018 ns                  0.004 ns
+insertion delay to the latest flop              5.1 ns     2.949 ns                  1.377 ns
+core-domain skew, SRAM clock pins included      0.6 ns     0.486 ns                  0.227 ns
 SRAM clock advance on its tile's mean arrival   0.3 ns     0.282 ns at most          0.123 ns at most
 =============================================== ========== ========================= =========================
+
+The east taps arrive 17 ps after the west ones at the slow corner, because
+the east leaf nets find their free TopMetal1 track about 10 um east of the
+pin and take 14.9 um of Metal5 to it, against 7.4 um on the west side.
 
 ================================================ ========== ============ ==========================
 hold buffers, share of standard-cell area        limit      measured     run
 ================================================ ========== ============ ==========================
-in the tile                                      2%         1.15%        ``checks-advance``
-in the top's own cells                           2%         1.64%        ``checks-advance``
-over the whole block (the top and four tiles)    2%         1.21%        ``checks-advance``
+in the tile                                      2%         1.15%        ``top-htree-leaves``
+in the top's own cells                           2%         1.52%        ``top-htree-leaves``
+over the whole block (the top and four tiles)    2%         1.20%        ``top-htree-leaves``
 ================================================ ========== ============ ==========================
 
 Sign-off's own clock check at the top gives the ``clk`` port registers a
@@ -423,6 +430,13 @@ These items stand open in ``signoff/pending``.
        Synthesis gives 21,224 cells a tile and 14,729 in the spine, 94,398
        over all levels.
      - ``top-route-advance``
+   * - sign-off of the top after the H-tree leaf change
+     - The top with its leaf nets on Metal5 and TopMetal1 has not had a
+       complete sign-off run. Its one run passed 26 checks; DRC was stopped
+       by the machine's memory limit while other runs shared it, and LVS and
+       the levels check need the tile's own passing run in the same build
+       folder, which that folder did not hold.
+     - ``top-signoff-leaves``
    * - bench run time
      - The twelve bench runs took 45 s and 51 s, against 40 s.
      - ``tile-route-advance``, ``top-route-advance``

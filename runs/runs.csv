@@ -67,3 +67,7 @@ checks-router-spef,both,project checks,-0.003,-,-,-,-,-,tile-11-sram-advance.rst
 views-magic-rules,ebs_tile,extraction,-8.95,-,-,-,-,-,tile-11-sram-advance.rst
 release-1.0,both,sign-off,0.24,0.00,0.03,-,0,-,release-1.0.rst
 lock-handoff,both,lock,-,-,-,-,-,-,tile-11-sram-advance.rst
+top-htree-leaves,both,project checks,0.24,0.00,0.03,-,-,-,top-12-htree-leaves.rst
+top-signoff-leaves,ebs_top,sign-off (drc stopped),0.74,0.00,0.08,-,0,373298,top-12-htree-leaves.rst
+mutants-survivors-tile,ebs_tile,bench coverage mutants,-,-,-,-,-,-,-
+mutants-survivors-top,ebs_top,bench coverage mutants,-,-,-,-,-,-,-
