@@ -53,8 +53,10 @@ Second reading
 id    failing case                                                        severity fix                                                              covered by
 ===== =================================================================== ======== ================================================================ ===================================================
 S1    words that arrive after the throttle rises had no stated limit or   major    a source may send 16 words after it sees the throttle; the       bench ``link``: sources that send the full 16
-      buffer, so a slow link could lose words silently                             ingress buffers 32 words and raises the throttle with room for   words after the throttle; counters show no loss
-                                                                                   them and its own input pipeline
+      buffer, so a slow link could lose words silently                             ingress buffers 32 words and raises the throttle with room for   words after the throttle rises at each word of a
+                                                                                   them and its own input pipeline                                  cell in each slot cycle, filling 33 of 33 places
+                                                                                                                                                    with no loss; a word past the lag is lost exactly
+                                                                                                                                                    as the interface gives
 S2    a link that stops inside a fragment longer than the window, after   major    the ingress closes an open fragment with eof and err after       bench ``link``: a link that stops after the
       its early release has begun, stopped every egress until reset                IDLE_LIMIT idle cycles or at an unexpected sof                   early release began; traffic on other ports goes on
 S3    a table indexed by low event bits let event E take the entry of     major    the table stores the full 16-bit event number; a mismatch is a   bench ``assign``: E and E+64, a fragment ahead of

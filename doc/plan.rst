@@ -244,6 +244,19 @@ raised, which the ingress always accepts. The ingress buffers 32 words in
 flops and raises the throttle while its free space is too small for the words
 that the link and its own input pipeline can still bring.
 
+Sizing. The ingress has 33 places for words: the 32 buffer words and the
+staging register in front of them. The throttle level is set so that the
+``LINK_LAG`` words and the words in the ingress's own input registers fit
+exactly: at the worst point, a source that uses the whole ``LINK_LAG`` while
+the egress takes nothing, all 33 of the 33 places are taken, whatever word of
+a cell and whatever cycle of a slot the throttle rises in. The buffer has no
+spare place at ``LINK_LAG``, and a source that sends one word more loses that
+word (Fragments at the ingress). The bench's run ``link`` holds this sizing:
+its held rounds raise the throttle at each of the four word positions of a
+cell in each of the four cycles of a slot, with the full ``LINK_LAG`` at
+every held source, and fail unless all 16 of these points are reached with
+33 of 33 places taken and no word lost (section Verification).
+
 Full rate
 ~~~~~~~~~
 
@@ -543,6 +556,31 @@ about 0.18 ns of hold margin, which that wire covers. Hold buffers stay under
 
 Verification
 ------------
+
+Lost words and the link lag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface gives the exact outcome of a fragment that lost a word at the
+ingress, and the bench checks exactly that outcome. While an egress is
+stopped, the bench counts the places that each held ingress has taken; a
+word that a source sends after the 33rd is lost. The bench then expects the
+fragment's words before the lost one, the last of them marked eof and err,
+and no later word of that fragment; where the lost word is the sof, it
+expects no word of the fragment at all. Each egress word is compared in
+place, so a fragment cut one word early or one word late fails, and each
+loss must count one fragment error.
+
+The run ``link`` holds three rounds with one egress stopped. In each, one
+source fills that egress's output and every other source fills its window,
+then sends a short fragment and a long one that meets the throttle. In the
+first two rounds every held source uses the full ``LINK_LAG``, and the
+round fails unless the source took 33 of 33 places with exactly ``LINK_LAG``
+words after the throttle rose and lost none; the run fails unless the
+throttle rose at all four word positions of a cell in all four cycles of a
+slot. In the third round five sources ignore the throttle, and each must
+lose exactly one word past ``LINK_LAG``: the sof of a new fragment at two of
+them and a word inside a fragment at the other three. The run ``errors`` loses words and sofs
+the same way, alternating between sources.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

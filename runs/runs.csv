@@ -71,3 +71,4 @@ top-htree-leaves,both,project checks,0.24,0.00,0.03,-,-,-,top-12-htree-leaves.rs
 top-signoff-leaves,ebs_top,sign-off (drc stopped),0.74,0.00,0.08,-,0,373298,top-12-htree-leaves.rst
 mutants-survivors-tile,ebs_tile,bench coverage mutants,-,-,-,-,-,-,-
 mutants-survivors-top,ebs_top,bench coverage mutants,-,-,-,-,-,-,-
+bench-lost-word,ebs_tile,bench,-,-,-,-,-,-,bench-13-lost-word-link-lag.rst

@@ -142,7 +142,8 @@ module ebs_tb;
 
   typedef enum int {INGRESS_IDLE, INGRESS_OPEN, INGRESS_DISCARD} ingress_state_t;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BURSTS} ready_mode_t;
-  typedef enum int {OUTCOME_NONE, OUTCOME_HIT, OUTCOME_MISS, OUTCOME_OPTIONAL, OUTCOME_REJECT} outcome_t;
+  typedef enum int {OUTCOME_NONE, OUTCOME_HIT, OUTCOME_MISS, OUTCOME_OPTIONAL, OUTCOME_REJECT, OUTCOME_LOST} outcome_t;
+  typedef enum int {HELD_NONE, HELD_FULL_LAG, HELD_LOSE_WORD, HELD_LOSE_SOF} held_mode_t;
 
   event stepped;
 
@@ -188,8 +189,18 @@ module ebs_tb;
   outcome_t tag_outcome [int];
   int tag_dest [int];
   bit tag_delivered [int];
-  bit lossy_tag [int];
   Fragment tag_fragment [int];
+
+  // ingresses that can send nothing on: each place taken is known, so is the word lost
+  bit held_active [PORTS];
+  bit held_full_lag [PORTS];
+  int held_places [PORTS];
+  int held_lost [PORTS];
+  int held_lost_after [PORTS];
+  bit rise_open [PORTS];
+  int rise_position [PORTS];
+  int rise_phase [PORTS];
+  int full_lag_reached [4][4];
 
   // expected flows and the egress monitors
   Fragment flow [PORTS][PORTS][$];
@@ -398,8 +409,8 @@ module ebs_tb;
     if (!fragment.optional) begin
       hit = (fragment.dests.size() == 1);
       if (hit) begin
-        count_event(fragment.source, CELLS_IN, fragment.cells, !fragment.lossy);
-        count_event(fragment.dests[0], CELLS_OUT, fragment.cells, !fragment.lossy);
+        count_event(fragment.source, CELLS_IN, fragment.cells, 1'b1);
+        count_event(fragment.dests[0], CELLS_OUT, fragment.cells, 1'b1);
       end else begin
         count_event(fragment.source, ASG_MISSES, 1, 1'b1);
       end
@@ -465,11 +476,6 @@ module ebs_tb;
     fragment.close(abnormal, crc_bad);
     if (abnormal) count_event(port, FRAG_ERRORS, 1, fragment.dests.size() > 0 && !fragment.optional);
     if (crc_bad) count_event(port, CRC_ERRORS, 1, fragment.dests.size() > 0 && !fragment.optional);
-    // words lost to overflow: one fragment error; whether the shortened fragment also fails its crc check is left open
-    if (fragment.lossy) begin
-      count_event(port, FRAG_ERRORS, 1, fragment.dests.size() > 0 && !fragment.optional);
-      count_event(port, CRC_ERRORS, 1, 1'b0);
-    end
     if (fragment.start_cycle <= cycle - TRIG_LEAD_MIN && !fragment.finalized) finalize(fragment);
     ingress_fragment[port] = null;
     ingress_state[port] = INGRESS_IDLE;
@@ -480,7 +486,6 @@ module ebs_tb;
     Fragment fragment;
     fragment = new(next_serial, port, tag, int'(word[15:0]), cycle);
     next_serial++;
-    if (tag >= 0 && lossy_tag.exists(tag)) fragment.lossy = 1'b1;
     if (tag >= 0) tag_fragment[tag] = fragment;
     lookup(fragment);
     fragment.add_word(word);
@@ -521,6 +526,37 @@ module ebs_tb;
         end
       end
     endcase
+  endfunction
+
+  // A held ingress has no place for the word after its INGRESS_PLACES-th: that word is lost, and so is the rest of
+  // its fragment. A lost sof loses the whole fragment.
+  function automatic void held_word(int port, logic [34:0] word, int tag);
+    bit takes;
+    takes = word[BIT_SOF] ? !word[BIT_EOF] : (ingress_state[port] == INGRESS_OPEN);
+    if (!takes || held_places[port] < INGRESS_PLACES) begin
+      ingress_word(port, word, tag);
+      if (takes) held_places[port]++;
+      return;
+    end
+    held_lost[port]++;
+    held_lost_after[port] = words_after_throttle[port];
+    if (word[BIT_SOF]) begin
+      if (ingress_state[port] == INGRESS_OPEN) close_fragment(port, 1'b1);
+      count_event(port, FRAG_ERRORS, 1, 1'b1);
+      if (tag >= 0) tag_outcome[tag] = OUTCOME_LOST;
+    end else begin
+      close_fragment(port, 1'b1);
+    end
+    ingress_state[port] = INGRESS_DISCARD;
+  endfunction
+
+  // where in its fragment and in the slot the throttle of a held ingress rose; the slot counter starts with the
+  // core, so the cycles since the core opened, modulo 4, follow the slot cycle
+  function automatic void held_rise(int port);
+    rise_open[port] = rx_valid[port] && ingress_fragment[port] != null;
+    if (!rise_open[port]) return;
+    rise_position[port] = (ingress_fragment[port].received.size() - 1) % 4;
+    rise_phase[port] = int'((cycle - core_ready_cycle) % 4);
   endfunction
 
   // a throttle cycle holds the idle count, a word restarts it
@@ -582,23 +618,9 @@ module ebs_tb;
         if (!word[BIT_EOF]) egress_resync[dest] = 1'b1;
         return;
       end
-      for (int i = 0; i < candidate[dest].size(); i++) begin
-        if (candidate[dest][i].lossy) begin
-          Fragment fragment;
-          fragment = candidate[dest][i];
-          candidate[dest].delete();
-          candidate[dest].push_back(fragment);
-          fragment.lossy_index = 0;
-          fragment.lossy_crc = crc_word(32'hFFFF_FFFF, word[31:0]);
-          break;
-        end
-      end
       egress_open[dest] = 1'b1;
       egress_index[dest] = 0;
       egress_started_tag[dest] = candidate[dest][0].tag;
-    end else if (candidate[dest][0].lossy) begin
-      lossy_word(dest, word);
-      return;
     end else begin
       index = egress_index[dest];
       for (int i = 0; i < candidate[dest].size(); i++) begin
@@ -666,67 +688,6 @@ module ebs_tb;
     end
   endfunction
 
-  // a fragment that lost words to overflow: its other words leave in order, and its last word carries eof, err and
-  // the crc of the words that left before it
-  function automatic void lossy_word(int dest, logic [34:0] word);
-    Fragment fragment;
-    int last;
-    fragment = candidate[dest][0];
-    last = fragment.received.size() - 1;
-    egress_index[dest]++;
-    if (!word[BIT_EOF]) begin
-      int found;
-      found = -1;
-      for (int j = fragment.lossy_index + 1; j < last; j++) begin
-        if (fragment.received[j] == word) begin
-          found = j;
-          break;
-        end
-      end
-      if (found < 0) begin
-        fail($sformatf("tx%0d: word %0d of the fragment of source %0d that overflowed, %s, is none of the words sent after word %0d",
-                       dest, egress_index[dest] - 1, fragment.source, word_text(word), fragment.lossy_index));
-        egress_open[dest] = 1'b0;
-        egress_resync[dest] = 1'b1;
-        return;
-      end
-      fragment.lossy_index = found;
-      fragment.lossy_crc = crc_word(fragment.lossy_crc, word[31:0]);
-      return;
-    end
-    egress_open[dest] = 1'b0;
-    checks++;
-    if (!fragment.closed) fail($sformatf("tx%0d: the fragment of source %0d that overflowed ended before the ingress had closed it", dest, fragment.source));
-    else if (word !== make_word(1'b0, 1'b1, 1'b1, ~fragment.lossy_crc))
-      fail($sformatf("tx%0d: last word of the fragment of source %0d that overflowed is %s, expected %s",
-                     dest, fragment.source, word_text(word), word_text(make_word(1'b0, 1'b1, 1'b1, ~fragment.lossy_crc))));
-    for (int j = 0; j < flow[fragment.source][dest].size(); j++) begin
-      if (flow[fragment.source][dest][j] == fragment) begin
-        for (int r = 0; r <= j; r++) void'(flow[fragment.source][dest].pop_front());
-        break;
-      end
-    end
-    fragment.done = 1'b1;
-    fragment.lossy_delivered = egress_index[dest];
-    fragments_delivered++;
-    if (fragment.tag >= 0) begin
-      tag_dest[fragment.tag] = dest;
-      tag_delivered[fragment.tag] = 1'b1;
-    end
-    if (!fragment.finalized || fragment.optional) begin
-      fail("bench: the fragment that overflowed left before its outcome was settled");
-      return;
-    end
-    begin
-      int cells;
-      cells = (fragment.lossy_delivered + 3) / 4;
-      count_low[fragment.source][CELLS_IN] += cells;
-      count_high[fragment.source][CELLS_IN] -= fragment.cells - cells;
-      count_low[dest][CELLS_OUT] += cells;
-      count_high[dest][CELLS_OUT] -= fragment.cells - cells;
-    end
-  endfunction
-
   // egress ready patterns
   function automatic bit next_ready(int port);
     if (ready_force[port] >= 0) return ready_force[port] != 0;
@@ -779,15 +740,17 @@ module ebs_tb;
       if (rx_valid[p] && driven_mark[p] >= 0) mark_time[driven_mark[p]] = cycle;
       if (accept) begin
         if (rx_valid[p]) begin
-          ingress_word(p, rx_data[p], driven_tag[p]);
-          words_accepted[p]++;
           if (throttle) begin
             words_after_throttle[p]++;
             if (words_after_throttle[p] > most_words_after_throttle) most_words_after_throttle = words_after_throttle[p];
           end
+          if (held_active[p]) held_word(p, rx_data[p], driven_tag[p]);
+          else ingress_word(p, rx_data[p], driven_tag[p]);
+          words_accepted[p]++;
         end else begin
           ingress_idle_cycle(p, throttle);
         end
+        if (held_active[p] && held_full_lag[p] && throttle && throttle_run[p] == 0) held_rise(p);
         if (throttle) count_event(p, THROTTLE_CYCLES, 1, core_open[p]);
         if (!throttle) core_open[p] = 1'b1;
       end
@@ -1266,9 +1229,11 @@ module ebs_tb;
     quiet_since = -1;
     forever begin
       wait_cycles(1);
+      // A word still inside the switch reaches its egress within about 60 cycles once the queues are empty: a slot
+      // to its middle, eight slots at most to its queue's turn, the crossbars, the SRAM and the output buffer.
       if (sources_empty() && outstanding() == 0 && cycle - last_delivery_cycle > 40) begin
         if (quiet_since < 0) quiet_since = cycle;
-        if (cycle - quiet_since >= 200) break;
+        if (cycle - quiet_since >= 64) break;
       end else begin
         quiet_since = -1;
       end
@@ -1500,7 +1465,11 @@ module ebs_tb;
       stall_left[p] = 0;
       egress_started_tag[p] = -1;
       for (int q = 0; q < 4; q++) stalls_done[p][q] = 0;
+      held_active[p] = 1'b0;
+      held_full_lag[p] = 1'b0;
+      rise_open[p] = 1'b0;
     end
+    for (int w = 0; w < 4; w++) for (int c = 0; c < 4; c++) full_lag_reached[w][c] = 0;
     most_words_after_throttle = 0;
     next_mark = 0;
     next_serial = 0;

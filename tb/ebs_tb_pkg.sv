@@ -5,6 +5,7 @@ package ebs_tb_pkg;
   localparam int MIN_WORDS = 2;
   localparam int MAX_WORDS = 256;
   localparam int LINK_LAG = 16;
+  localparam int INGRESS_PLACES = 33;
   localparam int TRIG_LEAD_MIN = 16;
   localparam int TABLE_DEPTH = 64;
   localparam int IDLE_LIMIT_RESET = 64;
@@ -103,10 +104,6 @@ package ebs_tb_pkg;
     logic [34:0] words[$];
     logic [31:0] crc;
     bit any_err;
-    bit lossy;
-    int lossy_index;
-    int lossy_delivered;
-    logic [31:0] lossy_crc;
 
     function new(int serial, int source, int tag, int event_number, longint start_cycle);
       this.serial = serial;
@@ -124,10 +121,6 @@ package ebs_tb_pkg;
       this.cells = 0;
       this.crc = 32'hFFFF_FFFF;
       this.any_err = 1'b0;
-      this.lossy = 1'b0;
-      this.lossy_index = 0;
-      this.lossy_delivered = 0;
-      this.lossy_crc = 32'hFFFF_FFFF;
     endfunction
 
     function bit has_dest(int dest);

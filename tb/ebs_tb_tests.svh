@@ -841,29 +841,8 @@
     int limits [$];
     begin_run();
 
-    // sources that use the whole LINK_LAG against a stopped egress
+    link_lag_rounds();
     set_lag_all(LINK_LAG);
-    hot = random_range(0, PORTS - 1);
-    apb_write(ADDR_DEST_ENABLE, 32'(1 << hot));
-    traffic_defaults();
-    traffic_length_low = 16;
-    traffic_length_high = 80;
-    traffic_on = 1'b1;
-    for (int i = 0; i < 3; i++) begin
-      ready_force[hot] = 0;
-      wait_cycles(400);
-      ready_force[hot] = 1;
-      wait_cycles(300);
-    end
-    ready_force[hot] = -1;
-    traffic_stop();
-    drain("LINK_LAG after throttle");
-    checks++;
-    if (most_words_after_throttle < LINK_LAG)
-      fail($sformatf("bench: sources sent at most %0d words after throttle, not LINK_LAG", most_words_after_throttle));
-    note($sformatf("most words sent after throttle rose: %0d", most_words_after_throttle));
-    apb_write(ADDR_DEST_ENABLE, 32'h0000_00FF);
-    check_counters("LINK_LAG after throttle");
 
     // a link that stops inside a fragment longer than the window, after its release has begun
     source = random_range(0, PORTS - 1);
@@ -929,92 +908,213 @@
       end
       check_counters($sformatf("idle timeout %0d", limits[l]));
     end
-
-    link_overflow();
   endtask
 
-  // every source breaks the throttle rule against a stopped egress, so that each certainly loses words; the last
-  // word of each waits until its throttle falls, so each fragment ends at its own eof
-  task automatic link_overflow();
-    shape_t shape;
-    int mark;
-    int trigger_mark;
-    int hold_mark [PORTS];
-    int tag [PORTS];
-    bit released [PORTS];
+  // Egress dest stops. A filler source's long fragment is picked for release and fills the egress's output, so no
+  // credit returns to the other sources. Each of them fills its own window with WINDOW cells and then, with its
+  // buffer empty, can send nothing on: every word it takes stays, and the bench knows which word has no place.
+  // A full-lag source sends a short fragment and a long one and keeps to LINK_LAG. The short one's length sets
+  // the word of a cell and its start the slot cycle at which the throttle rises. A lossy source ignores the
+  // throttle: it loses a word inside a fragment, or the sof of the fragment after one that fills the buffer.
+  task automatic held_round(held_mode_t modes [PORTS], int combos [PORTS], string what);
     int dest;
-    int length;
-    int left;
+    int filler;
+    int trigger_mark;
+    int filler_mark;
+    int start_mark;
+    int release_mark [PORTS];
+    int tags [PORTS];
+    int lost_tags [PORTS];
+    int mark;
+    int settled;
     longint start;
-    Fragment fragment;
+    shape_t shape;
     dest = random_range(0, PORTS - 1);
-    length = 160;
+    filler = -1;
+    for (int s = 0; s < PORTS; s++) if (modes[s] == HELD_NONE) filler = s;
+    if (filler < 0) begin
+      fail({what, ": bench: no filler source"});
+      return;
+    end
+    set_lag_all(LINK_LAG);
     apb_write(ADDR_DEST_ENABLE, 32'(1 << dest));
     ready_force[dest] = 0;
     trigger_mark = push_trigger(next_event);
+    shape = plain_shape(64);
+    shape.dependency = trigger_mark;
+    shape.offset = TRIG_LEAD_MIN;
+    void'(push_fragment(filler, next_event, shape, filler_mark));
+    start_mark = new_mark();
     for (int s = 0; s < PORTS; s++) begin
-      source_lag[s] = 1 << 20;
-      hold_mark[s] = new_mark();
-      shape = plain_shape(length);
-      shape.dependency = trigger_mark;
-      shape.offset = TRIG_LEAD_MIN;
-      shape.hold_word = length - 1;
-      shape.hold_mark = hold_mark[s];
-      tag[s] = next_tag;
-      lossy_tag[tag[s]] = 1'b1;
+      if (s == filler) continue;
+      release_mark[s] = new_mark();
+      lost_tags[s] = -1;
+      shape = plain_shape(4 * window);
+      shape.dependency = filler_mark;
+      shape.offset = 200;
       void'(push_fragment(s, next_event, shape, mark));
-      released[s] = 1'b0;
+      case (modes[s])
+        HELD_FULL_LAG: begin
+          shape = plain_shape(2 + combos[s] % 4);
+          shape.dependency = start_mark;
+          shape.offset = 2 + combos[s] / 4;
+          void'(push_fragment(s, next_event, shape, mark));
+          tags[s] = push_fragment(s, next_event, plain_shape(48), mark);
+        end
+        HELD_LOSE_WORD: begin
+          shape = plain_shape(48);
+          shape.dependency = start_mark;
+          tags[s] = push_fragment(s, next_event, shape, mark);
+        end
+        default: begin
+          shape = plain_shape(INGRESS_PLACES);
+          shape.dependency = start_mark;
+          tags[s] = push_fragment(s, next_event, shape, mark);
+          lost_tags[s] = push_fragment(s, next_event, plain_shape(12), mark);
+        end
+      endcase
+      if (modes[s] != HELD_FULL_LAG) begin
+        shape = plain_shape(10);
+        shape.dependency = release_mark[s];
+        void'(push_fragment(s, next_event, shape, mark));
+      end
     end
     next_event++;
 
+    // every window is full and every buffer empty; start on the first cycle of a slot
     start = cycle;
     forever begin
-      left = 0;
-      for (int s = 0; s < PORTS; s++) if (source_queue[s].size() > 1 || rx_valid[s]) left++;
-      if (left == 0 || cycle - start > 4000) break;
-      wait_cycles(1);
-    end
-    wait_cycles(8);
-    for (int s = 0; s < PORTS; s++) begin
-      checks++;
-      if (words_after_throttle[s] <= LINK_LAG || rx_throttle[s] !== 1'b1)
-        fail($sformatf("bench: source %0d sent %0d words after the throttle rose, not more than LINK_LAG", s, words_after_throttle[s]));
-    end
-
-    // each last word goes as soon as its source sees the throttle fall
-    ready_force[dest] = -1;
-    start = cycle;
-    forever begin
-      left = 0;
-      for (int s = 0; s < PORTS; s++) begin
-        if (released[s]) continue;
-        if (rx_throttle[s] === 1'b0) begin
-          mark_time[hold_mark[s]] = cycle;
-          released[s] = 1'b1;
-          source_lag[s] = LINK_LAG;
-        end else begin
-          left++;
-        end
-      end
-      if (left == 0) break;
-      if (cycle - start > 6000) begin
-        fail("sources that broke the throttle rule: a throttle stayed 1 for 6000 cycles after the egress resumed");
+      settled = 0;
+      for (int s = 0; s < PORTS; s++) settled += (s == filler || (source_queue[s].size() > 0 && source_queue[s][0].dependency == start_mark));
+      if (settled == PORTS) break;
+      if (cycle - start > 2000) begin
+        fail({what, ": the window fragments were not sent in 2000 cycles"});
         break;
       end
       wait_cycles(1);
     end
-    drain("sources that broke the throttle rule");
+    wait_cycles(150);
+    while ((cycle - core_ready_cycle) % 4 != 0) wait_cycles(1);
     for (int s = 0; s < PORTS; s++) begin
-      expect_outcome(tag[s], OUTCOME_HIT, dest, $sformatf("fragment of source %0d that overflowed", s));
+      if (s == filler) continue;
+      held_active[s] = 1'b1;
+      held_full_lag[s] = (modes[s] == HELD_FULL_LAG);
+      held_places[s] = 0;
+      held_lost[s] = 0;
+      held_lost_after[s] = 0;
+      rise_open[s] = 1'b0;
+      source_lag[s] = (modes[s] == HELD_FULL_LAG) ? LINK_LAG : 1 << 20;
+    end
+    mark_time[start_mark] = cycle;
+
+    // every source has used its lag or sent up to its held fragment
+    start = cycle;
+    forever begin
+      settled = 0;
+      for (int s = 0; s < PORTS; s++) begin
+        if (s == filler) settled++;
+        else if (modes[s] == HELD_FULL_LAG) settled += (throttle_run[s] > LINK_LAG + 8);
+        else settled += (!rx_valid[s] && source_queue[s].size() > 0 && source_queue[s][0].dependency == release_mark[s]);
+      end
+      if (settled == PORTS) break;
+      if (cycle - start > 1000) begin
+        fail({what, ": the held sources did not settle in 1000 cycles"});
+        break;
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(8);
+    for (int s = 0; s < PORTS; s++) begin
+      if (s == filler) continue;
+      held_active[s] = 1'b0;
       checks++;
-      fragment = tag_fragment.exists(tag[s]) ? tag_fragment[tag[s]] : null;
-      if (fragment == null || !fragment.done) fail($sformatf("fragment of source %0d that overflowed never left", s));
-      else if (fragment.lossy_delivered >= length)
-        fail($sformatf("bench: the fragment that source %0d sent against the throttle lost no word", s));
-      else note($sformatf("fragment of %0d words that source %0d sent against the throttle left with %0d", length, s, fragment.lossy_delivered));
+      if (modes[s] == HELD_FULL_LAG) begin
+        if (held_lost[s] != 0)
+          fail($sformatf("%s: held source %0d lost its word sent %0d words after the throttle rose", what, s, held_lost_after[s]));
+        else if (held_places[s] != INGRESS_PLACES || words_after_throttle[s] != LINK_LAG || !rise_open[s])
+          fail($sformatf("%s: held source %0d took %0d of %0d places with %0d words after the throttle rose, not the worst point",
+                         what, s, held_places[s], INGRESS_PLACES, words_after_throttle[s]));
+        else begin
+          full_lag_reached[rise_position[s]][rise_phase[s]]++;
+          note($sformatf("%s: source %0d rose at word %0d slot cycle %0d", what, s, rise_position[s], rise_phase[s]));
+        end
+      end else begin
+        if (held_lost[s] != 1 || held_lost_after[s] <= LINK_LAG)
+          fail($sformatf("%s: bench: held source %0d lost %0d words, the first %0d words after the throttle rose",
+                         what, s, held_lost[s], held_lost_after[s]));
+      end
+    end
+
+    // the egress resumes; a lossy source sends its held fragment once its throttle falls
+    ready_force[dest] = -1;
+    start = cycle;
+    forever begin
+      settled = 0;
+      for (int s = 0; s < PORTS; s++) begin
+        if (s != filler && source_lag[s] > LINK_LAG && rx_throttle[s] === 1'b0) begin
+          mark_time[release_mark[s]] = cycle;
+          source_lag[s] = LINK_LAG;
+        end
+        settled += (source_lag[s] == LINK_LAG);
+      end
+      if (settled == PORTS) break;
+      if (cycle - start > 3000) begin
+        for (int s = 0; s < PORTS; s++)
+          if (source_lag[s] != LINK_LAG) fail($sformatf("%s: the throttle of held source %0d stayed 1 for 3000 cycles after the egress resumed", what, s));
+        break;
+      end
+      wait_cycles(1);
+    end
+    drain(what);
+    for (int s = 0; s < PORTS; s++) begin
+      Fragment fragment;
+      if (s == filler) continue;
+      expect_outcome(tags[s], OUTCOME_HIT, dest, $sformatf("%s: fragment of held source %0d", what, s));
+      fragment = tag_fragment.exists(tags[s]) ? tag_fragment[tags[s]] : null;
+      checks++;
+      if (fragment == null || !fragment.done) begin
+        fail($sformatf("%s: the fragment of held source %0d never left", what, s));
+        continue;
+      end
+      if (modes[s] == HELD_LOSE_WORD && fragment.words.size() != INGRESS_PLACES)
+        fail($sformatf("%s: bench: the fragment of held source %0d left with %0d words", what, s, fragment.words.size()));
+      if (lost_tags[s] >= 0) begin
+        expect_outcome(lost_tags[s], OUTCOME_LOST, -1, $sformatf("%s: fragment of held source %0d whose sof was lost", what, s));
+        checks++;
+        if (tag_delivered.exists(lost_tags[s])) fail($sformatf("%s: the fragment of held source %0d whose sof was lost left", what, s));
+      end
     end
     apb_write(ADDR_DEST_ENABLE, 32'h0000_00FF);
-    check_counters("sources that broke the throttle rule");
+    check_counters(what);
+  endtask
+
+  // the full LINK_LAG at every word position of a cell and every cycle of a slot, then the words past it
+  task automatic link_lag_rounds();
+    held_mode_t modes [PORTS];
+    int combos [PORTS];
+    int combo;
+    int reached;
+    combo = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < PORTS; s++) begin
+        modes[s] = HELD_FULL_LAG;
+        if (s == round) modes[s] = HELD_NONE;
+        if (round == 2 && s >= 3) modes[s] = (s % 2 == 0) ? HELD_LOSE_SOF : HELD_LOSE_WORD;
+        combos[s] = (modes[s] == HELD_FULL_LAG) ? combo % 16 : 0;
+        if (modes[s] == HELD_FULL_LAG) combo++;
+      end
+      held_round(modes, combos, $sformatf("held round %0d", round));
+    end
+    reached = 0;
+    for (int w = 0; w < 4; w++) begin
+      for (int c = 0; c < 4; c++) begin
+        checks++;
+        if (full_lag_reached[w][c] > 0) reached++;
+        else fail($sformatf("bench: no throttle rise at word %0d of a cell in slot cycle %0d used the full LINK_LAG", w, c));
+      end
+    end
+    note($sformatf("full LINK_LAG at %0d of 16 word positions and slot cycles, %0d of %0d places at each",
+                   reached, INGRESS_PLACES, INGRESS_PLACES));
   endtask
 
   // every register, unmapped addresses, counters read while they count
@@ -1237,86 +1337,17 @@
     test_mode = 1'b0;
   endtask
 
-  // each source breaks the throttle rule against a stopped egress and starts its next fragment while its buffer is
-  // still full: the first fragment leaves shortened, ending in eof and err, and the second loses its sof, so none
-  // of its words leave
+  // sources that break the throttle rule: a word lost inside a fragment, and a sof lost after a fragment that
+  // fills the buffer
   task automatic lost_sof();
-    shape_t shape;
-    int mark;
-    int first_trigger;
-    int second_trigger;
-    int first_tag [PORTS];
-    int second_tag [PORTS];
-    int dest;
-    int length;
-    int left;
-    longint start;
-    logic [15:0] second_event;
-    Fragment fragment;
-    dest = random_range(0, PORTS - 1);
-    length = 120;
-    apb_write(ADDR_DEST_ENABLE, 32'(1 << dest));
-    ready_force[dest] = 0;
-    first_trigger = push_trigger(next_event);
-    second_event = next_event + 16'd1;
-    second_trigger = push_trigger(second_event);
+    held_mode_t modes [PORTS];
+    int combos [PORTS];
     for (int s = 0; s < PORTS; s++) begin
-      source_lag[s] = 1 << 20;
-      shape = plain_shape(length);
-      shape.dependency = first_trigger;
-      shape.offset = TRIG_LEAD_MIN;
-      first_tag[s] = next_tag;
-      lossy_tag[first_tag[s]] = 1'b1;
-      void'(push_fragment(s, next_event, shape, mark));
-      shape = plain_shape(8);
-      shape.dependency = second_trigger;
-      shape.offset = TRIG_LEAD_MIN;
-      second_tag[s] = push_fragment(s, second_event, shape, mark);
+      modes[s] = (s % 2 == 0) ? HELD_LOSE_SOF : HELD_LOSE_WORD;
+      combos[s] = 0;
     end
-    next_event += 16'd2;
-
-    start = cycle;
-    forever begin
-      left = 0;
-      for (int s = 0; s < PORTS; s++) if (source_queue[s].size() > 0 || rx_valid[s]) left++;
-      if (left == 0 || cycle - start > 4000) break;
-      wait_cycles(1);
-    end
-    wait_cycles(TRIG_LEAD_MIN + 8);
-
-    // the reference took each second fragment as delivered: take it back, and count its fragment error
-    for (int s = 0; s < PORTS; s++) begin
-      checks++;
-      if (rx_throttle[s] !== 1'b1) fail($sformatf("bench: ingress %0d was not throttled when its second fragment ended", s));
-      fragment = tag_fragment.exists(second_tag[s]) ? tag_fragment[second_tag[s]] : null;
-      if (fragment == null || !fragment.finalized || fragment.optional || fragment.dests.size() != 1 || fragment.dests[0] != dest) begin
-        fail($sformatf("bench: the second fragment of source %0d was not settled for egress %0d", s, dest));
-        continue;
-      end
-      for (int j = flow[s][dest].size() - 1; j >= 0; j--) if (flow[s][dest][j] == fragment) flow[s][dest].delete(j);
-      fragment.done = 1'b1;
-      count_low[s][CELLS_IN] -= fragment.cells;
-      count_high[s][CELLS_IN] -= fragment.cells;
-      count_low[dest][CELLS_OUT] -= fragment.cells;
-      count_high[dest][CELLS_OUT] -= fragment.cells;
-      count_event(s, FRAG_ERRORS, 1, 1'b1);
-    end
-
-    ready_force[dest] = -1;
-    set_lag_all(LINK_LAG);
-    drain("second fragments whose sof was lost");
-    for (int s = 0; s < PORTS; s++) begin
-      expect_outcome(first_tag[s], OUTCOME_HIT, dest, $sformatf("fragment of source %0d that overflowed", s));
-      checks++;
-      fragment = tag_fragment.exists(first_tag[s]) ? tag_fragment[first_tag[s]] : null;
-      if (fragment == null || !fragment.done) fail($sformatf("fragment of source %0d that overflowed never left", s));
-      else if (fragment.lossy_delivered >= length)
-        fail($sformatf("bench: the fragment that source %0d sent against the throttle lost no word", s));
-      checks++;
-      if (tag_delivered.exists(second_tag[s])) fail($sformatf("tx%0d: the fragment of source %0d whose sof was lost left", dest, s));
-    end
-    apb_write(ADDR_DEST_ENABLE, 32'h0000_00FF);
-    check_counters("second fragments whose sof was lost");
+    modes[random_range(0, PORTS - 1)] = HELD_NONE;
+    held_round(modes, combos, "words and sofs lost past LINK_LAG");
   endtask
 
   // cells_in and cells_out carried past 0xFFFF at every port; this takes 262,144 cycles or more, beyond the
