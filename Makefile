@@ -238,7 +238,7 @@ CHECK_LISTED := ^FAIL (outline|die)
 
 ci:
 	scripts/selftest.sh
-	signoff run signoff/ebs_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile
+	signoff run signoff/ebs_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tile
 	signoff run signoff/ebs_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	$(MAKE) tile-route
 	$(MAKE) tile-check > $(BUILD)/tile_check.log 2>&1 || true
