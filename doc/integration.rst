@@ -6,9 +6,9 @@ in IHP SG13G2 at 128 MHz. The chip receives it as one hard block,
 ``ebs_top``, in which four placements of the hardened port-pair tile
 ``ebs_tile`` stand around a cross-shaped spine that holds both crossbars. The
 24 SRAM macros lie inside the tiles. The tile is signed off (SIGNOFF PASS,
-runs ``tile-route-advance`` and ``release-1.0``). All checks of the top's
+runs ``release-1.0`` and ``tile-signoff-1.1``). All checks of the top's
 sign-off pass but the die area, so the block is not signed off (runs
-``top-route-advance`` and ``release-1.0``, see Open items). What is seen at the ports and registers is given in the
+``release-1.0`` and ``top-signoff-1.1``, see Open items). What is seen at the ports and registers is given in the
 interface, and the derivation of the floorplan, clocking and budgets in the
 specification.
 
@@ -152,8 +152,7 @@ counted from.
 
 The figures below are flat over both levels, from the clock reports of
 ``make checks`` with sign-off's parasitics, and the hold-buffer counts of the
-routed DEFs (run ``top-htree-leaves``, whose top differs from release 1.0's
-only in the routes of the tree's leaf nets and is not yet signed off). A tap
+routed DEFs (run ``checks-1.1``, on the layouts of release 1.1). A tap
 arrival is the arrival at the
 first cells on a tile's ``clk`` pin, and the insertion delay runs to the
 latest flop of the block.
@@ -176,15 +175,15 @@ pin and take 14.9 um of Metal5 to it, against 7.4 um on the west side.
 ================================================ ========== ============ ==========================
 hold buffers, share of standard-cell area        limit      measured     run
 ================================================ ========== ============ ==========================
-in the tile                                      2%         1.15%        ``top-htree-leaves``
-in the top's own cells                           2%         1.52%        ``top-htree-leaves``
-over the whole block (the top and four tiles)    2%         1.20%        ``top-htree-leaves``
+in the tile                                      2%         1.15%        ``checks-1.1``
+in the top's own cells                           2%         1.52%        ``checks-1.1``
+over the whole block (the top and four tiles)    2%         1.20%        ``checks-1.1``
 ================================================ ========== ============ ==========================
 
 Sign-off's own clock check at the top gives the ``clk`` port registers a
-skew of 0.052 ns at the slow corner and 0.031 ns at the fast one (limit
-0.5 ns), and the ``pclk`` port registers 0.418 ns (limit 0.75 ns), in run
-``top-route-advance``.
+skew of 0.045 ns at the slow corner and 0.030 ns at the fast one (limit
+0.5 ns), and the ``pclk`` port registers 0.417 ns (limit 0.75 ns), in run
+``top-signoff-1.1``.
 
 Port budgets
 ------------
@@ -257,10 +256,10 @@ The drops of the two levels add, so the specification's static drop limit of
 ============================ ================ =============================== =========================
 figure                       limit            measured                        run
 ============================ ================ =============================== =========================
-static drop, ``ebs_tile``    1.5% (18 mV)     0.13%                           ``tile-route-advance``
-static drop, ``ebs_top``     1.5% (18 mV)     0.71%                           ``top-route-advance``
-DC current density, tile     technology LEF   24.3% of the limit at most      ``checks-advance``
-DC current density, top      technology LEF   26.2% of the limit at most      ``checks-advance``
+static drop, ``ebs_tile``    1.5% (18 mV)     0.13%                           ``tile-signoff-1.1``
+static drop, ``ebs_top``     1.5% (18 mV)     0.72%                           ``top-signoff-1.1``
+DC current density, tile     technology LEF   24.4% of the limit at most      ``checks-1.1``
+DC current density, top      technology LEF   30.2% of the limit at most      ``checks-1.1``
 ============================ ================ =============================== =========================
 
 Resets
@@ -423,30 +422,15 @@ These items stand open in ``signoff/pending``.
      - 60.87% of the placeable area after routing, against 62% +- 1. The
        outline is the one derived at 62% and fixed at RTL freeze; with the
        later SRAM clock taps the tile holds 5,799 um2 less cell area.
-     - ``checks-advance``
+     - ``checks-1.1``
    * - planned cell counts
      - The locked planned sizes (54,000 cells a tile and 50,000 for the top)
        are twice the requirements' estimates of 27,000 and 25,000 cells.
        Synthesis gives 21,224 cells a tile and 14,729 in the spine, 94,398
        over all levels.
      - ``top-route-advance``
-   * - sign-off of the top after the H-tree leaf change
-     - The top with its leaf nets on Metal5 and TopMetal1 has not had a
-       complete sign-off run. Its one run passed 26 checks; DRC was stopped
-       by the machine's memory limit while other runs shared it, and LVS and
-       the levels check need the tile's own passing run in the same build
-       folder, which that folder did not hold.
-     - ``top-signoff-leaves``
    * - bench run time
-     - The twelve bench runs took 45 s and 51 s, against 40 s.
-     - ``tile-route-advance``, ``top-route-advance``
-   * - bench check of a lost word
-     - For a fragment that lost a word, the bench accepts any in-order
-       subset of its words ending with eof and err, where the interface
-       gives the exact words that leave.
-     - none (found by reading the bench)
-   * - H-tree layers
-     - Each leaf net of the H-tree, about 78 um from its leaf buffer to the
-       tile clock pin, runs on Metal4, since only the trunk and the half
-       branches are held to Metal5 and TopMetal1.
-     - ``top-route-advance``
+     - The twelve bench runs took 56 s (tile) and 61 s (top) inside the
+       sign-off runs, and 59 s in a run of the bench alone, against 40 s.
+       The time is simulated cycles that carry checked behaviour.
+     - ``tile-signoff-1.1``, ``top-signoff-1.1``, ``bench-quiet-1.1``

@@ -91,5 +91,14 @@ twelve runs (the sum of the simulator's CPU seconds), against 42 s in run
 a third of the time in the simulator's scheduling of timed and event
 controls (its active-region trigger evaluation), a tenth in its
 non-blocking-assignment region, and about half in the design's own logic, the
-reorder unit the largest with a fifth. See section *Bench time* of record
-*Release 1.1* for the quiet figure.
+reorder unit the largest with a fifth.
+
+Inside the whole sign-off runs the twelve runs took 56 s (tile, run
+``tile-signoff-1.1``) and 61 s (top, run ``top-signoff-1.1``). The bench group
+alone, with nothing else on the machine (run ``bench-quiet-1.1``), took 59 s,
+and one run repeated by hand took 3.3 s where it had taken 3.0 s under load:
+the figure moves by a fifth from one run to the next on this machine. The
+item stays open in ``signoff/pending``. Beyond the drain, the runs' waits
+were not shortened: the longer ones run with traffic on, which the checks
+read, and the sign-off command builds the simulation with options of its
+own, which the project does not set.

@@ -72,3 +72,7 @@ top-signoff-leaves,ebs_top,sign-off (drc stopped),0.74,0.00,0.08,-,0,373298,top-
 mutants-survivors-tile,ebs_tile,bench coverage mutants,-,-,-,-,-,-,-
 mutants-survivors-top,ebs_top,bench coverage mutants,-,-,-,-,-,-,-
 bench-lost-word,ebs_tile,bench,-,-,-,-,-,-,bench-13-lost-word-link-lag.rst
+tile-signoff-1.1,ebs_tile,sign-off,0.24,0.00,0.07,-,0,694171,top-12-htree-leaves.rst
+top-signoff-1.1,ebs_top,sign-off,0.74,0.00,0.08,-,0,373298,top-12-htree-leaves.rst
+checks-1.1,both,project checks,0.24,0.00,0.03,-,-,-,top-12-htree-leaves.rst
+bench-quiet-1.1,ebs_tile,bench,-,-,-,-,-,-,bench-13-lost-word-link-lag.rst

@@ -9,7 +9,7 @@ ebs_tile,excepted_endpoints,0
 ebs_tile,exceptions,2
 ebs_tile,hold_slack_ns,0.073653
 ebs_tile,period_ns,7.81
-ebs_tile,power_mw,53.2676
+ebs_tile,power_mw,54.0943
 ebs_tile,setup_slack_ns,0.240743
 ebs_tile,synth_cells,21224
 ebs_tile,timed_endpoints,44306
@@ -17,16 +17,16 @@ ebs_tile,wire_length_um,2.13233e+06
 ebs_top,bench_steady_end_ns,67494
 ebs_top,bench_steady_start_ns,28444
 ebs_top,bench_throughput_words_per_cycle,8
-ebs_top,cell_area_um2,373977
+ebs_top,cell_area_um2,373298
 ebs_top,core_area_um2,8.7059e+06
 ebs_top,die_area_um2,8.83274e+06
 ebs_top,excepted_endpoints,6494
 ebs_top,exceptions,26
-ebs_top,hold_slack_ns,0.072884
+ebs_top,hold_slack_ns,0.078396
 ebs_top,max_delays_ns,72.81
 ebs_top,period_ns,7.81
-ebs_top,power_mw,231.976
-ebs_top,setup_slack_ns,0.743393
+ebs_top,power_mw,235.37
+ebs_top,setup_slack_ns,0.743396
 ebs_top,synth_cells,14729
 ebs_top,timed_endpoints,20172
-ebs_top,wire_length_um,1.81309e+06
+ebs_top,wire_length_um,1.80997e+06

@@ -136,3 +136,34 @@ lists that.
 Not checked here: the views of this run were built and its flat and clock
 checks ran, but the current-density check needs the top's sign-off run and
 did not run.
+
+Sign-off in release 1.1
+-----------------------
+
+Both levels were signed off again with ``--record`` at commit ``8708653``,
+one run at a time on a machine with no other sign-off, in a build folder
+that held the tile's passing run for the top's (runs ``tile-signoff-1.1``
+and ``top-signoff-1.1``). The final DEFs were the ones above: the tile's
+sha256 ``e3e2c90c...``, as in release 1.0, and the top's ``2f64551e...``.
+
+=============================== ===================== =====================
+run                             verdict               changed figures
+=============================== ===================== =====================
+``tile-signoff-1.1``            SIGNOFF PASS, 29      power 54.09 mW (53.27); the layout is the
+                                checks passed         same, so the activity of the changed bench
+                                                      moved it
+``top-signoff-1.1``             SIGNOFF OPEN on the   hold +0.078 ns (+0.073), power 235.37 mW
+                                die-area goal alone,  (231.98), cell area 373,298 um2 (373,977),
+                                29 checks passed      wire 1,809,970 um (1,813,090)
+=============================== ===================== =====================
+
+The top's DRC, LVS and levels checks, which run ``top-signoff-leaves`` did not
+reach, passed: DRC in 2,366 s of the run, with the machine to itself. The
+project's checks on the same layouts (run ``checks-1.1``, ``make -k
+checks``) gave every flat timing and clock figure of the table above, to the
+picosecond, and the same leaf-route lines. The current-density check, which
+had not run on this layout, gave 30.2% of the limit at most in the top,
+against 26.2% in release 1.0 (Metal1 of ``VSS`` near x 1457 um, y 1183 um);
+that is still far within the limit, and its cause was not traced. The tile
+gave 24.4% (24.3% in release 1.0, with the bench's new activity). The
+channel check fails on the listed tile utilization alone, as in release 1.0.
