@@ -76,3 +76,5 @@ tile-signoff-1.1,ebs_tile,sign-off,0.24,0.00,0.07,-,0,694171,top-12-htree-leaves
 top-signoff-1.1,ebs_top,sign-off,0.74,0.00,0.08,-,0,373298,top-12-htree-leaves.rst
 checks-1.1,both,project checks,0.24,0.00,0.03,-,-,-,top-12-htree-leaves.rst
 bench-quiet-1.1,ebs_tile,bench,-,-,-,-,-,-,bench-13-lost-word-link-lag.rst
+release-1.1,both,sign-off,0.24,0.00,0.07,-,0,-,release-1.1.rst
+ci-1.1,both,ci,-,-,-,-,-,-,release-1.1.rst
