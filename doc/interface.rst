@@ -128,6 +128,10 @@ an APB access to a core register when ``presetn`` falls       abandoned on the A
 a counter read in the cycle of its increment                  the read returns the count without that increment; the count is
                                                               sampled two clk cycles before the register file takes it
 COUNTER_CLEAR and an increment in one cycle                   the counter becomes 0
+CNT_CLR and a fragment or CRC error of the same port in one   the counter becomes 0 and the ERR_FLAGS bit is set (ECO 1), so
+cycle                                                         that no error goes unseen
+an ERR_FLAGS read in the cycle of an error                    the read may return the bit without that error; a later read
+                                                              returns it set (ECO 1)
 ============================================================ ===================================================================
 
 Registers
@@ -139,17 +143,18 @@ lasts until ``apb_pready`` is 1. Registers of the APB domain answer in the
 first access cycle. Core registers cross to the core clock by a four-phase
 handshake and answer some cycles later.
 
-======================== ========= ====== ======== ============= ===============================================
+======================== ========= ====== ======== ============= ==============================================================
 address                  name      access domain   reset         content
-======================== ========= ====== ======== ============= ===============================================
-0x000                    ID        RO     pclk     0xEB5C_0100   identification
+======================== ========= ====== ======== ============= ==============================================================
+0x000                    ID        RO     pclk     see content   identification: 0xEB5C_0100 in releases 1.0 and 1.1, 0xEB5C_0101 in 1.2
 0x004                    STATUS    RO     pclk     see content   bit 0: core in reset; bits 12:8: ``WINDOW``
 0x008                    SCRATCH   RW     pclk     0             free for software
 0x100                    DEST_ENA  RW     clk      0x0000_00FF   bits 7:0: destinations the assignment may give
 0x104                    IDLE_LIM  RW     clk      0x0000_0040   bits 7:0: idle timeout in cycles; 0 turns it off, for test only
 0x108                    CNT_CLR   WO     clk      -             writing 1 to bit n clears the counters of port n
+0x10C                    ERR_FLAGS RO     clk      0             bit n: port n had a fragment or CRC error (release 1.2 only)
 0x200 + 0x20 n + 4 k     COUNT     RO     clk      0             counter k of port n (n = 0..7, k = 0..5)
-======================== ========= ====== ======== ============= ===============================================
+======================== ========= ====== ======== ============= ==============================================================
 
 Unused bits read 0 and ignore writes. CNT_CLR reads 0. A write to a read-only
 register is ignored without error. An access to any other address ends with
@@ -168,6 +173,15 @@ k         counter            counts
 
 Counters are 32 bits and wrap. They are cleared by a core reset and by
 CNT_CLR.
+
+ERR_FLAGS exists in the block revised by ECO 1 (release 1.2), which reads ID
+0xEB5C_0101. In releases 1.0 and 1.1 (ID 0xEB5C_0100) address 0x10C is
+unmapped and ends with ``apb_pslverr``. Bit n of ERR_FLAGS is set in the cycle in which counter 3
+(frag_errors) or counter 4 (crc_errors) of port n counts an error, and it
+stays set until a write of 1 to bit n of CNT_CLR or a core reset. Software
+can therefore find the ports that saw an error since its last clear without
+reading their counters. Bits 31:8 read 0, and ``presetn`` leaves the flags
+unchanged.
 
 Resets
 ------

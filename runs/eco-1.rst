@@ -1,0 +1,129 @@
+ECO 1: sticky error flags
+=========================
+
+ECO 1 adds the read-only register ERR_FLAGS at 0x10C and changes the ID to
+0xEB5C_0101. The tiles do not change. The change is the patch
+``eco/err_flags.patch``, which ``make eco-src`` applies to a copy of
+``rtl/``, ``tb/``, ``designs/`` and ``tests/`` in ``build/eco/src``. The
+released sources, scripts and database stay as they are.
+
+RTL
+---
+
+The patch touches three spine files. Each port gets one flag register in
+``ebs_counters`` (``u_counters.gen_port[n].error_flag``), reset by the
+port's counter reset and set by the increment events of counters 3 and 4. A
+clear of its port resets it unless an increment falls in the same cycle.
+``ebs_apb_regs`` decodes 0x10C as a core register, reads the flags through
+``core_read_data`` and holds the new ID. ``ebs_top`` joins the two.
+
+Layout
+------
+
+``make eco`` synthesizes the patched copy like the top (``build/eco/synth``)
+and compares its netlist with the released synthesis (``eco/cones.py``).
+Every input pin of a register, a clock gate or a tile is an endpoint. A
+cone whose gates differ is compared by function, so that gates which
+synthesis merely rebuilt are not copied. ``eco/err_flags.tcl`` then copies
+the changed cones into the released ``6_final.odb``, read with sign-off's
+parasitics, places the new cells beside the logic they join with every
+unchanged cell locked, routes the touched nets incrementally and detailed,
+fills and writes ``6_1_fill.odb``. The stock flow's final report and GDS
+merge follow, in the flow variant ``eco``.
+
+======================================== ==========================================
+item                                     ECO 1 on release 1.1 (run ``eco-1``)
+======================================== ==========================================
+endpoints with changed cones             38 (14 pins of existing registers and gates)
+registers added                          8, plain flops outside the scan chains
+gates copied from the patched synthesis  106 (buffers of synthesis left out)
+buffers added for the fanout limit       1 (``eco1_split_0`` on ``u_apb_regs.state``)
+cells added / removed / moved            115 / 36 / 0 (the script's count)
+nets routed again by the ECO             130, 114 of them new
+router violations, antenna violations    0, 0
+======================================== ==========================================
+
+The changed endpoints are the D pins of ``apb_prdata[0]`` (the ID bit),
+``state``, ``apb_pready``, ``apb_pslverr`` and ``core_read_data[7:0]``, the
+enables of the response and hold clock gates, and the D, reset and clock
+pins of the eight flags. A flag's D cone reads the events at the tile pins,
+its port's ``counter_clear`` bit and its own output. The other endpoints
+whose gates differ between the two synthesis netlists were proved equal by
+function.
+
+Each leaf of a copied cone joins the nearest net of its buffer tree that has
+a load to spare. Every net of the ``u_apb_regs.state`` tree already had
+eight loads, so one buffer was added on it, and it takes one of the new
+gates. The flags' clocks join leaf nets of the register tree. Legalizing
+moved three new flags by up to 75.7 um, because the rows beside the read
+multiplexer are full; no unchanged cell moved.
+
+The first try of this ECO was made on release 1.0's top, before the H-tree
+leaf change. On release 1.1's top the same patch removes 36 gates where it
+removed 37 there, so the frozen check's list of removed gates lost one name
+(``_14084_``).
+
+Before and after
+----------------
+
+Slack before the ECO is the layout tool's timer on sign-off's parasitics of
+release 1.1's top; after it, on the router's extraction of the ECO layout
+(``build/eco/reports``).
+
+===================== ============ ==============
+figure                release 1.1  ECO, router
+===================== ============ ==============
+worst setup (ns)      0.709        0.739
+worst hold (ns)       0.078        0.086
+setup TNS (ns)        0.000        0.000
+wire length (um)      1,809,969    1,868,471
+vias                  195,800      199,422
+===================== ============ ==============
+
+The wire grows by 58.5 mm, about 450 um for each net of the ECO, since the
+flags stand beside the read multiplexer and their events come from the tile
+pins at the hub.
+
+Run time
+--------
+
+On four threads, the steps of ``eco/err_flags.tcl`` took 7.0 s in all:
+reading 0.8 s, timing before 0.2 s, the route setup 0.3 s, legalizing
+0.1 s, the incremental global route 0.4 s, detailed routing 3.1 s, fill
+0.1 s and the extraction and timing after it 2.0 s; the cone, cell and net
+steps took under 0.05 s each.
+
+Checks
+------
+
+``make equiv-eco`` proved the ECO's final netlist equal to the patched RTL
+(equivalent, exit 0, 4 s on 4 threads). The cone comparison was seen to
+fail on a bad input in the first try: with one NAND of a counter's cone in
+the patched netlist made a NOR, it reported 14 more changed endpoints, the D
+pins of that counter's upper half.
+
+The patched bench's checks of ERR_FLAGS and the ID run in run ``apb`` (seed
+9). Each was seen to fail once on a scratch copy of the patched RTL, not
+committed, with that behaviour broken; the patched RTL itself passes.
+
+==================================== ========================================================================
+RTL broken                           first error of run ``apb``
+==================================== ========================================================================
+ID left at 0xEB5C_0100               ``ID: read eb5c0100 from 000, expected eb5c0101``
+no set by a fragment error           ``fragment errors on even ports: ERR_FLAGS: read 00000000 from 10c,
+                                     expected 00000055``
+no set by a CRC error                ``crc errors on odd ports: ERR_FLAGS: read 00000000 from 10c, expected
+                                     000000aa``
+cleared by a clean cell (not held)   ``clean traffic after fragment errors: ERR_FLAGS: read 00000000 from
+                                     10c, expected 00000055``
+cleared in the next cycle            ``fragment errors on even ports: ERR_FLAGS: read 00000000 from 10c,
+                                     expected 00000055``
+cleared by any port's CNT_CLR        ``CNT_CLR of port 1: ERR_FLAGS: read 00000000 from 10c, expected
+                                     000000fd``
+clear wins over an error             ``ERR_FLAGS bit 3 is 0 after its error met the clear in one cycle``
+kept over a core reset               ``rst_n alone in mid-traffic: first ERR_FLAGS read returned 000000c1``
+first read after presetn reads 0     ``first access after presetn: ERR_FLAGS: read 00000000 from 10c,
+                                     expected 000000c1``
+bits 31:8 not 0                      ``before any error: ERR_FLAGS: read 00010000 from 10c, expected
+                                     00000000``
+==================================== ========================================================================
