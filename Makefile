@@ -250,6 +250,9 @@ CHECKS := $(BUILD)/checks
 TILE_SIGNOFF_RUN ?= $(BUILD)/signoff/tile_rec
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/top_rec
 TOP_ECO_SIGNOFF_RUN ?= $(BUILD)/signoff/top_eco
+# ECO_SIGNOFF_FLAGS=--record writes the ECO's figures to runs/signoff.csv; the
+# levels of release 1.1 keep comparing theirs with the recorded ones.
+ECO_SIGNOFF_FLAGS ?=
 TOP_LEFS = $(foreach lef,$(LEFS) $(TILE_LEF),--lef $(lef))
 TOP_CELL_LEFS = $(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef) $(TILE_LEF),--cell-lef $(lef))
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(TOP_PARASITICS) \
@@ -355,7 +358,7 @@ signoff:
 	status=0; \
 	signoff run signoff/ebs_tile.toml --out $(TILE_SIGNOFF_RUN) || status=1; \
 	signoff run signoff/ebs_top.toml --out $(TOP_SIGNOFF_RUN) || status=1; \
-	signoff run signoff/ebs_top_eco.toml --out $(TOP_ECO_SIGNOFF_RUN) || status=1; \
+	signoff run signoff/ebs_top_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(TOP_ECO_SIGNOFF_RUN) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
