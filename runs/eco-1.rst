@@ -127,3 +127,116 @@ first read after presetn reads 0     ``first access after presetn: ERR_FLAGS: re
 bits 31:8 not 0                      ``before any error: ERR_FLAGS: read 00010000 from 10c, expected
                                      00000000``
 ==================================== ========================================================================
+
+Sign-off
+--------
+
+The ECO was signed in the clean ``make signoff`` of release 1.2, at commit
+``2860710``, with ``ECO_SIGNOFF_FLAGS=--record`` (run ``release-1.2``,
+record *Release 1.2*), after the tile's and the top's runs of the same build.
+The ECO's final DEF came out byte for byte as in the first build of this
+ECO on release 1.1's database (sha256 ``d6b67d85...``).
+
+::
+
+  SIGNOFF OPEN ebs_top_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+  OPEN  goals        2 of 3 items passed
+          fail die_area_um2: 8.8327e+06 (at most 7e+06)
+  PASS  frozen       10 of 10 items passed
+          note: clock_tree: frozen.except allows 8 changes
+          note: placement: frozen.except allows 36 changes
+          note: logic: frozen.except allows 67 changes
+
+Every check passed but the die-area goal, which is open as for release 1.1's
+top (pending row ``ebs_top_eco:goals:die_area_um2``): the verdict is the
+same as release 1.1's top. The frozen check found the tiles, the grid's
+TopMetal2 layer, the clock tree apart from the eight new sinks and the
+placement of every unchanged cell as in release 1.1's database.
+
+===================================== ================ ================
+figure (sign-off)                     release 1.1 top  ECO 1
+===================================== ================ ================
+setup slack, slow corner              +0.743 ns        +0.741 ns
+hold slack                            +0.078 ns        +0.078 ns
+power on the workload, with tiles     235.37 mW        235.47 mW
+static IR drop                        0.72%            0.72%
+cell area (top level)                 373,298 um2      374,367 um2
+wire length                           1,809,970 um     1,868,472 um
+cells at synthesis (spine)            14,729           14,745
+registers (spine)                     2,793            2,801
+coverage, lines and branches          100%, 100%       100%, 100%
+mutants caught (all, control)         90.0%, 90.0%     90.0%, 90.0%
+cells added, removed, resized, moved  -                115, 36, 0, 0
+nets rerouted                         -                492
+===================================== ================ ================
+
+Setup lost 2 ps on the paths that the new gates join; hold and the drop did
+not move. The sign-off command counts 492 rerouted nets against the
+script's 130, since the detailed router also moved wires of neighbouring
+nets. The ECO adds 0.1 mW on the workload.
+
+Mutants on the patched copy
+---------------------------
+
+The ECO's mutant draw differs from the top's, since the design differs.
+Five mutants survived:
+
+- ``ebs_apb_regs.sv`` line 132 (line 130 of the frozen RTL), the state taken
+  as idle in ``respond_error``, and ``ebs_tile.sv`` line 122,
+  ``xs_in0_q`` without its reset: the specification's Verification section
+  gives the reason for each.
+- ``ebs_counters.sv`` line 30 (29 in the frozen RTL), the carry into a
+  counter's upper half: caught by the top's project check
+  ``counter_carry``, which is too long for the bench (the same section).
+- ``ebs_ingress.sv`` line 256, ``close_by_overflow`` stuck at 0 in the
+  fragment-error count of port 3 (``u_tile1.u_ingress1``), and line 266,
+  bit 7 of that ingress's idle count stuck at 1. Neither is in code that
+  the ECO changed, and neither was drawn in the tile's or the top's own
+  runs. They have no better test and no written reason yet: they are open
+  (below).
+
+Failed and open
+---------------
+
+- The two ingress survivors above need a better test or a reason: a lost
+  word counted as a fragment error at every port, and the idle timeout at
+  every port, are the likely cases to check.
+- The die-area goal stays open under ``ebs_top_eco:goals:die_area_um2``, as
+  for the released top.
+- The eight flags are plain flops, so the scan chains do not reach them;
+  the scan shift check passed on the ECO's netlist (run ``release-1.2``).
+- The frozen check's ``except`` list names the removed gates by their
+  released names; a different patch removes other gates, and the list must
+  be written again from ``build/eco/reports/eco_cells.txt``.
+- The check that no unchanged cell moved stops the script, but it was not
+  seen to fail.
+
+Project checks on the ECO
+-------------------------
+
+``make -k checks`` of run ``release-1.2`` measured the ECO's top with the
+parasitics of its own sign-off run, beside release 1.1's unchanged tile
+(``checks-eco``). Every check passed.
+
+=========================================== ================ ================
+flat over both levels, sign-off's SPEF      release 1.1      ECO 1
+=========================================== ================ ================
+setup, slow corner                          +0.239 ns        +0.239 ns
+hold, slow corner                           +0.236 ns        +0.236 ns
+hold, fast corner (and hub to tile)         +0.031 ns        +0.031 ns
+tap arrivals, slow corner                   1.010-1.028 ns   1.026-1.040 ns
+tap arrival spread, slow and fast           18 ps, 4 ps      15 ps, 3 ps
+insertion delay, slow and fast              2.949, 1.377 ns  2.962, 1.382 ns
+core-domain skew, slow and fast             0.486, 0.227 ns  0.482, 0.225 ns
+SRAM clock advance, slow and fast           0.282, 0.123 ns  0.282, 0.123 ns
+hold-buffer share, top and whole block      1.52%, 1.20%     1.51%, 1.19%
+DC current density, top                     30.2%            30.2%
+=========================================== ================ ================
+
+The scan shift passed through all eight chains of the ECO's netlist and the
+crossbar latency check found 3 registers on every path. Every clock target
+is still met. The four tap arrivals moved 12 to 16 ps later at the slow
+corner, all in the same direction; the ECO adds no cell to the H-tree, and
+the cause (most likely the wires that the router moved beside the tree, or
+the extraction of the ECO's layout as a whole) was not traced. The hold
+share falls only because the ECO adds cells that are not hold buffers.

@@ -78,3 +78,6 @@ checks-1.1,both,project checks,0.24,0.00,0.03,-,-,-,top-12-htree-leaves.rst
 bench-quiet-1.1,ebs_tile,bench,-,-,-,-,-,-,bench-13-lost-word-link-lag.rst
 release-1.1,both,sign-off,0.24,0.00,0.07,-,0,-,release-1.1.rst
 ci-1.1,both,ci,-,-,-,-,-,-,release-1.1.rst
+eco-1,ebs_top_eco,layout ECO,0.74,0.00,0.09,-,0,-,eco-1.rst
+release-1.2,all,sign-off,0.24,0.00,0.07,-,0,-,release-1.2.rst
+ci-1.2,all,ci,-,-,-,-,-,-,release-1.2.rst
