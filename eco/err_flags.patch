@@ -123,7 +123,7 @@ diff -ruN orig/rtl/ebs_top.sv copy/rtl/ebs_top.sv
 diff -ruN orig/tb/ebs_tb_flags.svh copy/tb/ebs_tb_flags.svh
 --- orig/tb/ebs_tb_flags.svh
 +++ copy/tb/ebs_tb_flags.svh
-@@ -0,0 +1,232 @@
+@@ -0,0 +1,293 @@
 +  // error flags
 +  function automatic void push_timed_stray(int port, int gap);
 +    source_item_t item;
@@ -235,6 +235,63 @@ diff -ruN orig/tb/ebs_tb_flags.svh copy/tb/ebs_tb_flags.svh
 +    fail($sformatf("%s: ERR_FLAGS read ends with pslverr 50 times", what));
 +  endtask
 +
++  // Every port loses a word inside a fragment, once, in one of two held rounds whose filler sources are the
++  // last port and the first; each lost word closes its fragment as one fragment error. held_round checks the
++  // lost word, the words kept and every counter exactly.
++  task automatic flags_by_lost_words();
++    held_mode_t modes [PORTS];
++    int combos [PORTS];
++    logic [7:0] lossy;
++    for (int round = 0; round < 2; round++) begin
++      clear_counters(8'hFF);
++      lossy = 8'hFF;
++      for (int s = 0; s < PORTS; s++) begin
++        modes[s] = HELD_LOSE_WORD;
++        combos[s] = 0;
++      end
++      modes[round == 0 ? PORTS - 1 : 0] = HELD_NONE;
++      lossy[round == 0 ? PORTS - 1 : 0] = 1'b0;
++      held_round(modes, combos, $sformatf("a word lost inside a fragment on ports %02h", lossy));
++      expect_error_flags(lossy, $sformatf("words lost inside fragments on ports %02h", lossy));
++    end
++    clear_counters(8'hFF);
++  endtask
++
++  // Every port pauses inside a fragment for one cycle less than IDLE_LIMIT, which keeps the fragment, and then
++  // for IDLE_LIMIT cycles, which closes it as one fragment error; at a limit that the idle count's low bits
++  // reach and at one that needs its top bit.
++  task automatic flags_by_idle_timeouts();
++    int limits [2];
++    int pause;
++    shape_t shape;
++    int trigger_mark;
++    int mark;
++    limits = '{20, 150};
++    foreach (limits[l]) begin
++      apb_write(ADDR_IDLE_LIMIT, 32'(limits[l]));
++      for (int closed = 0; closed < 2; closed++) begin
++        pause = limits[l] - 1 + closed;
++        clear_counters(8'hFF);
++        trigger_mark = push_trigger(next_event);
++        for (int p = 0; p < PORTS; p++) begin
++          shape = plain_shape(random_range(6, 20));
++          shape.dependency = trigger_mark;
++          shape.offset = TRIG_LEAD_MIN;
++          shape.pause_word = random_range(1, shape.length - 1);
++          shape.pause_cycles = pause;
++          void'(push_fragment(p, next_event, shape, mark));
++        end
++        next_event++;
++        drain($sformatf("a pause of %0d cycles on every port with IDLE_LIMIT %0d", pause, limits[l]));
++        check_counters($sformatf("a pause of %0d cycles on every port with IDLE_LIMIT %0d", pause, limits[l]));
++        expect_error_flags(closed ? 8'hFF : 8'h00,
++                           $sformatf("a pause of %0d cycles on every port with IDLE_LIMIT %0d", pause, limits[l]));
++      end
++    end
++    apb_write(ADDR_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
++    clear_counters(8'hFF);
++  endtask
++
 +  task automatic check_error_flags();
 +    logic [7:0] expected;
 +    logic [7:0] met;
@@ -283,6 +340,10 @@ diff -ruN orig/tb/ebs_tb_flags.svh copy/tb/ebs_tb_flags.svh
 +    expect_error_flags(8'hAA, "crc errors on odd ports");
 +    send_crc_errors(8'h55);
 +    expect_error_flags(8'hFF, "crc errors on even ports");
++
++    // set by a lost word and by the idle timeout, on every port
++    flags_by_lost_words();
++    flags_by_idle_timeouts();
 +
 +    // a clear and an error in one cycle, on every port
 +    // The crossing of the clear moves it by a cycle from one try to the next, so the order puts ports
