@@ -179,7 +179,7 @@ Mutants on the patched copy
 ---------------------------
 
 The ECO's mutant draw differs from the top's, since the design differs.
-Five mutants survived:
+In run ``release-1.2`` five mutants survived:
 
 - ``ebs_apb_regs.sv`` line 132 (line 130 of the frozen RTL), the state taken
   as idle in ``respond_error``, and ``ebs_tile.sv`` line 122,
@@ -189,18 +189,52 @@ Five mutants survived:
   counter's upper half: caught by the top's project check
   ``counter_carry``, which is too long for the bench (the same section).
 - ``ebs_ingress.sv`` line 256, ``close_by_overflow`` stuck at 0 in the
-  fragment-error count of port 3 (``u_tile1.u_ingress1``), and line 266,
-  bit 7 of that ingress's idle count stuck at 1. Neither is in code that
-  the ECO changed, and neither was drawn in the tile's or the top's own
-  runs. They have no better test and no written reason yet: they are open
-  (below).
+  fragment-error count of ``u_tile1.u_ingress1``, and line 266, bit 7 of
+  that ingress's idle count stuck at 1. Neither is in code that the ECO
+  changed, and neither was drawn in the tile's or the top's own runs. The
+  record of release 1.2 named that ingress port 3; it is port 2 (the top
+  gives ``u_tile1`` the port ids 3 and 2).
+
+The bench lost a word inside a fragment only at ports 1, 3, 5 and 7 (run
+``link``, third held round, and run ``errors``), and timed out idle
+fragments at ports drawn at random, so port 2 was never tested for either.
+At commit ``2e4ac48`` the patched bench's error-flag test in run ``apb``
+(seed 9) gained two parts:
+
+- two held rounds in which every port but the filler source loses one word
+  inside a fragment past ``LINK_LAG``, the fillers being port 7 and then
+  port 0; ``held_round`` checks the lost word, the words kept and every
+  counter exactly, and ERR_FLAGS must read the lossy ports;
+- at IDLE_LIMIT 20 and 150, every port pauses inside a fragment for one
+  cycle less than the limit (counts unchanged, ERR_FLAGS 00) and then for
+  the limit (one fragment error at each port, ERR_FLAGS FF).
+
+Run ``apb`` grew from 22,959 to 34,076 cycles. On scratch copies of the
+patched RTL, not committed, with each mutant written into port 2's ingress
+alone, the run failed with the simulator, and it passed on the unchanged
+copy:
+
+================================== ======================================================================
+RTL broken at port 2               first error of run ``apb``
+================================== ======================================================================
+lost word left out of frag_errors  ``a word lost inside a fragment on ports 7f: counter 3 of port 2
+                                   reads 0, expected 1``
+idle count bit 7 stuck at 1        ``tx6: word 6 of fragment from source 2 event 16170 is {...}, expected
+                                   {sof 0 eof 1 err 1 ...} (7 words expected)``, then ``a pause of 20
+                                   cycles on every port with IDLE_LIMIT 20: the switch did not drain``
+================================== ======================================================================
+
+The sign-off command's own mutants, bench and coverage on the patched copy
+at that commit (run ``eco-bench-2``, ``--only bench,coverage,mutants``)
+caught both: mutant 30 and mutant 108 fail run ``apb`` with the first
+errors above. Its mutants caught 93.3% of the draw over all modules and
+95.0% in control logic (90.0% and 90.0% before); coverage stayed 100% of
+lines and branches, and the bench's runs took 53 s together. Three
+survivors remain, each with its reason above.
 
 Failed and open
 ---------------
 
-- The two ingress survivors above need a better test or a reason: a lost
-  word counted as a fragment error at every port, and the idle timeout at
-  every port, are the likely cases to check.
 - The die-area goal stays open under ``ebs_top_eco:goals:die_area_um2``, as
   for the released top.
 - The eight flags are plain flops, so the scan chains do not reach them;
@@ -236,7 +270,41 @@ DC current density, top                     30.2%            30.2%
 The scan shift passed through all eight chains of the ECO's netlist and the
 crossbar latency check found 3 registers on every path. Every clock target
 is still met. The four tap arrivals moved 12 to 16 ps later at the slow
-corner, all in the same direction; the ECO adds no cell to the H-tree, and
-the cause (most likely the wires that the router moved beside the tree, or
-the extraction of the ECO's layout as a whole) was not traced. The hold
+corner, all in the same direction, though the ECO adds no cell to the
+H-tree. ``scripts/eco_wiring_compare.py`` traced the cause on the DEFs and
+the slow-corner SPEFs of run ``release-1.2`` (release 1.1's top against the
+ECO's top): every H-tree net is wired byte for byte as before, but its
+extracted capacitance rose, because the ECO's cells stand in the spine's
+band (y 1,417 to 1,539 um; ``htree_trunk0`` runs at y 1,504 um), and the
+added and rewired nets cross under the tree's wires and run beside them.
+
+::
+
+  python3 scripts/eco_wiring_compare.py \
+    --old-def build/ebs_top/results/ihp-sg13g2/ebs_top/base/6_final.def \
+    --new-def build/ebs_top/results/ihp-sg13g2/ebs_top/eco/6_final.def \
+    --old-spef build/signoff/top_rec/parasitics/slow_1p08V_125C.spef \
+    --new-spef build/signoff/top_eco/parasitics/slow_1p08V_125C.spef
+
+================== ========== ========== ======== ============= ==========
+H-tree net         before pF  after pF   change   crossed below alongside
+================== ========== ========== ======== ============= ==========
+htree_trunk0       0.05042    0.05763    +14.3%   28            46
+htree_trunk1       0.06229    0.06554    +5.2%    74            55
+htree_trunk2       0.08318    0.08555    +2.8%    80            54
+htree_branch       0.00460    0.00472    +2.5%    3             8
+htree_branch_west  0.14281    0.14850    +4.0%    179           137
+htree_branch_east  0.17558    0.17877    +1.8%    135           72
+htree_leaf_nw      0.01328    0.01404    +5.8%    27            12
+htree_leaf_sw      0.01441    0.01464    +1.6%    31            6
+htree_leaf_ne      0.01361    0.01364    +0.2%    4             0
+htree_leaf_se      0.01313    0.01311    -0.1%    3             1
+================== ========== ========== ======== ============= ==========
+
+"Crossed below" counts segments of the ECO's 115 added and 343 rewired nets
+on the next layer down that cross the net's wire, and "alongside" those on
+its own layer within 3 um. The trunks carry every tap and gained 13 fF together,
+and each branch gained 3 to 6 fF more, so all four arrivals move together;
+the spread between the taps did not grow (15 ps against 18 ps). The delays
+themselves were not recomputed stage by stage. The hold
 share falls only because the ECO adds cells that are not hold buffers.
