@@ -53,6 +53,7 @@ Open
 
 - Two mutants drawn on the patched copy in the tile's ingress survived
   without a better test or a written reason (record *ECO 1: sticky error
-  flags*, section Mutants on the patched copy).
+  flags*, section Mutants on the patched copy); release 1.2.1 answers
+  them with better tests (record *Release 1.2.1*).
 - The release bars were not run, since items stay open
   (``signoff/pending``). Density was not checked by any sign-off run.

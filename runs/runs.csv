@@ -82,3 +82,5 @@ eco-1,ebs_top_eco,layout ECO,0.74,0.00,0.09,-,0,-,eco-1.rst
 release-1.2,all,sign-off,0.24,0.00,0.07,-,0,-,release-1.2.rst
 ci-1.2,all,ci,-,-,-,-,-,-,release-1.2.rst
 eco-bench-2,ebs_top_eco,bench,-,-,-,-,-,-,eco-1.rst
+release-1.2.1,all,sign-off,0.24,0.00,0.07,-,0,-,release-1.2.1.rst
+ci-1.2.1,all,ci,-,-,-,-,-,-,release-1.2.1.rst
