@@ -20,10 +20,11 @@ module ebs_apb_regs
   output logic [PORTS-1:0] counter_clear,
   output logic [2:0] counter_port,
   output logic [2:0] counter_index,
-  input  logic [31:0] counter_data
+  input  logic [31:0] counter_data,
+  input  logic [PORTS-1:0] error_flags
 );
 
-  localparam logic [31:0] ID_VALUE = 32'hEB5C_0100;
+  localparam logic [31:0] ID_VALUE = 32'hEB5C_0101;
 
   typedef enum logic {
     IDLE,
@@ -65,6 +66,7 @@ module ebs_apb_regs
   logic core_is_dest_enable;
   logic core_is_idle_limit;
   logic core_is_counter_clear;
+  logic core_is_error_flags;
   logic dest_enable_write;
   logic idle_limit_write;
   logic core_read;
@@ -81,7 +83,7 @@ module ebs_apb_regs
   assign is_id = apb_paddr == 12'h000;
   assign is_status = apb_paddr == 12'h004;
   assign is_scratch = apb_paddr == 12'h008;
-  assign is_config = apb_paddr == 12'h100 || apb_paddr == 12'h104 || apb_paddr == 12'h108;
+  assign is_config = apb_paddr == 12'h100 || apb_paddr == 12'h104 || apb_paddr == 12'h108 || apb_paddr == 12'h10C;
   assign is_counter = apb_paddr[11:8] == 4'h2 && apb_paddr[4:2] < 3'd6 && apb_paddr[1:0] == 2'b00;
   assign is_local = is_id || is_status || is_scratch;
   assign is_core = is_config || is_counter;
@@ -249,6 +251,7 @@ module ebs_apb_regs
   assign core_is_dest_enable = !hold_address[6] && hold_address[1:0] == 2'd0;
   assign core_is_idle_limit = !hold_address[6] && hold_address[1:0] == 2'd1;
   assign core_is_counter_clear = !hold_address[6] && hold_address[1:0] == 2'd2;
+  assign core_is_error_flags = !hold_address[6] && hold_address[1:0] == 2'd3;
   assign counter_port = hold_address[5:3];
   assign counter_index = hold_address[2:0];
 
@@ -315,6 +318,8 @@ module ebs_apb_regs
       core_read_data <= {24'b0, cfg_dest_enable};
     end else if (core_is_idle_limit) begin
       core_read_data <= {24'b0, cfg_idle_limit};
+    end else if (core_is_error_flags) begin
+      core_read_data <= {24'b0, error_flags};
     end else begin
       core_read_data <= '0;
     end

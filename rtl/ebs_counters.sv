@@ -8,7 +8,8 @@ module ebs_counters
   input  logic [PORTS-1:0] clear,
   input  logic [2:0] read_port,
   input  logic [2:0] read_counter,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  output logic [PORTS-1:0] error_flags
 );
 
   logic [PORTS-1:0][5:0][31:0] counts;
@@ -64,6 +65,22 @@ module ebs_counters
 
       assign counts[port][counter] = {high, low};
     end
+
+    // error flag
+    // A fragment or crc error in the cycle of a clear leaves the flag set, so that no error is lost.
+    logic error_flag;
+
+    always_ff @(posedge clk or negedge rst_n[port]) begin
+      if (!rst_n[port]) begin
+        error_flag <= 1'b0;
+      end else if (events[port][3] || events[port][4]) begin
+        error_flag <= 1'b1;
+      end else if (clear[port]) begin
+        error_flag <= 1'b0;
+      end
+    end
+
+    assign error_flags[port] = error_flag;
   end
 
   // read port, registered beside the counters on each side of the hub

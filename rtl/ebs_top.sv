@@ -111,6 +111,7 @@ module ebs_top
   logic [2:0] counter_port;
   logic [2:0] counter_index;
   logic [31:0] counter_data;
+  logic [PORTS-1:0] error_flags;
 
   logic [3:0][3:0] tile_scan_in;
   logic [3:0][3:0] tile_scan_out;
@@ -243,7 +244,8 @@ module ebs_top
     .clear(counter_clear),
     .read_port(counter_port),
     .read_counter(counter_index),
-    .read_data(counter_data)
+    .read_data(counter_data),
+    .error_flags(error_flags)
   );
 
   // register file
@@ -267,7 +269,8 @@ module ebs_top
     .counter_clear(counter_clear),
     .counter_port(counter_port),
     .counter_index(counter_index),
-    .counter_data(counter_data)
+    .counter_data(counter_data),
+    .error_flags(error_flags)
   );
 
   // scan

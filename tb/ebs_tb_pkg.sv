@@ -10,7 +10,7 @@ package ebs_tb_pkg;
   localparam int TABLE_DEPTH = 64;
   localparam int IDLE_LIMIT_RESET = 64;
   localparam int COUNTERS = 6;
-  localparam logic [31:0] ID_VALUE = 32'hEB5C_0100;
+  localparam logic [31:0] ID_VALUE = 32'hEB5C_0101;
 
   // port word
   localparam int BIT_SOF = 34;
@@ -32,6 +32,7 @@ package ebs_tb_pkg;
   localparam logic [11:0] ADDR_DEST_ENABLE = 12'h100;
   localparam logic [11:0] ADDR_IDLE_LIMIT = 12'h104;
   localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h108;
+  localparam logic [11:0] ADDR_ERROR_FLAGS = 12'h10C;
   localparam logic [11:0] ADDR_COUNT = 12'h200;
 
   function automatic logic [11:0] count_address(int port, int counter);
@@ -41,6 +42,7 @@ package ebs_tb_pkg;
   function automatic bit address_mapped(logic [11:0] address);
     if (address == ADDR_ID || address == ADDR_STATUS || address == ADDR_SCRATCH) return 1'b1;
     if (address == ADDR_DEST_ENABLE || address == ADDR_IDLE_LIMIT || address == ADDR_COUNTER_CLEAR) return 1'b1;
+    if (address == ADDR_ERROR_FLAGS) return 1'b1;
     if (address >= ADDR_COUNT && address < ADDR_COUNT + 12'h100) begin
       if (address[1:0] == 2'b00 && address[4:2] < 3'd6) return 1'b1;
     end

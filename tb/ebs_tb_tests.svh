@@ -1157,7 +1157,7 @@
     check_counters("counters after writes to them");
 
     // unmapped addresses
-    unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h001, 12'h002, 12'h003, 12'h005, 12'h00B, 12'h10C, 12'h110,
+    unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h001, 12'h002, 12'h003, 12'h005, 12'h00B, 12'h10D, 12'h110,
                  12'h1FC, 12'h101, 12'h106, 12'h218, 12'h21C, 12'h23C, 12'h2F8, 12'h2FC, 12'h201, 12'h2E2,
                  12'h300, 12'h400, 12'h800, 12'hFFC, 12'hFFF, 12'h0F0, 12'h180};
     for (int i = 0; i < 12; i++) begin
@@ -1249,6 +1249,7 @@
     check_counters("counting again after clears");
     clear_counters(8'hFF);
     check_counters("after clearing all");
+    check_error_flags();
   endtask
 
   // a long random mix of everything that needs no reset
@@ -1372,6 +1373,7 @@
     check_counters("counters past 0xFFFF");
   endtask
 
+  `include "ebs_tb_flags.svh"
   `include "ebs_tb_cases.svh"
 
   task automatic run_test(string name);
