@@ -171,73 +171,6 @@ equiv-tile: $(TILE_EQUIVALENCE_NETLIST) $(TILE_NETLIST)
 equiv-top: $(TOP_EQUIVALENCE_NETLIST)
 	$(call equivalence,ebs_top,$(TOP_WORK)/equivalence,$(TOP_RTL),ebs_tile,$(SLOW_LIBS),$(TOP_EQUIVALENCE_NETLIST),,clk pclk,scan_out,scan_en=0)
 
-# ECO 1: sticky error flags on the routed top
-# The released sources and scripts stay as they are, so that the released
-# database still builds. The patch is applied to a copy of the sources, which
-# is synthesized like the top, and the changed registers' cones are put into
-# the released top's final database.
-ECO := $(BUILD)/eco
-ECO_PATCH ?= $(ROOT)/eco/err_flags.patch
-ECO_SRC := $(ECO)/src
-ECO_SOURCES := $(shell find $(addprefix $(ROOT)/,rtl tb designs tests) -type f 2>/dev/null | sort)
-ECO_RTL = $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
-ECO_NETLIST = $(ECO)/synth/ebs_top.v
-ECO_SYNTH_CMD = $(call synthesize,ebs_top,$(dir $(ECO_NETLIST)),$(ECO_RTL),$(TOP_SDC_FUNC),ebs_tile,\
-  $(SLOW_LIBS) $(TILE_LIB_SLOW),$(LEFS) $(TILE_LEF),rst_n presetn)
-ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ebs_top/eco
-ECO_FLOW = $(TOP_FLOW_COPY) FLOW_VARIANT=eco
-# The router's result repeats only at one thread count.
-ECO_THREADS := 4
-
-$(ECO)/stamps/src.sum: FORCE
-	$(call stamp,copy,$(ECO_PATCH) $(ECO_SOURCES))
-
-$(ECO_SRC)/patched: $(ECO)/stamps/src.sum
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(addprefix $(ROOT)/,rtl tb designs tests) $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-
-$(ECO)/stamps/synth.sum: $(ECO_SRC)/patched $(TILE_VIEW_FILES) FORCE
-	$(call stamp,$(ECO_SYNTH_CMD),$(ECO_RTL) $(TOP_SDC_FUNC) $(TILE_LIB_SLOW) $(TILE_LEF) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk)
-
-$(ECO_NETLIST): $(ECO)/stamps/synth.sum
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(ECO_SYNTH_CMD) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
-	$(call synthesis_summary,$(ECO)/synth.log)
-
-# cones of the changed registers, from the released and the patched synthesis
-$(ECO)/cones.txt: $(TOP_NETLIST) $(ECO_NETLIST) $(ROOT)/eco/cones.py
-	python3 $(ROOT)/eco/cones.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
-	  $(foreach lib,$(SLOW_LIBS) $(TILE_LIB_SLOW),--liberty $(lib)) --out $@
-
-# layout: the cones go into the final database, which is then routed again
-$(ECO)/stamps/layout.sum: $(TOP_RESULTS)/6_final.odb $(TOP_PARASITICS)/slow_1p08V_125C.spef $(ECO)/cones.txt FORCE
-	$(call stamp,$(PNR_EXE) $(ECO_THREADS),$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO)/cones.txt \
-	  $(wildcard $(TOP_PARASITICS)/*.spef) $(ROOT)/eco/err_flags.tcl $(ROOT)/flow/ebs_top/config.mk)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO)/stamps/layout.sum
-	mkdir -p $(ECO_RESULTS) $(ECO)/reports
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_CONES=$(ECO)/cones.txt \
-	  ECO_PARASITICS=$(TOP_PARASITICS) ECO_REPORTS=$(ECO)/reports ECO_OUT=$@ ECO_PREFIX=eco1 ECO_BUFFER=sg13g2_buf_2 \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/err_flags.tcl RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=$(ECO_THREADS) \
-	  > $(ECO)/layout.log 2>&1 || (tail -30 $(ECO)/layout.log; exit 1)
-	grep '^eco:' $(ECO)/layout.log
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) do-6_report do-gds
-
-$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb ;
-
-.PHONY: eco-src eco-synth eco equiv-eco
-eco-src: $(ECO_SRC)/patched
-eco-synth: $(ECO_NETLIST)
-eco: $(ECO_RESULTS)/6_final.odb
-
-equiv-eco: $(ECO_RESULTS)/6_final.v
-	$(call equivalence,ebs_top,$(ECO)/equivalence,$(ECO_RTL),ebs_tile,$(SLOW_LIBS),$(ECO_RESULTS)/6_final.v,,clk pclk,scan_out,scan_en=0)
-
 # project checks on the final data of both levels
 # Each check fails on its own; run make -k checks to see every figure. The
 # tile's channel check comes last in its recipe, since it fails on the listed
@@ -249,17 +182,15 @@ equiv-eco: $(ECO_RESULTS)/6_final.v
 CHECKS := $(BUILD)/checks
 TILE_SIGNOFF_RUN ?= $(BUILD)/signoff/tile_rec
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/top_rec
-TOP_ECO_SIGNOFF_RUN ?= $(BUILD)/signoff/top_eco
-# ECO_SIGNOFF_FLAGS=--record writes the ECO's figures to runs/signoff.csv; the
-# levels of release 1.1 keep comparing theirs with the recorded ones.
-ECO_SIGNOFF_FLAGS ?=
+# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 TOP_LEFS = $(foreach lef,$(LEFS) $(TILE_LEF),--lef $(lef))
 TOP_CELL_LEFS = $(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef) $(TILE_LEF),--cell-lef $(lef))
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(TOP_PARASITICS) \
   FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_PARASITICS=$(TILE_PARASITICS) FLAT_OUT=$(CHECKS)/flat
 
-.PHONY: checks checks-tile checks-top checks-eco
-checks: checks-tile checks-top checks-eco
+.PHONY: checks checks-tile checks-top
+checks: checks-tile checks-top
 
 checks-tile: $(TILE_RESULTS)/6_final.odb
 	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_tile $(TILE_RESULTS)/6_final.v
@@ -284,24 +215,6 @@ checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
 	  --current $(TOP_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TOP_SIGNOFF_RUN)/ir/VSS.current.csv
 	env $(FLAT_INPUTS) CLOCK_CORNER=fast_1p32V_m40C $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
 	env $(FLAT_INPUTS) CLOCK_CORNER=slow_1p08V_125C $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
-
-# the same measures on the ECO's top, with the parasitics of its own sign-off
-# run, which make signoff runs before the checks
-ECO_PARASITICS = $(TOP_ECO_SIGNOFF_RUN)/parasitics
-ECO_FLAT_INPUTS = FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(ECO_PARASITICS) \
-  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_PARASITICS=$(TILE_PARASITICS) FLAT_OUT=$(CHECKS)/flat_eco
-
-checks-eco: $(ECO_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
-	test -f $(ECO_PARASITICS)/slow_1p08V_125C.spef || { echo "checks-eco: no sign-off run of the ECO in $(TOP_ECO_SIGNOFF_RUN)"; exit 1; }
-	SCAN_BUILD=$(CHECKS)/scan_eco scripts/scan_shift.sh -t ebs_top $(ECO_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
-	python3 scripts/xbar_latency.py --top $(ECO_RESULTS)/6_final.v --tile $(TILE_RESULTS)/6_final.v
-	python3 scripts/hold_share.py --def $(ECO_RESULTS)/6_final.def --level top --tile-def $(TILE_RESULTS)/6_final.def $(TOP_LEFS)
-	python3 scripts/htree_leaves.py --def $(ECO_RESULTS)/6_final.def
-	env $(ECO_FLAT_INPUTS) $(PNR_EXE) -no_init -exit scripts/flat_timing.tcl
-	python3 scripts/em_check.py --def $(TOP_ECO_SIGNOFF_RUN)/layout/final.def $(TOP_CELL_LEFS) --via-reach 4.5 \
-	  --current $(TOP_ECO_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TOP_ECO_SIGNOFF_RUN)/ir/VSS.current.csv
-	env $(ECO_FLAT_INPUTS) CLOCK_CORNER=fast_1p32V_m40C $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
-	env $(ECO_FLAT_INPUTS) CLOCK_CORNER=slow_1p08V_125C $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
 
 # protocol models
 model:
@@ -342,10 +255,8 @@ ci:
 	! grep '^FAIL' $(BUILD)/top_check.log | grep -v -E '$(CHECK_LISTED)'
 	$(MAKE) equiv-tile equiv-top
 	signoff run signoff/ebs_top.toml --early $(TOP_RESULTS)/3_place.odb.def --out $(BUILD)/signoff/ci_top_early
-	$(MAKE) eco equiv-eco
 
-# sign-off from a clean build of every level and the ECO, then the project's
-# own checks
+# sign-off from a clean build of both levels, then the project's own checks
 # The build folder is emptied, not removed, since it may be a link to another
 # disk. Every sign-off run and every check run, and the target fails if any
 # of them failed.
@@ -354,11 +265,9 @@ signoff:
 	$(MAKE) tile-final
 	$(MAKE) views RUN_NAME=$(RUN_NAME)
 	$(MAKE) top-final
-	$(MAKE) eco
 	status=0; \
-	signoff run signoff/ebs_tile.toml --out $(TILE_SIGNOFF_RUN) || status=1; \
-	signoff run signoff/ebs_top.toml --out $(TOP_SIGNOFF_RUN) || status=1; \
-	signoff run signoff/ebs_top_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(TOP_ECO_SIGNOFF_RUN) || status=1; \
+	signoff run signoff/ebs_tile.toml $(SIGNOFF_FLAGS) --out $(TILE_SIGNOFF_RUN) || status=1; \
+	signoff run signoff/ebs_top.toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_RUN) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

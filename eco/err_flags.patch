@@ -1,475 +1,0 @@
-ECO 1: sticky per-port error flags (ERR_FLAGS at 0x10C) and ID 0xEB5C_0101.
-The RTL change is in rtl/, the testbench change in tb/. Applied with
-patch -p1 at the root of a copy of the frozen sources.
-
-diff -ruN orig/rtl/ebs_apb_regs.sv copy/rtl/ebs_apb_regs.sv
---- orig/rtl/ebs_apb_regs.sv
-+++ copy/rtl/ebs_apb_regs.sv
-@@ -20,10 +20,11 @@
-   output logic [PORTS-1:0] counter_clear,
-   output logic [2:0] counter_port,
-   output logic [2:0] counter_index,
--  input  logic [31:0] counter_data
-+  input  logic [31:0] counter_data,
-+  input  logic [PORTS-1:0] error_flags
- );
- 
--  localparam logic [31:0] ID_VALUE = 32'hEB5C_0100;
-+  localparam logic [31:0] ID_VALUE = 32'hEB5C_0101;
- 
-   typedef enum logic {
-     IDLE,
-@@ -65,6 +66,7 @@
-   logic core_is_dest_enable;
-   logic core_is_idle_limit;
-   logic core_is_counter_clear;
-+  logic core_is_error_flags;
-   logic dest_enable_write;
-   logic idle_limit_write;
-   logic core_read;
-@@ -81,7 +83,7 @@
-   assign is_id = apb_paddr == 12'h000;
-   assign is_status = apb_paddr == 12'h004;
-   assign is_scratch = apb_paddr == 12'h008;
--  assign is_config = apb_paddr == 12'h100 || apb_paddr == 12'h104 || apb_paddr == 12'h108;
-+  assign is_config = apb_paddr == 12'h100 || apb_paddr == 12'h104 || apb_paddr == 12'h108 || apb_paddr == 12'h10C;
-   assign is_counter = apb_paddr[11:8] == 4'h2 && apb_paddr[4:2] < 3'd6 && apb_paddr[1:0] == 2'b00;
-   assign is_local = is_id || is_status || is_scratch;
-   assign is_core = is_config || is_counter;
-@@ -249,6 +251,7 @@
-   assign core_is_dest_enable = !hold_address[6] && hold_address[1:0] == 2'd0;
-   assign core_is_idle_limit = !hold_address[6] && hold_address[1:0] == 2'd1;
-   assign core_is_counter_clear = !hold_address[6] && hold_address[1:0] == 2'd2;
-+  assign core_is_error_flags = !hold_address[6] && hold_address[1:0] == 2'd3;
-   assign counter_port = hold_address[5:3];
-   assign counter_index = hold_address[2:0];
- 
-@@ -315,6 +318,8 @@
-       core_read_data <= {24'b0, cfg_dest_enable};
-     end else if (core_is_idle_limit) begin
-       core_read_data <= {24'b0, cfg_idle_limit};
-+    end else if (core_is_error_flags) begin
-+      core_read_data <= {24'b0, error_flags};
-     end else begin
-       core_read_data <= '0;
-     end
-diff -ruN orig/rtl/ebs_counters.sv copy/rtl/ebs_counters.sv
---- orig/rtl/ebs_counters.sv
-+++ copy/rtl/ebs_counters.sv
-@@ -8,7 +8,8 @@
-   input  logic [PORTS-1:0] clear,
-   input  logic [2:0] read_port,
-   input  logic [2:0] read_counter,
--  output logic [31:0] read_data
-+  output logic [31:0] read_data,
-+  output logic [PORTS-1:0] error_flags
- );
- 
-   logic [PORTS-1:0][5:0][31:0] counts;
-@@ -64,6 +65,22 @@
- 
-       assign counts[port][counter] = {high, low};
-     end
-+
-+    // error flag
-+    // A fragment or crc error in the cycle of a clear leaves the flag set, so that no error is lost.
-+    logic error_flag;
-+
-+    always_ff @(posedge clk or negedge rst_n[port]) begin
-+      if (!rst_n[port]) begin
-+        error_flag <= 1'b0;
-+      end else if (events[port][3] || events[port][4]) begin
-+        error_flag <= 1'b1;
-+      end else if (clear[port]) begin
-+        error_flag <= 1'b0;
-+      end
-+    end
-+
-+    assign error_flags[port] = error_flag;
-   end
- 
-   // read port, registered beside the counters on each side of the hub
-diff -ruN orig/rtl/ebs_top.sv copy/rtl/ebs_top.sv
---- orig/rtl/ebs_top.sv
-+++ copy/rtl/ebs_top.sv
-@@ -111,6 +111,7 @@
-   logic [2:0] counter_port;
-   logic [2:0] counter_index;
-   logic [31:0] counter_data;
-+  logic [PORTS-1:0] error_flags;
- 
-   logic [3:0][3:0] tile_scan_in;
-   logic [3:0][3:0] tile_scan_out;
-@@ -243,7 +244,8 @@
-     .clear(counter_clear),
-     .read_port(counter_port),
-     .read_counter(counter_index),
--    .read_data(counter_data)
-+    .read_data(counter_data),
-+    .error_flags(error_flags)
-   );
- 
-   // register file
-@@ -267,7 +269,8 @@
-     .counter_clear(counter_clear),
-     .counter_port(counter_port),
-     .counter_index(counter_index),
--    .counter_data(counter_data)
-+    .counter_data(counter_data),
-+    .error_flags(error_flags)
-   );
- 
-   // scan
-diff -ruN orig/tb/ebs_tb_flags.svh copy/tb/ebs_tb_flags.svh
---- orig/tb/ebs_tb_flags.svh
-+++ copy/tb/ebs_tb_flags.svh
-@@ -0,0 +1,293 @@
-+  // error flags
-+  function automatic void push_timed_stray(int port, int gap);
-+    source_item_t item;
-+    item.word = make_word(1'b0, 1'b0, 1'b0, random32());
-+    item.dependency = -1;
-+    item.offset = 0;
-+    item.mark = -1;
-+    item.tag = -1;
-+    item.gap = gap;
-+    source_queue[port].push_back(item);
-+  endfunction
-+
-+  // one word without sof on each port of the mask, each a fragment error
-+  task automatic send_fragment_errors(logic [7:0] ports);
-+    for (int p = 0; p < PORTS; p++) begin
-+      if (ports[p]) push_timed_stray(p, 0);
-+    end
-+    wait_cycles(40);
-+  endtask
-+
-+  // one fragment with a wrong crc on each port of the mask, each a crc error
-+  task automatic send_crc_errors(logic [7:0] ports);
-+    shape_t shape;
-+    int trigger_mark;
-+    int mark;
-+    trigger_mark = push_trigger(next_event);
-+    for (int p = 0; p < PORTS; p++) begin
-+      if (!ports[p]) continue;
-+      shape = plain_shape(random_range(2, 12));
-+      shape.bad_crc = 1'b1;
-+      shape.dependency = trigger_mark;
-+      shape.offset = TRIG_LEAD_MIN;
-+      void'(push_fragment(p, next_event, shape, mark));
-+    end
-+    next_event++;
-+    drain("crc errors for the error flags");
-+  endtask
-+
-+  task automatic expect_error_flags(logic [7:0] expected, string what);
-+    apb_expect(ADDR_ERROR_FLAGS, {24'h0, expected}, {what, ": ERR_FLAGS"});
-+  endtask
-+
-+  // A clear of every port is written while one error word per port goes in, one cycle apart, from port
-+  // first on. Every ingress takes the same number of cycles from its pins to its counters, so where the
-+  // frag_errors count of one port reads 0 and that of the next port in the order reads 1, the first of
-+  // them had its error in the cycle of the clear.
-+  task automatic clear_meets_error(int first, int lead, output int zeros, inout logic [7:0] met);
-+    logic [31:0] data;
-+    bit error;
-+    bit aborted;
-+    int access_cycles;
-+    int id;
-+    int port;
-+    logic [7:0] flags;
-+    logic [7:0] counts;
-+    clear_counters(8'hFF);
-+    id = apb_post(1'b1, ADDR_COUNTER_CLEAR, 32'h0000_00FF);
-+    @(posedge apb_psel);
-+    wait_cycles(1);
-+    for (int i = 0; i < PORTS; i++) push_timed_stray((first + i) % PORTS, lead + i);
-+    apb_wait(id, data, error, aborted, access_cycles);
-+    if (error || aborted) fail("CNT_CLR write beside error words ended with pslverr");
-+    wait_cycles(lead + PORTS + 20);
-+    apb_read(ADDR_ERROR_FLAGS, data);
-+    flags = data[7:0];
-+    if (data[31:8] !== 24'h0) fail($sformatf("ERR_FLAGS bits 31:8 read %06h", data[31:8]));
-+    for (int p = 0; p < PORTS; p++) begin
-+      apb_read(count_address(p, FRAG_ERRORS), data);
-+      if (data > 1) fail($sformatf("frag_errors of port %0d reads %0d after one error word", p, data));
-+      counts[p] = data[0];
-+    end
-+
-+    zeros = 0;
-+    while (zeros < PORTS && counts[(first + zeros) % PORTS] == 1'b0) zeros++;
-+    for (int i = zeros; i < PORTS; i++) begin
-+      if (counts[(first + i) % PORTS] != 1'b1)
-+        fail($sformatf("frag_errors after a clear beside error words: %02h is not in the order of the words from port %0d", counts, first));
-+    end
-+    for (int i = 0; i < PORTS; i++) begin
-+      bit expected;
-+      port = (first + i) % PORTS;
-+      checks++;
-+      if (zeros == PORTS && i == PORTS - 1) continue;
-+      expected = (i >= zeros - 1);
-+      if (flags[port] != expected) begin
-+        if (i == zeros - 1) fail($sformatf("ERR_FLAGS bit %0d is 0 after its error met the clear in one cycle", port));
-+        else fail($sformatf("ERR_FLAGS bit %0d is %0b after a clear beside error words, expected %0b", port, flags[port], expected));
-+      end
-+    end
-+    note($sformatf("clear beside error words from port %0d at lead %0d: frag_errors %02h, ERR_FLAGS %02h", first, lead, counts, flags));
-+    if (zeros > 0 && zeros < PORTS) met[(first + zeros - 1) % PORTS] = 1'b1;
-+  endtask
-+
-+  // the first reads after a core reset end with pslverr until the core is out of reset
-+  task automatic first_flags_after_reset(string what);
-+    logic [31:0] data;
-+    bit error;
-+    bit aborted;
-+    int access_cycles;
-+    for (int i = 0; i < 50; i++) begin
-+      apb_access(1'b0, ADDR_ERROR_FLAGS, 32'h0, data, error, aborted, access_cycles);
-+      checks++;
-+      if (aborted) fail($sformatf("%s: ERR_FLAGS read not answered", what));
-+      if (!error) begin
-+        if (data !== 32'h0) fail($sformatf("%s: first ERR_FLAGS read returned %08h", what, data));
-+        return;
-+      end
-+    end
-+    fail($sformatf("%s: ERR_FLAGS read ends with pslverr 50 times", what));
-+  endtask
-+
-+  // Every port loses a word inside a fragment, once, in one of two held rounds whose filler sources are the
-+  // last port and the first; each lost word closes its fragment as one fragment error. held_round checks the
-+  // lost word, the words kept and every counter exactly.
-+  task automatic flags_by_lost_words();
-+    held_mode_t modes [PORTS];
-+    int combos [PORTS];
-+    logic [7:0] lossy;
-+    for (int round = 0; round < 2; round++) begin
-+      clear_counters(8'hFF);
-+      lossy = 8'hFF;
-+      for (int s = 0; s < PORTS; s++) begin
-+        modes[s] = HELD_LOSE_WORD;
-+        combos[s] = 0;
-+      end
-+      modes[round == 0 ? PORTS - 1 : 0] = HELD_NONE;
-+      lossy[round == 0 ? PORTS - 1 : 0] = 1'b0;
-+      held_round(modes, combos, $sformatf("a word lost inside a fragment on ports %02h", lossy));
-+      expect_error_flags(lossy, $sformatf("words lost inside fragments on ports %02h", lossy));
-+    end
-+    clear_counters(8'hFF);
-+  endtask
-+
-+  // Every port pauses inside a fragment for one cycle less than IDLE_LIMIT, which keeps the fragment, and then
-+  // for IDLE_LIMIT cycles, which closes it as one fragment error; at a limit that the idle count's low bits
-+  // reach and at one that needs its top bit.
-+  task automatic flags_by_idle_timeouts();
-+    int limits [2];
-+    int pause;
-+    shape_t shape;
-+    int trigger_mark;
-+    int mark;
-+    limits = '{20, 150};
-+    foreach (limits[l]) begin
-+      apb_write(ADDR_IDLE_LIMIT, 32'(limits[l]));
-+      for (int closed = 0; closed < 2; closed++) begin
-+        pause = limits[l] - 1 + closed;
-+        clear_counters(8'hFF);
-+        trigger_mark = push_trigger(next_event);
-+        for (int p = 0; p < PORTS; p++) begin
-+          shape = plain_shape(random_range(6, 20));
-+          shape.dependency = trigger_mark;
-+          shape.offset = TRIG_LEAD_MIN;
-+          shape.pause_word = random_range(1, shape.length - 1);
-+          shape.pause_cycles = pause;
-+          void'(push_fragment(p, next_event, shape, mark));
-+        end
-+        next_event++;
-+        drain($sformatf("a pause of %0d cycles on every port with IDLE_LIMIT %0d", pause, limits[l]));
-+        check_counters($sformatf("a pause of %0d cycles on every port with IDLE_LIMIT %0d", pause, limits[l]));
-+        expect_error_flags(closed ? 8'hFF : 8'h00,
-+                           $sformatf("a pause of %0d cycles on every port with IDLE_LIMIT %0d", pause, limits[l]));
-+      end
-+    end
-+    apb_write(ADDR_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
-+    clear_counters(8'hFF);
-+  endtask
-+
-+  task automatic check_error_flags();
-+    logic [7:0] expected;
-+    logic [7:0] met;
-+    int order [$];
-+    int lead;
-+    int guess;
-+    int zeros;
-+    int tries;
-+    int first;
-+
-+    // set by fragment errors, held over clean traffic, and never written
-+    expect_error_flags(8'h00, "before any error");
-+    apb_write(ADDR_ERROR_FLAGS, 32'hFFFF_FFFF);
-+    expect_error_flags(8'h00, "after a write of ones");
-+    send_fragment_errors(8'h55);
-+    expect_error_flags(8'h55, "fragment errors on even ports");
-+    apb_write(ADDR_ERROR_FLAGS, 32'h0000_0000);
-+    traffic_defaults();
-+    traffic_on = 1'b1;
-+    wait_cycles(300);
-+    traffic_stop();
-+    drain("clean traffic after fragment errors");
-+    expect_error_flags(8'h55, "clean traffic after fragment errors");
-+    send_fragment_errors(8'hAA);
-+    expect_error_flags(8'hFF, "fragment errors on odd ports");
-+
-+    // cleared by CNT_CLR, one port at a time
-+    expected = 8'hFF;
-+    for (int p = 0; p < PORTS; p++) order.push_back(p);
-+    for (int i = PORTS - 1; i > 0; i--) begin
-+      int j;
-+      int kept;
-+      j = random_range(0, i);
-+      kept = order[i];
-+      order[i] = order[j];
-+      order[j] = kept;
-+    end
-+    foreach (order[i]) begin
-+      clear_counters(8'(1 << order[i]));
-+      expected[order[i]] = 1'b0;
-+      expect_error_flags(expected, $sformatf("CNT_CLR of port %0d", order[i]));
-+    end
-+
-+    // set by crc errors
-+    send_crc_errors(8'hAA);
-+    expect_error_flags(8'hAA, "crc errors on odd ports");
-+    send_crc_errors(8'h55);
-+    expect_error_flags(8'hFF, "crc errors on even ports");
-+
-+    // set by a lost word and by the idle timeout, on every port
-+    flags_by_lost_words();
-+    flags_by_idle_timeouts();
-+
-+    // a clear and an error in one cycle, on every port
-+    // The crossing of the clear moves it by a cycle from one try to the next, so the order puts ports
-+    // still to be met around the place of the last meeting, and lead moves only when that nears an end.
-+    met = 8'h00;
-+    lead = 2;
-+    guess = 3;
-+    for (tries = 0; tries < 24 && met != 8'hFF; tries++) begin
-+      int best;
-+      best = -1;
-+      for (int f = 0; f < PORTS; f++) begin
-+        int score;
-+        score = 0;
-+        for (int i = guess - 1; i <= guess + 1; i++) begin
-+          if (!met[(f + i) % PORTS]) score += (i == guess) ? 3 : 2;
-+        end
-+        if (score > best) begin
-+          best = score;
-+          first = f;
-+        end
-+      end
-+      if (lead < 0) begin
-+        fail("bench: a clear beside error words comes before any error word can reach the counters");
-+        break;
-+      end
-+      clear_meets_error(first, lead, zeros, met);
-+      if (zeros < 2 || zeros > PORTS - 2) lead = lead + zeros - 4;
-+      else guess = zeros - 1;
-+    end
-+    checks++;
-+    if (met != 8'hFF) fail($sformatf("bench: clear and error met in one cycle only on ports %02h in %0d tries", met, tries));
-+
-+    // kept over presetn, read in the first access after it
-+    clear_counters(8'hFF);
-+    expected = 8'(random32()) | 8'h01;
-+    send_fragment_errors(expected);
-+    clear_of_edges(100.0);
-+    presetn = 1'b0;
-+    #(100.0);
-+    presetn = 1'b1;
-+    resets_applied++;
-+    expect_error_flags(expected, "first access after presetn");
-+
-+    // cleared by rst_n in mid-traffic
-+    random_traffic_mix();
-+    traffic_error_percent = 40;
-+    traffic_on = 1'b1;
-+    wait_cycles(400);
-+    traffic_stop();
-+    flush_sources();
-+    clear_of_edges(100.0);
-+    rst_n = 1'b0;
-+    #(100.0);
-+    rst_n = 1'b1;
-+    resets_applied++;
-+    first_flags_after_reset("rst_n alone in mid-traffic");
-+    wait_core_ready("error flags after rst_n");
-+    drain("error flags after rst_n");
-+
-+    // cleared by both resets together
-+    send_fragment_errors(8'(random32()) | 8'h80);
-+    clear_of_edges(100.0);
-+    rst_n = 1'b0;
-+    presetn = 1'b0;
-+    #(100.0);
-+    rst_n = 1'b1;
-+    presetn = 1'b1;
-+    resets_applied++;
-+    first_flags_after_reset("both resets together");
-+    wait_core_ready("error flags after both resets");
-+    clear_counters(8'hFF);
-+    check_counters("after the error flags");
-+  endtask
-diff -ruN orig/tb/ebs_tb_pkg.sv copy/tb/ebs_tb_pkg.sv
---- orig/tb/ebs_tb_pkg.sv
-+++ copy/tb/ebs_tb_pkg.sv
-@@ -10,7 +10,7 @@
-   localparam int TABLE_DEPTH = 64;
-   localparam int IDLE_LIMIT_RESET = 64;
-   localparam int COUNTERS = 6;
--  localparam logic [31:0] ID_VALUE = 32'hEB5C_0100;
-+  localparam logic [31:0] ID_VALUE = 32'hEB5C_0101;
- 
-   // port word
-   localparam int BIT_SOF = 34;
-@@ -32,6 +32,7 @@
-   localparam logic [11:0] ADDR_DEST_ENABLE = 12'h100;
-   localparam logic [11:0] ADDR_IDLE_LIMIT = 12'h104;
-   localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h108;
-+  localparam logic [11:0] ADDR_ERROR_FLAGS = 12'h10C;
-   localparam logic [11:0] ADDR_COUNT = 12'h200;
- 
-   function automatic logic [11:0] count_address(int port, int counter);
-@@ -41,6 +42,7 @@
-   function automatic bit address_mapped(logic [11:0] address);
-     if (address == ADDR_ID || address == ADDR_STATUS || address == ADDR_SCRATCH) return 1'b1;
-     if (address == ADDR_DEST_ENABLE || address == ADDR_IDLE_LIMIT || address == ADDR_COUNTER_CLEAR) return 1'b1;
-+    if (address == ADDR_ERROR_FLAGS) return 1'b1;
-     if (address >= ADDR_COUNT && address < ADDR_COUNT + 12'h100) begin
-       if (address[1:0] == 2'b00 && address[4:2] < 3'd6) return 1'b1;
-     end
-diff -ruN orig/tb/ebs_tb_tests.svh copy/tb/ebs_tb_tests.svh
---- orig/tb/ebs_tb_tests.svh
-+++ copy/tb/ebs_tb_tests.svh
-@@ -1157,7 +1157,7 @@
-     check_counters("counters after writes to them");
- 
-     // unmapped addresses
--    unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h001, 12'h002, 12'h003, 12'h005, 12'h00B, 12'h10C, 12'h110,
-+    unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h001, 12'h002, 12'h003, 12'h005, 12'h00B, 12'h10D, 12'h110,
-                  12'h1FC, 12'h101, 12'h106, 12'h218, 12'h21C, 12'h23C, 12'h2F8, 12'h2FC, 12'h201, 12'h2E2,
-                  12'h300, 12'h400, 12'h800, 12'hFFC, 12'hFFF, 12'h0F0, 12'h180};
-     for (int i = 0; i < 12; i++) begin
-@@ -1249,6 +1249,7 @@
-     check_counters("counting again after clears");
-     clear_counters(8'hFF);
-     check_counters("after clearing all");
-+    check_error_flags();
-   endtask
- 
-   // a long random mix of everything that needs no reset
-@@ -1372,6 +1373,7 @@
-     check_counters("counters past 0xFFFF");
-   endtask
- 
-+  `include "ebs_tb_flags.svh"
-   `include "ebs_tb_cases.svh"
- 
-   task automatic run_test(string name);

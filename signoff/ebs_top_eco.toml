@@ -1,118 +1,0 @@
-include = "signoff/ebs_top.limits.toml"
-design = "designs/ebs_top_eco.json"
-patience = 4
-
-[files]
-synth = "build/eco/synth/ebs_top.v"
-def = "build/ebs_top/results/ihp-sg13g2/ebs_top/eco/6_final.def"
-gds = "build/ebs_top/results/ihp-sg13g2/ebs_top/eco/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ebs_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ebs_top.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "ebs_tile"
-lef = "build/ebs_tile/views/ebs_tile.lef"
-gds = "build/ebs_tile/results/ihp-sg13g2/ebs_tile/base/6_final.gds"
-lib = { slow = "build/ebs_tile/views/ebs_tile_slow.lib", typical = "build/ebs_tile/views/ebs_tile_typ.lib", fast = "build/ebs_tile/views/ebs_tile_fast.lib" }
-
-# scan ports in the functional mode carry static values; shift at 40 ns
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.9]
-output_ns = [0.0, 3.5]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.1]
-output_ns = [0.0, 3.5]
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous resets at the pins, released through two-stage synchronizers"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
-
-# clock crossings of the register file
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.acknowledge", "u_apb_regs.request"]
-reason = "four-phase handshake between the APB side and the core, each level through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset.u_core_sync.q"]
-modes = ["func"]
-reason = "the APB domain's copy of the core reset is released through a pclk synchronizer of its own"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb_regs.hold_address"]
-to = ["u_counters.gen_side*", "u_counters.read_data"]
-reason = "the counters' read stages, each side's register and the read register that picks the side by a held address bit, sample the held address every cycle; the register file takes the read register's value only after the request has passed its synchronizer, at least three cycles after the address last changed, so a capture that the change upset has left both stages by then; the bench checks every counter read"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.hold_write", "u_apb_regs.hold_address", "u_apb_regs.hold_data"]
-reason = "held request, used by the core only when the synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.core_read_data"]
-reason = "held read data, taken by the APB side only when the synchronized acknowledge rises"
-
-# ECO 1 on the released routed top
-[frozen]
-start = "build/ebs_top/results/ihp-sg13g2/ebs_top/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-layers = ["TopMetal2", "TopVia2"]
-except = [
-  "u_counters.gen_port*.error_flag*", "u_apb_regs.apb_prdata*", "u_apb_regs.apb_pready",
-  "u_apb_regs.apb_pslverr", "u_apb_regs.state", "u_apb_regs.hold_*",
-  "u_apb_regs.core_read_data[0]", "u_apb_regs.core_read_data[1]", "u_apb_regs.core_read_data[2]",
-  "u_apb_regs.core_read_data[3]", "u_apb_regs.core_read_data[4]", "u_apb_regs.core_read_data[5]",
-  "u_apb_regs.core_read_data[6]", "u_apb_regs.core_read_data[7]", "_12910_", "_12916_", "_12919_",
-  "_12920_", "_12921_", "_12922_", "_12923_", "_12924_", "_12928_", "_12929_", "_12930_",
-  "_12931_", "_13969_", "_13970_", "_14068_", "_14069_", "_14071_", "_14073_", "_14074_",
-  "_14082_", "_14083_", "_14085_", "_14086_", "_14087_", "_14088_", "_14089_",
-  "_14091_", "_14092_", "_14095_", "_14096_", "_14097_", "_14098_", "_14099_", "_14100_",
-  "_14101_", "_24697_"
-]
-reason = "ECO 1 adds the eight error flags, which are new sinks of the clock tree; it changes the logic of the registers behind the new ID, the address decode and the read data, among them every register of the response and hold gates, and the gates of their old cones are removed"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "nets_rerouted"
