@@ -43,6 +43,12 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# instantiated tie cells stay, one for each bit of the revision field
+set ties [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo"]
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 synthesize -effort high -stages $out/stages
 
 report_results > $out/$top.results.rpt
