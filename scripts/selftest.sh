@@ -83,5 +83,13 @@ for name in good broken memory_on scan_enable_off; do
 done
 expect 1 scan_missing env SCAN_BUILD="$build/scan_missing" scripts/scan_shift.sh -t scan_block "$cases/scan/absent.v"
 
+# spare cells
+expect 0 spares_good python3 scripts/spares.py --def "$cases/spares/good.def" --level tile --list "$build/spares_good.csv"
+expect 1 spares_removed python3 scripts/spares.py --def "$cases/spares/removed.def"
+expect 1 spares_untied python3 scripts/spares.py --def "$cases/spares/untied.def"
+expect 0 spares_revision_good python3 scripts/spares.py --def "$cases/spares/revision_good.def" --revision
+expect 1 spares_revision_far python3 scripts/spares.py --def "$cases/spares/revision_far.def" --revision
+expect 1 spares_missing python3 scripts/spares.py --def "$cases/spares/absent.def"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
