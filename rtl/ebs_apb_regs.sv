@@ -24,7 +24,9 @@ module ebs_apb_regs
   input  logic [PORTS-1:0] error_flags
 );
 
-  localparam logic [31:0] ID_VALUE = 32'hEB5C_0101;
+  // ID: the design code and major number, and the revision in bits 7:0
+  localparam logic [23:0] ID_CODE = 24'hEB5C_01;
+  localparam logic [7:0] REVISION = 8'h01;
 
   typedef enum logic {
     IDLE,
@@ -88,10 +90,25 @@ module ebs_apb_regs
   assign is_local = is_id || is_status || is_scratch;
   assign is_core = is_config || is_counter;
 
+  // revision field
+  // Each bit of the revision is the output of a kit tie cell of its own,
+  // which synthesis and layout keep and place beside this read path, so that
+  // a change of the metal layers alone can set any bit: it connects the read
+  // path to a spare tie cell of the other kind nearby.
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_revision
+    if (REVISION[bit_index]) begin : gen_high
+      sg13g2_tiehi u_tie (.L_HI(revision[bit_index]));
+    end else begin : gen_low
+      sg13g2_tielo u_tie (.L_LO(revision[bit_index]));
+    end
+  end
+
   always_comb begin
     local_data = '0;
     if (is_id) begin
-      local_data = ID_VALUE;
+      local_data = {ID_CODE, revision};
     end else if (is_status) begin
       local_data = {19'b0, 5'(WINDOW), 7'b0, core_in_reset};
     end else if (is_scratch) begin
