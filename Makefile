@@ -76,7 +76,8 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE)/stamps/floorplan.sum
 	$(TILE_ORFS) do-1_synth do-floorplan
 
 $(TILE)/stamps/place.sum: $(TILE_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/2_floorplan.odb $(TILE_FLOW)/config.mk $(addprefix $(TILE_FLOW)/,anchors.tcl scan_stitch.tcl place_report.tcl))
+	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/2_floorplan.odb $(TILE_FLOW)/config.mk $(addprefix $(TILE_FLOW)/,anchors.tcl placed.tcl scan_stitch.tcl place_report.tcl) \
+	  $(ROOT)/flow/spares.tcl $(ROOT)/flow/spare_plan.py)
 
 $(TILE_RESULTS)/3_place.odb: $(TILE)/stamps/place.sum
 	$(TILE_ORFS) do-place
@@ -90,7 +91,8 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE)/stamps/cts.sum
 	$(call write_def,$@,$(TILE_RESULTS)/4_cts.def)
 
 $(TILE)/stamps/grt.sum: $(TILE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/4_cts.odb $(TILE_FLOW)/config.mk $(TILE_FLOW)/global_route.tcl $(TILE_FLOW)/fastroute.tcl)
+	$(call stamp,$(TILE_SETTINGS),$(TILE_RESULTS)/4_cts.odb $(TILE_FLOW)/config.mk $(TILE_FLOW)/global_route.tcl $(TILE_FLOW)/fastroute.tcl \
+	  $(TILE_FLOW)/clock_slew.tcl)
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE)/stamps/grt.sum
 	$(TILE_ORFS) do-grt
@@ -195,6 +197,7 @@ checks: checks-tile checks-top
 checks-tile: $(TILE_RESULTS)/6_final.odb
 	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_tile $(TILE_RESULTS)/6_final.v
 	python3 scripts/hold_share.py --def $(TILE_RESULTS)/6_final.def --level tile
+	python3 scripts/spares.py --def $(TILE_RESULTS)/6_final.def --level tile
 	python3 scripts/em_check.py --def $(TILE_SIGNOFF_RUN)/layout/final.def \
 	  --current $(TILE_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TILE_SIGNOFF_RUN)/ir/VSS.current.csv
 	python3 scripts/channels.py --def $(TILE_RESULTS)/6_final.def
@@ -210,6 +213,7 @@ checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
 	python3 scripts/hold_share.py --def $(TOP_RESULTS)/6_final.def --level top --tile-def $(TILE_RESULTS)/6_final.def $(TOP_LEFS)
 	python3 scripts/channels.py --def $(TOP_RESULTS)/6_final.def $(TOP_LEFS)
 	python3 scripts/htree_leaves.py --def $(TOP_RESULTS)/6_final.def
+	python3 scripts/spares.py --def $(TOP_RESULTS)/6_final.def --level top --revision $(TOP_LEFS)
 	env $(FLAT_INPUTS) $(PNR_EXE) -no_init -exit scripts/flat_timing.tcl
 	python3 scripts/em_check.py --def $(TOP_SIGNOFF_RUN)/layout/final.def $(TOP_CELL_LEFS) --via-reach 4.5 \
 	  --current $(TOP_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TOP_SIGNOFF_RUN)/ir/VSS.current.csv
@@ -316,8 +320,8 @@ $(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb
 	done
 	mv $(TOP_RESULTS)/ebs_top_fast.lib $(TOP_RESULTS)/ebs_top_typ.lib $(TOP_RESULTS)/ebs_top_slow.lib $(TOP_RESULTS)/ebs_top.lef $(TOP_VIEW_DIR)/
 
-# hand-off views of both levels: GDS, LEF, Liberty and SPEF by corner, netlist
-# and the SDC of each mode, each text view headed with the
+# hand-off views of both levels: GDS, LEF, Liberty and SPEF by corner, netlist,
+# the SDC of each mode and the list of spare cells, each text view headed with the
 # commit and the run
 # ebs_top.gds is the assembled block; ebs_top_spine.gds holds the top level's own
 # layout, with each tile an empty cell.
@@ -343,7 +347,7 @@ $(TOP_PARASITICS)/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.odb $(TILE_VIEW_F
 
 views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_SPEFS)
 	mkdir -p $(VIEWS)/ebs_tile
-	rm -f $(VIEWS)/MANIFEST.rst $(VIEWS)/*/*.sdc
+	rm -f $(VIEWS)/MANIFEST.rst $(VIEWS)/*/*.sdc $(VIEWS)/*/*.csv
 	cp $(TILE_VIEW_FILES) $(VIEWS)/ebs_tile/
 	for file in gds v; do cp $(TILE_RESULTS)/6_final.$$file $(VIEWS)/ebs_tile/ebs_tile.$$file; done
 	for file in gds v; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_VIEW_DIR)/ebs_top.$$file; done
@@ -351,6 +355,10 @@ views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_SPEFS)
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	  cp $(TILE_PARASITICS)/$$corner.spef $(VIEWS)/ebs_tile/ebs_tile_$${corner%%_*}.spef && \
 	  cp $(TOP_PARASITICS)/$$corner.spef $(VIEWS)/ebs_top/ebs_top_$${corner%%_*}.spef || exit 1; done
+	python3 scripts/spares.py --def $(TILE_RESULTS)/6_final.def --level tile \
+	  --list $(VIEWS)/ebs_tile/ebs_tile_spares.csv > $(VIEWS)/ebs_tile_spares.log || test -s $(VIEWS)/ebs_tile/ebs_tile_spares.csv
+	python3 scripts/spares.py --def $(TOP_RESULTS)/6_final.def --level top --revision $(TOP_LEFS) \
+	  --list $(VIEWS)/ebs_top/ebs_top_spares.csv > $(VIEWS)/ebs_top_spares.log || test -s $(VIEWS)/ebs_top/ebs_top_spares.csv
 	$(call views_sdc,ebs_tile,$(TILE_RESULTS),$(SLOW_LIBS),$(TILE_PARASITICS))
 	$(call views_sdc,ebs_top,$(TOP_RESULTS),$(SLOW_LIBS) $(TILE_VIEW_DIR)/ebs_tile_slow.lib,$(TOP_PARASITICS))
 	$(PYTHON_EXE) scripts/views_manifest.py $(VIEWS) --commit $(VIEWS_COMMIT) --run $(RUN_NAME)
@@ -366,6 +374,7 @@ doc-pictures:
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_VIEW_DIR)/ebs_top.gds $(BUILD)/ebs_block_layout.png --size 700
 	convert $(BUILD)/ebs_block_layout.png -resize 400x400 -strip -colors 64 PNG8:doc/pictures/ebs_block_layout.png
 	convert $(TILE)/pictures/ebs_tile_routed_layout.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_tile_routed.png
+	convert $(TILE)/pictures/ebs_tile_routed_spares.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_tile_spares.png
 	convert $(TILE)/pictures/ebs_tile_grt_congestion.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_tile_grt_congestion.png
 	convert $(TOP_PICTURES)/ebs_top_routed_layout.png -resize 400x400 -strip -colors 64 PNG8:doc/pictures/ebs_top_layout.png
 	convert $(TOP_PICTURES)/ebs_top_hub_congestion.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_top_hub_congestion.png

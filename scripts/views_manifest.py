@@ -9,7 +9,7 @@ MANIFEST = 'MANIFEST.rst'
 LIBERTY_CORNERS = ('slow', 'typ', 'fast')
 SPEF_CORNERS = {'slow': 'max RC: sign-off times this capacitance by 1.12', 'typ': 'nominal RC', 'fast': 'min RC: sign-off times this capacitance by 0.88'}
 MODES = ('func', 'shift')
-COMMENTS = {'.lef': ('# ', ''), '.sdc': ('# ', ''), '.lib': ('/* ', ' */'), '.v': ('// ', ''), '.spef': ('// ', '')}
+COMMENTS = {'.csv': ('# ', ''), '.lef': ('# ', ''), '.sdc': ('# ', ''), '.lib': ('/* ', ' */'), '.v': ('// ', ''), '.spef': ('// ', '')}
 HEADER = re.compile(r'^(#|//|/\*) hand-off view of commit \S+, run ')
 
 
@@ -23,6 +23,7 @@ def expected_views(level):
     names += [f'{level}_{corner}.lib' for corner in LIBERTY_CORNERS]
     names += [f'{level}_{corner}.spef' for corner in SPEF_CORNERS]
     names += [f'{level}.{mode}.sdc' for mode in MODES]
+    names += [f'{level}_spares.csv']
     return names
 
 
@@ -41,6 +42,8 @@ def kind_of(level, name):
         return f'SPEF {suffix}'
     if extension == '.sdc' and suffix in MODES:
         return f'SDC {suffix}'
+    if extension == '.csv' and suffix == 'spares':
+        return 'spare list'
     fail(f'{level}/{name} is no known kind of view')
 
 
@@ -72,6 +75,8 @@ def notes_of(level, kind, name, levels, types):
             notes.append(f'own nets only, {", ".join(lower)} as blocks')
     elif kind == 'netlist':
         notes.append('physical-only cells left out')
+    elif kind == 'spare list':
+        notes.append('spare cells and their ties, from the final DEF by scripts/spares.py')
     elif kind == 'GDS' and name != f'{level}.gds':
         notes.append(f'{level} level alone' + (f', {", ".join(lower)} as empty cells' if lower else ''))
     return ', '.join(notes)

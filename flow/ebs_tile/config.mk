@@ -76,7 +76,16 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW)/anchors.tcl
 export DONT_BUFFER_PORTS = 0
-export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/placed.tcl
+# Spare clusters reach every cell within SPARE_REACH um at global placement,
+# and keep SPARE_MACRO_CLEARANCE um from the east and west sides of the SRAMs,
+# whose channels are the most crowded routing.
+export SPARE_REACH = 120
+export SPARE_STEP = 10
+export SPARE_ROW_STEP = 2
+export SPARE_ORDER_BAND = 200
+export SPARE_MACRO_CLEARANCE = 40
+export SPARE_FREE_BAND_ROWS = 0
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/place_report.tcl
 
 # repair
@@ -96,12 +105,23 @@ export SKIP_LAST_GASP = 0
 # clock tree
 # The tree builder spends skew on timing unless it is bounded; the tile's share
 # of the skew budget is 0.1 ns. Leaves drive at most the library's fanout of 8.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1
+# Sign-off allows 150 ps of clock slew at registers at the typical corner,
+# about 0.21 ns at the slow one, so the tree aims at 0.2 ns there; on the
+# tile with spare clusters the tree built without that aim left two leaf nets
+# over 0.17 ns on the global routes.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1 -max_sink_slew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
 
 # global route
+# Sign-off allows 150 ps of clock slew at registers at the typical corner.
+# A leaf driver whose registers read more than CLOCK_SLEW_LIMIT at the slow
+# corner on the global routes becomes the strongest buffer, since a leaf net
+# that global routing takes round an SRAM reached 179 ps (record Release 1.3:
+# spare cells and revision field).
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/clock_slew.tcl
+export CLOCK_SLEW_LIMIT = 0.17
 
 # fill
 # Decap cells placed as fill break rule M1.b, so only fillers fill the rows.

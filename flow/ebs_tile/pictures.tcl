@@ -16,6 +16,11 @@ proc draw_pictures {} {
   gui::fit
   save_image -width 1400 ${stem}_layout.png
 
+  # spare clusters over the cells
+  select -type Inst -name spare_c* -highlight 0
+  save_image -width 1400 ${stem}_spares.png
+  gui::clear_highlights -1
+
   # placement density
   gui::set_display_controls "Layers/*" visible false
   gui::set_heatmap Placement ShowLegend 1

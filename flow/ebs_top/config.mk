@@ -85,6 +85,16 @@ export SPINE_INSTANCES = u_counters.gen_port[0]:outer_west gen_counter_reset[0]:
   u_counters.gen_side[1]:outer_east u_counters:outer_west
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl
+# Spare clusters reach every placed cell, and every free site of the rows outside the port bands, within
+# SPARE_REACH um at global placement; the port bands are blocked for the placer but hold clusters for the
+# port buffers. SPARE_REVISION names the tie cells of the revision field.
+export SPARE_REACH = 120
+export SPARE_STEP = 10
+export SPARE_ROW_STEP = 2
+export SPARE_ORDER_BAND = 200
+export SPARE_MACRO_CLEARANCE = 0
+export SPARE_FREE_BAND_ROWS = $(PORT_BAND_ROWS)
+export SPARE_REVISION = u_apb_regs.gen_revision*.u_tie
 export PORT_BUFFER = sg13g2_buf_2
 # The placer's seed is fixed at its default (see the router's below).
 export GLOBAL_PLACEMENT_ARGS = -random_seed 1

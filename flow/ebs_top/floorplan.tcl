@@ -45,3 +45,12 @@ if { $die_area_mm2 > $::env(DIE_AREA_LIMIT) } {
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin_x $margin_y \
   [expr { $die_width - $margin_x }] [expr { $die_height - $margin_y }]]
+
+# revision field
+# Its tie cells come from the RTL, one a bit, and the repair of tie fanout
+# would replace each by a copy beside its load.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match $::env(SPARE_REVISION) [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}

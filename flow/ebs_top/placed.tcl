@@ -15,6 +15,21 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# spare clusters
+# They come before the port bands are blocked again, which leave their places
+# free like those of the port buffers, and reach into the hub, where repair
+# buffers the crossing nets. The clock tree later puts its buffers at fixed
+# places within seven rows of the horizontal arm's middle, so those rows are
+# held from the clusters by a blockage of their own.
+set arm_south [[[$block findInst u_tile2] getBBox] yMax]
+set arm_north [[[$block findInst u_tile0] getBBox] yMin]
+set tree_rows [expr { 8 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
+set tree_reserve [odb::dbBlockage_create $block [[$block getDieArea] xMin] \
+  [expr { ($arm_south + $arm_north) / 2 - $tree_rows }] [[$block getDieArea] xMax] \
+  [expr { ($arm_south + $arm_north) / 2 + $tree_rows }]]
+source [file join [file dirname [info script]] .. spares.tcl]
+odb::dbBlockage_destroy $tree_reserve
+
 # port bands kept for their buffers
 # A spine cell that legalizing or repair put in a band would stand far from its nets, as a reset
 # synchronizer once did, 1,500 um from its tap, so the bands stay blocked to the end, all but the sites

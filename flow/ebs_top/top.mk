@@ -58,7 +58,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/stamps/floorplan.sum
 
 $(TOP_WORK)/stamps/place.sum: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(TOP_SETTINGS),$(TOP_RESULTS)/2_floorplan.odb $(TILE_NETLIST) \
-	  $(call TOP_HOOKS,config.mk hub.tcl placed.tcl scan_stitch.tcl))
+	  $(call TOP_HOOKS,config.mk hub.tcl placed.tcl scan_stitch.tcl ../spares.tcl ../spare_plan.py))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/stamps/place.sum
 	$(TOP_FLOW) do-place

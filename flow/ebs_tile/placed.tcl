@@ -1,0 +1,3 @@
+# scan chains, then the spare clusters
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] .. spares.tcl]
