@@ -315,6 +315,52 @@ chain clock   tile chains                             flops
 7     pclk    none                                    90
 ===== ======= ======================================= ========
 
+Spare cells
+-----------
+
+Both levels hold spare cells in their base layers, for changes in the metal
+layers alone. They stand in clusters, one row of abutted cells each, placed so
+that every logic cell of the level lies within 150 um of a cluster centre.
+The figures are those of the final DEFs of run ``checks-1.3``, measured by
+``scripts/spares.py``.
+
+================================ ============= ============
+kind                             ``ebs_tile``  ``ebs_top``
+================================ ============= ============
+clusters                         72            80
+``sg13g2_inv_1``, ``inv_4``      72 each       80 each
+``sg13g2_buf_1``, ``buf_4``      72 each       80 each
+``sg13g2_nand2_1``, ``nor2_1``   72 each       80 each
+``sg13g2_and2_1``, ``or2_1``     72 each       80 each
+``sg13g2_xor2_1``, ``mux2_1``    72 each       80 each
+``sg13g2_a21oi_1``, ``o21ai_1``  72 each       80 each
+``sg13g2_tiehi``, ``tielo``      72 each       80 each
+``sg13g2_sdfrbpq_1``             36            40
+spares                           1,044         1,160
+share of the level's cells       3.33%         5.90%
+input tie cells (not spares)     288           320
+================================ ============= ============
+
+Cluster ``c<k>`` holds ``spare_c<k>_<kind>``, with the flop in every even
+cluster. The inputs of each spare, the flop's clock and reset too, are held
+low by the cluster's own tie cells ``spare_c<k>_tie0`` to ``tie3`` through
+nets ``spare_c<k>_lo0`` to ``lo3``, and every output is open. The spares are
+fixed and have no timing arc to any register, so they take no part in timing
+or scan. ``ebs_tile_spares.csv`` and ``ebs_top_spares.csv`` among the views
+list every spare and tie cell with its master, place and cluster.
+
+A metal-only change takes spares from the nearest cluster: it cuts the input
+from its ``lo`` net, connects the input and output to the logic, and leaves
+the unused spares as they are. A spare flop gets the clock from a leaf net of
+the tree nearby, whose skew then needs timing again, and its reset from the
+nearest reset branch. A tie cell of the other kind from the nearest cluster
+sets a constant.
+
+Bits 7:0 of ID come from eight tie cells, ``u_apb_regs.gen_revision[i]``,
+beside the register file's read path at the west end of the horizontal arm,
+within 82 um of a cluster. A new revision moves a bit's load from its tie
+cell to a spare tie cell of the other kind (interface, section Registers).
+
 Views
 -----
 
@@ -363,6 +409,9 @@ the run that they come from.
    * - SDC, shift mode
      - ``ebs_tile.shift.sdc``
      - ``ebs_top.shift.sdc``
+   * - spare cells
+     - ``ebs_tile_spares.csv``
+     - ``ebs_top_spares.csv``
 
 Each Liberty view is written in a separate session with one corner loaded,
 from the final constraints without their driving cells, because a driving
@@ -418,17 +467,6 @@ These items stand open in ``signoff/pending``.
      - The floorplan check fails the tile outline of 1388.16 x 1387.26 um
        against the 7 mm2 share of 1237.875 um, for the same reason.
      - ``make ci`` (floorplan check)
-   * - tile utilization
-     - 60.87% of the placeable area after routing, against 62% +- 1. The
-       outline is the one derived at 62% and fixed at RTL freeze; with the
-       later SRAM clock taps the tile holds 5,799 um2 less cell area.
-     - ``checks-1.1``
-   * - planned cell counts
-     - The locked planned sizes (54,000 cells a tile and 50,000 for the top)
-       are twice the requirements' estimates of 27,000 and 25,000 cells.
-       Synthesis gives 21,224 cells a tile and 14,729 in the spine, 94,398
-       over all levels.
-     - ``top-route-advance``
    * - bench run time
      - The twelve bench runs took 56 s (tile) and 61 s (top) inside the
        sign-off runs, and 59 s in a run of the bench alone, against 40 s.

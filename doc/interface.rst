@@ -146,13 +146,13 @@ handshake and answer some cycles later.
 ======================== ========= ====== ======== ============= ==============================================================
 address                  name      access domain   reset         content
 ======================== ========= ====== ======== ============= ==============================================================
-0x000                    ID        RO     pclk     see content   identification: 0xEB5C_0100 in releases 1.0 and 1.1, 0xEB5C_0101 in 1.2
+0x000                    ID        RO     pclk     see content   identification: bits 31:8 0xEB5C01, bits 7:0 the revision (table below)
 0x004                    STATUS    RO     pclk     see content   bit 0: core in reset; bits 12:8: ``WINDOW``
 0x008                    SCRATCH   RW     pclk     0             free for software
 0x100                    DEST_ENA  RW     clk      0x0000_00FF   bits 7:0: destinations the assignment may give
 0x104                    IDLE_LIM  RW     clk      0x0000_0040   bits 7:0: idle timeout in cycles; 0 turns it off, for test only
 0x108                    CNT_CLR   WO     clk      -             writing 1 to bit n clears the counters of port n
-0x10C                    ERR_FLAGS RO     clk      0             bit n: port n had a fragment or CRC error (release 1.2 only)
+0x10C                    ERR_FLAGS RO     clk      0             bit n: port n had a fragment or CRC error (release 1.2 and later)
 0x200 + 0x20 n + 4 k     COUNT     RO     clk      0             counter k of port n (n = 0..7, k = 0..5)
 ======================== ========= ====== ======== ============= ==============================================================
 
@@ -174,9 +174,22 @@ k         counter            counts
 Counters are 32 bits and wrap. They are cleared by a core reset and by
 CNT_CLR.
 
-ERR_FLAGS exists in the block revised by ECO 1 (release 1.2), which reads ID
-0xEB5C_0101. In releases 1.0 and 1.1 (ID 0xEB5C_0100) address 0x10C is
-unmapped and ends with ``apb_pslverr``. Bit n of ERR_FLAGS is set in the cycle in which counter 3
+Bits 7:0 of ID are the revision. From release 1.3 each bit is driven by a tie
+cell of its own beside the register file's read path, so a later revision can
+set any bit by a change of the metal layers alone.
+
+======== ============ =============================================
+release  ID           function
+======== ============ =============================================
+1.0      0xEB5C_0100  first release
+1.1      0xEB5C_0100  as 1.0, with a new top layout
+1.2      0xEB5C_0101  ERR_FLAGS, by ECO 1 on the layout of 1.1
+1.2.1    0xEB5C_0101  as 1.2, with a stronger bench
+1.3      0xEB5C_0101  as 1.2, on a new base layout with spare cells
+======== ============ =============================================
+
+ERR_FLAGS exists from release 1.2 (ID 0xEB5C_0101). In releases 1.0 and 1.1
+(ID 0xEB5C_0100) address 0x10C is unmapped and ends with ``apb_pslverr``. Bit n of ERR_FLAGS is set in the cycle in which counter 3
 (frag_errors) or counter 4 (crc_errors) of port n counts an error, and it
 stays set until a write of 1 to bit n of CNT_CLR or a core reset. Software
 can therefore find the ports that saw an error since its last clear without

@@ -299,6 +299,10 @@ binds before the cell estimate, so the window takes the smallest value that
 keeps full rate, 8. The planned size is corrected to 97,100 cells at
 synthesis.
 
+The locked cell figures, 54,000 a tile and 50,000 at the top, are ceilings at
+twice each level's estimate of 27,000 and 25,000 cells, because synthesis
+settings alone move a count by about half. They are not planned sizes.
+
 Memories
 --------
 
@@ -489,6 +493,50 @@ followed, neither of which touches the tile: the scan wiring of the chains
 above (the scan report's 7,311-flop chain), and the counters' read stage by
 side (153,306 tracks of global-route overflow at a read multiplexer that
 gathered all 48 counters at one end of the arm).
+
+ECO 1 changed the top's RTL after the freeze, for software that must find the
+ports with errors without reading 48 counters: the register ERR_FLAGS at
+0x10C, one sticky flag per port for fragment and CRC errors, with the ID
+0xEB5C_0101. It was released as 1.2, a patch put into the routed top of
+release 1.1 (record *ECO 1: sticky error flags*). Release 1.3 takes the
+change into the source as it stood, and adds the revision field of ID as one
+tie cell a bit (section Spare cells and revision field). The tile's RTL is
+unchanged since the freeze.
+
+Spare cells and revision field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 both levels hold spare cells in their base layers, so that a
+later change can be made in the metal layers alone. A spare cluster is one row
+of abutted cells: inverters and buffers at drive strengths 1 and 4, NAND2,
+NOR2, AND2, OR2, XOR2, MUX2, AOI21 and OAI21, a tie-high and a tie-low cell,
+and in every even-numbered cluster a scan flop with reset
+(``sg13g2_sdfrbpq_1``). Four more tie-low cells hold every input of the
+cluster, the flop's clock and reset too, at most eight inputs a cell, within
+the kit's fanout limit. Outputs are open. The flop is off the clock tree.
+
+A flow stage after global placement places the clusters (``flow/spares.tcl``
+with ``flow/spare_plan.py``). It covers every placed cell, and every free
+site of the rows where repair and the clock tree can add cells, within 120
+um of a cluster centre, which leaves 30 um for legalizing and later cells
+under the 150 um that a metal-only change may span. The clusters are fixed,
+and every cell but the flop is kept from repair; the tree builder stops on a
+flop that may not be touched, and the flop is fixed and has no clock net, so
+nothing moves it. The top's port bands hold clusters beside the port
+buffers, and the hub holds clusters too, since repair buffers the crossing
+nets there.
+
+Bits 7:0 of ID, the revision, come from eight kit tie cells that the RTL
+instantiates (``ebs_apb_regs``, one ``sg13g2_tiehi`` or ``sg13g2_tielo`` a
+bit). Synthesis keeps them, the floorplan keeps the repair of tie fanout off
+them, and the spare stage places each beside the cell of the read path that
+it drives, with a spare cluster nearby. A metal-only revision connects a bit's
+load to a spare tie cell of the other kind and leaves the old tie open.
+
+``scripts/spares.py`` measures each level's final DEF: spares at least 1% of
+the level's cells, the content and ties of every cluster, every logic cell
+within 150 um of a cluster centre, and at the top the revision field. It
+writes the list of spares into the hand-off views.
 
 Clock tree and power grid
 -------------------------
