@@ -523,8 +523,13 @@ under the 150 um that a metal-only change may span. The clusters are fixed,
 and every cell but the flop is kept from repair; the tree builder stops on a
 flop that may not be touched, and the flop is fixed and has no clock net, so
 nothing moves it. The top's port bands hold clusters beside the port
-buffers, and the hub holds clusters too, since repair buffers the crossing
-nets there.
+buffers; the bands' blockages keep the flow's fillers out, so the gaps of up
+to 10 um between the fixed cells of a band row get fixed fillers when the
+clusters are placed, since a cluster's NWell beneath an open gap between two
+buffers made a notch under rule NW.b. The hub holds clusters too, since repair buffers
+the crossing nets there. In the tile the clusters keep 40 um from the east
+and west sides of the SRAMs, out of the channels between the SRAM columns,
+which are the tile's most crowded routing.
 
 Bits 7:0 of ID, the revision, come from eight kit tie cells that the RTL
 instantiates (``ebs_apb_regs``, one ``sg13g2_tiehi`` or ``sg13g2_tielo`` a

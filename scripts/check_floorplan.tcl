@@ -387,6 +387,10 @@ proc chains {count} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell [$master getName]
+    # spare flops stand off the chains and the tree
+    if {[string match spare_c* [$inst getName]]} {
+      continue
+    }
     if {[string match sg13g2_sdf* $cell]} {
       lappend flops $inst
     } elseif {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_slgcp* $cell]} {
@@ -505,6 +509,10 @@ proc top_chains {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell [$master getName]
+    # spare flops stand off the chains and the tree
+    if {[string match spare_c* [$inst getName]]} {
+      continue
+    }
     if {[string match sg13g2_sdf* $cell]} {
       lappend flops $inst
     } elseif {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_slgcp* $cell]} {

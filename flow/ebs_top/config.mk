@@ -95,6 +95,7 @@ export SPARE_ORDER_BAND = 200
 export SPARE_MACRO_CLEARANCE = 0
 export SPARE_FREE_BAND_ROWS = $(PORT_BAND_ROWS)
 export SPARE_REVISION = u_apb_regs.gen_revision*.u_tie
+export BAND_FILL_GAP = 10
 export PORT_BUFFER = sg13g2_buf_2
 # The placer's seed is fixed at its default (see the router's below).
 export GLOBAL_PLACEMENT_ARGS = -random_seed 1

@@ -30,6 +30,53 @@ set tree_reserve [odb::dbBlockage_create $block [[$block getDieArea] xMin] \
 source [file join [file dirname [info script]] .. spares.tcl]
 odb::dbBlockage_destroy $tree_reserve
 
+# gaps in the port bands
+# The bands' blockages keep fillers out, so the gaps between the port buffers
+# stay open, and where a cluster's NWell ran beneath them they made notches
+# under the 0.62 um of rule NW.b. Gaps of up to BAND_FILL_GAP um between the
+# fixed cells of a band row are filled here, with fixed fillers.
+set fillers {}
+foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+  set master [[ord::get_db] findMaster $name]
+  lappend fillers [list $master [$master getWidth]]
+}
+set band_rows [expr { $::env(PORT_BAND_ROWS) * [[[lindex [$block getRows] 0] getSite] getHeight] }]
+set core [$block getCoreArea]
+set spans [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { [$box yMax] <= [$core yMin] + $band_rows || [$box yMin] >= [$core yMax] - $band_rows } {
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$inst getOrient]]
+  }
+}
+set filled 0
+dict for {level taken} $spans {
+  set taken [lsort -integer -index 0 $taken]
+  foreach left [lrange $taken 0 end-1] right [lrange $taken 1 end] {
+    set x [lindex $left 1]
+    set gap [expr { [lindex $right 0] - $x }]
+    if { $gap <= 0 || $gap > round($::env(BAND_FILL_GAP) * [$block getDbUnitsPerMicron]) } {
+      continue
+    }
+    foreach filler $fillers {
+      lassign $filler master width
+      while { [lindex $right 0] - $x >= $width } {
+        set inst [odb::dbInst_create $block $master band_fill_$filled]
+        $inst setOrient [lindex $left 2]
+        $inst setLocation $x $level
+        $inst setPlacementStatus FIRM
+        set x [expr { $x + $width }]
+        incr filled
+      }
+    }
+  }
+}
+global_connect
+puts "port bands: $filled fillers in the gaps between fixed cells"
+
 # port bands kept for their buffers
 # A spine cell that legalizing or repair put in a band would stand far from its nets, as a reset
 # synchronizer once did, 1,500 um from its tap, so the bands stay blocked to the end, all but the sites
