@@ -258,8 +258,8 @@ figure                       limit            measured                        ru
 ============================ ================ =============================== =========================
 static drop, ``ebs_tile``    1.5% (18 mV)     0.13%                           ``tile-signoff-1.1``
 static drop, ``ebs_top``     1.5% (18 mV)     0.72%                           ``top-signoff-1.1``
-DC current density, tile     technology LEF   24.4% of the limit at most      ``checks-1.1``
-DC current density, top      technology LEF   30.2% of the limit at most      ``checks-1.1``
+DC current density, tile     technology LEF   18.5% of the limit at most      ``release-1.3``
+DC current density, top      technology LEF   25.6% of the limit at most      ``release-1.3``
 ============================ ================ =============================== =========================
 
 Resets
@@ -321,7 +321,7 @@ Spare cells
 Both levels hold spare cells in their base layers, for changes in the metal
 layers alone. They stand in clusters, one row of abutted cells each, placed so
 that every logic cell of the level lies within 150 um of a cluster centre.
-The figures are those of the final DEFs of run ``checks-1.3``, measured by
+The figures are those of the final DEFs of run ``release-1.3``, measured by
 ``scripts/spares.py``.
 
 ================================ ============= ============

@@ -84,3 +84,14 @@ ci-1.2,all,ci,-,-,-,-,-,-,release-1.2.rst
 eco-bench-2,ebs_top_eco,bench,-,-,-,-,-,-,eco-1.rst
 release-1.2.1,all,sign-off,0.24,0.00,0.07,-,0,-,release-1.2.1.rst
 ci-1.2.1,all,ci,-,-,-,-,-,-,release-1.2.1.rst
+spares-tile-1,ebs_tile,sign-off,0.27,0.00,0.04,-,0,713203,spares-1.3.rst
+spares-tile-2,ebs_tile,sign-off,0.19,0.00,0.03,-,-,-,spares-1.3.rst
+spares-tile-5,ebs_tile,sign-off,0.24,0.00,0.08,-,-,-,spares-1.3.rst
+spares-tile-6,ebs_tile,route,0.12,0.00,0.04,-,0,-,spares-1.3.rst
+spares-top-7,ebs_top,route,0.72,0.00,0.06,-,0,-,spares-1.3.rst
+tile-signoff-1.3,ebs_tile,sign-off,0.24,0.00,0.08,-,0,709405,spares-1.3.rst
+top-signoff-1.3a,ebs_top,sign-off,0.67,0.00,0.08,-,3,386382,spares-1.3.rst
+ci-1.3a,both,ci,-,-,-,-,-,-,spares-1.3.rst
+top-drc-1.3,ebs_top,drc,-,-,-,-,0,-,spares-1.3.rst
+release-1.3,all,sign-off,0.24,0.00,0.08,-,0,-,release-1.3.rst
+ci-1.3,both,ci,-,-,-,-,-,-,release-1.3.rst

@@ -11,10 +11,11 @@ copies kept here.
 =============================== ==============================================================
 file                            content
 =============================== ==============================================================
-``ebs_block_layout.png``        the assembled block, every level of cells drawn (run
-                                checks-advance, the GDS view of run top-route-advance's layout)
-``ebs_top_layout.png``          the routed top (run top-route-first)
-``ebs_top_hub_congestion.png``  the global router's congestion marks around the hub, same run
-``ebs_tile_routed.png``         the routed tile (run tile-route-signoff)
-``ebs_tile_grt_congestion.png`` the tile's global-route congestion, same run
+``ebs_block_layout.png``        the assembled block, every level of cells drawn (the GDS view
+                                of run release-1.3)
+``ebs_top_layout.png``          the routed top, the layout of run release-1.3
+``ebs_top_hub_congestion.png``  the global router's congestion marks around the hub, same layout
+``ebs_tile_routed.png``         the routed tile, the layout of run release-1.3
+``ebs_tile_spares.png``         the same tile with its 72 spare clusters highlighted
+``ebs_tile_grt_congestion.png`` the tile's global-route congestion, same layout
 =============================== ==============================================================
