@@ -24,6 +24,8 @@ FLOW_THREADS := 8
 # The H-tree's leaf nets end on register clock pins, so their layers are set per net, by the router's
 # own command.
 export HTREE_LAYERS_TCL := $(ROOT)/tools/htree_layers.tcl
+# A metal-only change holds its nets to its layers and checks its wiring by the router's own commands.
+export ECO_ROUTE_TCL := $(ROOT)/tools/eco_route.tcl
 
 # simulation: poppy, four-state; sim FILELIST, TOP, SEED
 SIMULATOR_EXE ?= $(shell command -v poppy)
