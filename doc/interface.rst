@@ -130,6 +130,7 @@ a counter read in the cycle of its increment                  the read returns t
 COUNTER_CLEAR and an increment in one cycle                   the counter becomes 0
 CNT_CLR and a fragment or CRC error of the same port in one   the counter becomes 0 and the ERR_FLAGS bit is set (ECO 1), so
 cycle                                                         that no error goes unseen
+CNT_CLR and an assignment miss of the same port in one cycle  the counter becomes 0 and the ERR_FLAGS bit is set (release 1.4)
 an ERR_FLAGS read in the cycle of an error                    the read may return the bit without that error; a later read
                                                               returns it set (ECO 1)
 ============================================================ ===================================================================
@@ -152,7 +153,7 @@ address                  name      access domain   reset         content
 0x100                    DEST_ENA  RW     clk      0x0000_00FF   bits 7:0: destinations the assignment may give
 0x104                    IDLE_LIM  RW     clk      0x0000_0040   bits 7:0: idle timeout in cycles; 0 turns it off, for test only
 0x108                    CNT_CLR   WO     clk      -             writing 1 to bit n clears the counters of port n
-0x10C                    ERR_FLAGS RO     clk      0             bit n: port n had a fragment or CRC error (release 1.2 and later)
+0x10C                    ERR_FLAGS RO     clk      0             bit n: port n had a fragment or CRC error (release 1.2 and later) or an assignment miss (release 1.4)
 0x200 + 0x20 n + 4 k     COUNT     RO     clk      0             counter k of port n (n = 0..7, k = 0..5)
 ======================== ========= ====== ======== ============= ==============================================================
 
@@ -186,6 +187,8 @@ release  ID           function
 1.2      0xEB5C_0101  ERR_FLAGS, by ECO 1 on the layout of 1.1
 1.2.1    0xEB5C_0101  as 1.2, with a stronger bench
 1.3      0xEB5C_0101  as 1.2, on a new base layout with spare cells
+1.4      0xEB5C_0102  assignment misses set ERR_FLAGS, by ECO 2 on the
+                      metal layers of 1.3
 ======== ============ =============================================
 
 ERR_FLAGS exists from release 1.2 (ID 0xEB5C_0101). In releases 1.0 and 1.1
@@ -195,6 +198,12 @@ stays set until a write of 1 to bit n of CNT_CLR or a core reset. Software
 can therefore find the ports that saw an error since its last clear without
 reading their counters. Bits 31:8 read 0, and ``presetn`` leaves the flags
 unchanged.
+
+From release 1.4 (ID 0xEB5C_0102) bit n is also set in the cycle in which
+counter 5 (asg_misses) of port n counts, that is, when a fragment of port n
+is dropped for lack of an assignment. It is cleared as before, and a clear
+and a miss in one cycle leave it set. In releases 1.2 and 1.3 a miss sets no
+flag.
 
 Resets
 ------

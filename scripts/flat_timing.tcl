@@ -1,5 +1,6 @@
 set usage {usage: FLAT_TOP_NETLIST=top.v FLAT_TILE_NETLIST=tile.v FLAT_TOP_PARASITICS=DIR FLAT_TILE_PARASITICS=DIR
-       [FLAT_MODES="func shift"] [FLAT_SDC_DIR=constraints] [FLAT_OUT=DIR] sta -no_init -exit scripts/flat_timing.tcl
+       [FLAT_MODES="func shift"] [FLAT_SDC_DIR=constraints] [FLAT_OUT=DIR] [FLAT_ENDPOINTS=PINS]
+       sta -no_init -exit scripts/flat_timing.tcl
        DIR holds CORNER.spef for slow_1p08V_125C and fast_1p32V_m40C; FLAT_TOP_SPEF and FLAT_TILE_SPEF name one file for both.}
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -196,6 +197,21 @@ if {[info exists ::env(FLAT_SESSION)]} {
         }
       }
     }
+    # named endpoints, such as the registers of a change
+    if {[setting FLAT_ENDPOINTS ""] ne ""} {
+      set pins [get_pins -quiet $::env(FLAT_ENDPOINTS)]
+      if {![llength $pins]} { fail "no pin matches $::env(FLAT_ENDPOINTS)" }
+      puts "FIGURE endpoint_pins_$tag [llength $pins]"
+      foreach delay [expr {[string match slow* $corner] ? {max min} : {min}}] {
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        set paths [find_timing_paths -to $pins -path_delay $delay -group_path_count [llength $pins] -endpoint_path_count 1]
+        if {[llength $paths] != [llength $pins]} { fail "[llength $paths] $check paths to [llength $pins] endpoints" }
+        set worst [lindex $paths 0]
+        foreach path $paths { if {[get_property $path slack] < [get_property $worst slack]} { set worst $path } }
+        puts "FIGURE endpoint_${check}_ns_$tag [format %.3f [get_property $worst slack]]"
+        puts "PATH endpoint $check $tag [get_full_name [get_property $worst startpoint]] -> [get_full_name [get_property $worst endpoint]]"
+      }
+    }
     report_checks -path_delay min_max -format end -group_path_count 5
   } error]} {
     fail $error
@@ -261,7 +277,7 @@ foreach mode [setting FLAT_MODES {func shift}] {
       lappend problems "[dict get $figures unannotated_nets_$tag] nets without parasitics in $tag"
     }
     dict for {name value} $figures {
-      if {[string match boundary_*_ns_$tag $name]} { target $figures $name }
+      if {[string match boundary_*_ns_$tag $name] || [string match endpoint_*_ns_$tag $name]} { target $figures $name }
     }
   }
 }

@@ -87,6 +87,8 @@ expect 1 scan_missing env SCAN_BUILD="$build/scan_missing" scripts/scan_shift.sh
 expect 0 spares_good python3 scripts/spares.py --def "$cases/spares/good.def" --level tile --list "$build/spares_good.csv"
 expect 1 spares_removed python3 scripts/spares.py --def "$cases/spares/removed.def"
 expect 1 spares_untied python3 scripts/spares.py --def "$cases/spares/untied.def"
+expect 1 spares_used_unlisted python3 scripts/spares.py --def "$cases/spares/used.def"
+expect 0 spares_used python3 scripts/spares.py --def "$cases/spares/used.def" --used --list "$build/spares_used.csv"
 expect 0 spares_revision_good python3 scripts/spares.py --def "$cases/spares/revision_good.def" --revision
 expect 1 spares_revision_far python3 scripts/spares.py --def "$cases/spares/revision_far.def" --revision
 expect 1 spares_missing python3 scripts/spares.py --def "$cases/spares/absent.def"
