@@ -233,6 +233,13 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb ;
 
+# pictures of the ECO's top and of the nets that it changed
+.PHONY: eco-pictures
+eco-pictures: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(TOP_PICTURES)
+	python3 eco/changes.py $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --list $(TOP_PICTURES)/eco_changed_nets.txt
+	export ECO_NETS=$(TOP_PICTURES)/eco_changed_nets.txt && $(call draw_top,$(ECO_RESULTS)/6_final.def,ebs_top_eco)
+
 .PHONY: eco-src eco-synth eco equiv-eco
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_NETLIST)
@@ -509,3 +516,4 @@ doc-pictures:
 	convert $(TILE)/pictures/ebs_tile_grt_congestion.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_tile_grt_congestion.png
 	convert $(TOP_PICTURES)/ebs_top_routed_layout.png -resize 400x400 -strip -colors 64 PNG8:doc/pictures/ebs_top_layout.png
 	convert $(TOP_PICTURES)/ebs_top_hub_congestion.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_top_hub_congestion.png
+	convert $(TOP_PICTURES)/ebs_top_eco_nets.png -crop 2x1@ +repage -append -strip -colors 16 PNG8:doc/pictures/ebs_top_eco_nets.png
