@@ -359,7 +359,8 @@ ci:
 # sign-off from a clean build of both levels and of ECO 2, then the project's own checks
 # The build folder is emptied, not removed, since it may be a link to another
 # disk. Every sign-off run and every check run, and the target fails if any
-# of them failed. The ECO's sign-off runs beside those of the two levels.
+# of them failed. The ECO's sign-off runs beside the top's, once the tile's
+# has passed, since both tops read the tile's sign-off report.
 signoff:
 	mkdir -p $(BUILD) && find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 	$(MAKE) tile-final
@@ -367,8 +368,8 @@ signoff:
 	$(MAKE) top-final
 	$(MAKE) eco
 	status=0; \
-	signoff run signoff/ebs_top_eco.toml $(SIGNOFF_FLAGS) --out $(TOP_ECO_SIGNOFF_RUN) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/ebs_tile.toml $(SIGNOFF_FLAGS) --out $(TILE_SIGNOFF_RUN) || status=1; \
+	signoff run signoff/ebs_top_eco.toml $(SIGNOFF_FLAGS) --out $(TOP_ECO_SIGNOFF_RUN) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/ebs_top.toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_RUN) || status=1; \
 	wait $$eco || status=1; \
 	cat $(BUILD)/signoff_eco.log; \
