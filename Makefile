@@ -243,7 +243,7 @@ eco-pictures: $(ECO_RESULTS)/6_final.odb
 .PHONY: eco-src eco-synth eco equiv-eco
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_NETLIST)
-eco: $(ECO_RESULTS)/6_final.odb
+eco: $(ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
 
 equiv-eco: $(ECO_RESULTS)/6_final.v $(ECO_SRC)/patched
 	$(call equivalence,ebs_top,$(ECO)/equivalence,$(ECO_RTL),ebs_tile,$(SLOW_LIBS),$(ECO_RESULTS)/6_final.v,,clk pclk,scan_out,scan_en=0)
