@@ -137,14 +137,15 @@ registers, with the insertion delay excluded. The chip must therefore balance
 the clock of each neighbour (link receivers, serializers and the trigger
 source) to the mean ``clk`` arrival at the block's port registers, and the
 APB master's clock to the mean ``pclk`` arrival at the register file.
-Sign-off gives these means over the top's port registers, 22 on ``clk`` and
-84 on ``pclk`` (run ``top-route-advance``):
+Sign-off gives these means over the top's port registers, 21 on ``clk`` and
+83 on ``pclk`` (run ``release-1.4``, the same for release 1.3's top and the
+ECO's):
 
 ======== =============== =============== ===============
 clock    slow corner     typical         fast corner
 ======== =============== =============== ===============
-``clk``  2.569 ns        1.647 ns        1.144 ns
-``pclk`` 0.620 ns        0.388 ns        0.255 ns
+``clk``  2.433 ns        1.561 ns        1.081 ns
+``pclk`` 0.601 ns        0.379 ns        0.257 ns
 ======== =============== =============== ===============
 
 The resolved SDC views give the register clock pin that each budget is
@@ -152,38 +153,34 @@ counted from.
 
 The figures below are flat over both levels, from the clock reports of
 ``make checks`` with sign-off's parasitics, and the hold-buffer counts of the
-routed DEFs (run ``checks-1.1``, on the layouts of release 1.1). A tap
-arrival is the arrival at the
-first cells on a tile's ``clk`` pin, and the insertion delay runs to the
-latest flop of the block.
+routed DEFs (run ``release-1.4``, on the layouts of release 1.3, whose clock
+tree ECO 2 leaves as it is: the ECO's top gives the same figures). A tap
+arrival is the arrival at the first cells on a tile's ``clk`` pin, and the
+insertion delay runs to the latest flop of the block.
 
 =============================================== ========== ========================= =========================
 quantity                                        limit      slow corner               fast corner
 =============================================== ========== ========================= =========================
-tap arrival, ``u_tile0``, ``u_tile1``           none       1.010 ns, 1.027 ns        0.480 ns, 0.484 ns
-tap arrival, ``u_tile2``, ``u_tile3``           none       1.010 ns, 1.028 ns        0.480 ns, 0.485 ns
-tap arrival spread                              0.1 ns     0.018 ns                  0.004 ns
-insertion delay to the latest flop              5.1 ns     2.949 ns                  1.377 ns
-core-domain skew, SRAM clock pins included      0.6 ns     0.486 ns                  0.227 ns
-SRAM clock advance on its tile's mean arrival   0.3 ns     0.282 ns at most          0.123 ns at most
+tap arrival, ``u_tile0``, ``u_tile1``           none       1.027 ns, 1.029 ns        0.489 ns, 0.485 ns
+tap arrival, ``u_tile2``, ``u_tile3``           none       1.028 ns, 1.029 ns        0.489 ns, 0.485 ns
+tap arrival spread                              0.1 ns     0.002 ns                  0.005 ns
+insertion delay to the latest flop              5.1 ns     2.739 ns                  1.197 ns
+core-domain skew, SRAM clock pins included      0.6 ns     0.581 ns                  0.221 ns
+SRAM clock advance on its tile's mean arrival   0.3 ns     0.267 ns at most          0.119 ns at most
 =============================================== ========== ========================= =========================
-
-The east taps arrive 17 ps after the west ones at the slow corner, because
-the east leaf nets find their free TopMetal1 track about 10 um east of the
-pin and take 14.9 um of Metal5 to it, against 7.4 um on the west side.
 
 ================================================ ========== ============ ==========================
 hold buffers, share of standard-cell area        limit      measured     run
 ================================================ ========== ============ ==========================
-in the tile                                      2%         1.15%        ``checks-1.1``
-in the top's own cells                           2%         1.52%        ``checks-1.1``
-over the whole block (the top and four tiles)    2%         1.20%        ``checks-1.1``
+in the tile                                      2%         0.97%        ``release-1.4``
+in the top's own cells                           2%         0.40%        ``release-1.4``
+over the whole block (the top and four tiles)    2%         0.90%        ``release-1.4``
 ================================================ ========== ============ ==========================
 
 Sign-off's own clock check at the top gives the ``clk`` port registers a
-skew of 0.045 ns at the slow corner and 0.030 ns at the fast one (limit
-0.5 ns), and the ``pclk`` port registers 0.417 ns (limit 0.75 ns), in run
-``top-signoff-1.1``.
+skew of 0.070 ns at the slow corner and 0.034 ns at the fast one (limit
+0.5 ns), and the ``pclk`` port registers 0.400 ns (limit 0.75 ns), in run
+``release-1.4``.
 
 Port budgets
 ------------
@@ -359,7 +356,14 @@ sets a constant.
 Bits 7:0 of ID come from eight tie cells, ``u_apb_regs.gen_revision[i]``,
 beside the register file's read path at the west end of the horizontal arm,
 within 82 um of a cluster. A new revision moves a bit's load from its tie
-cell to a spare tie cell of the other kind (interface, section Registers).
+cell to a tie cell of the other kind (interface, section Registers).
+
+Release 1.4 (ECO 2) uses eight of the top's spares, the OR gates
+``spare_c28_or2``, ``c29``, ``c33``, ``c35``, ``c46``, ``c48``, ``c49`` and
+``c52``, one for each port's error flag, and sets the revision to 0x02 by
+swapping the loads of bits 0 and 1 between their two tie cells, a tie-high
+and a tie-low. Its spare list marks each spare in use with the net that it
+drives (column ``drives``). The tile's spares are all free.
 
 Views
 -----

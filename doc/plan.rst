@@ -503,6 +503,11 @@ change into the source as it stood, and adds the revision field of ID as one
 tie cell a bit (section Spare cells and revision field). The tile's RTL is
 unchanged since the freeze.
 
+ECO 2 lets an assignment miss set the port's ERR_FLAGS bit as well, with the
+ID 0xEB5C_0102, for software that polls the flags alone. It is release 1.4,
+made on the metal layers of release 1.3's routed top from its spare cells
+and revision tie cells (record *ECO 2: assignment misses in ERR_FLAGS*).
+
 Spare cells and revision field
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -536,7 +541,8 @@ instantiates (``ebs_apb_regs``, one ``sg13g2_tiehi`` or ``sg13g2_tielo`` a
 bit). Synthesis keeps them, the floorplan keeps the repair of tie fanout off
 them, and the spare stage places each beside the cell of the read path that
 it drives, with a spare cluster nearby. A metal-only revision connects a bit's
-load to a spare tie cell of the other kind and leaves the old tie open.
+load to a tie cell of the other kind, a revision tie cell whose bit changes
+the other way or a spare tie cell, and leaves the old tie open.
 
 ``scripts/spares.py`` measures each level's final DEF: spares at least 1% of
 the level's cells, the content and ties of every cluster, every logic cell

@@ -95,3 +95,19 @@ ci-1.3a,both,ci,-,-,-,-,-,-,spares-1.3.rst
 top-drc-1.3,ebs_top,drc,-,-,-,-,0,-,spares-1.3.rst
 release-1.3,all,sign-off,0.24,0.00,0.08,-,0,-,release-1.3.rst
 ci-1.3,both,ci,-,-,-,-,-,-,release-1.3.rst
+eco2-layout-1,ebs_top_eco,layout ECO,-,-,-,-,0,-,eco-2.rst
+eco2-layout-2,ebs_top_eco,layout ECO,0.68,0.00,0.04,-,0,-,eco-2.rst
+eco2-layout-3,ebs_top_eco,layout ECO,-,-,-,-,0,-,eco-2.rst
+eco2-layout-4,ebs_top_eco,layout ECO,-,-,-,-,-,-,eco-2.rst
+eco2-layout-5,ebs_top_eco,layout ECO,-,-,-,-,-,-,eco-2.rst
+eco2-layout-6,ebs_top_eco,layout ECO,-,-,-,-,0,-,eco-2.rst
+eco2-layout-7,ebs_top_eco,layout ECO,0.68,0.00,0.04,-,0,-,eco-2.rst
+eco2-layout-8,ebs_top_eco,layout ECO,0.68,0.00,0.04,-,0,-,eco-2.rst
+eco2-bench,ebs_top_eco,bench,-,-,-,-,-,-,eco-2.rst
+eco2-signoff-a,ebs_top_eco,sign-off,0.67,0.00,0.08,-,0,386382,eco-2.rst
+eco2-signoff-b,ebs_top_eco,sign-off,0.67,0.00,0.08,-,0,386382,eco-2.rst
+eco2-equiv-bad,ebs_top_eco,equivalence,-,-,-,-,-,-,eco-2.rst
+ci-1.4a,both,ci,-,-,-,-,-,-,eco-2.rst
+release-1.4a,all,sign-off,-,-,-,-,-,-,eco-2.rst
+ci-1.4,both,ci,-,-,-,-,-,-,release-1.4.rst
+release-1.4,all,sign-off,0.24,0.00,0.08,-,0,-,release-1.4.rst

@@ -7,7 +7,8 @@ FIGURES = ['setup_slack_ns', 'hold_slack_ns', 'setup_slack_shift_slow_1p08V_125C
            'hold_slack_shift_fast_1p32V_m40C_ns', 'clock_latency_ns', 'clock_skew_ns', 'power_mw',
            'ir_drop_pct', 'drc_violations', 'router_violations', 'cell_area_um2', 'utilisation_pct',
            'lines_percent', 'branches_percent', 'mutants_percent', 'control_mutants_percent',
-           'synth_cells', 'registers', 'all_levels_cells', 'bench_throughput_words_per_cycle']
+           'synth_cells', 'registers', 'all_levels_cells', 'bench_throughput_words_per_cycle',
+           'cells_added', 'cells_removed', 'cells_moved', 'cells_resized', 'nets_rerouted']
 
 
 def main():
