@@ -158,6 +158,20 @@ branch lengths of the miss events           88.4 to 175.4 um
 So five masks change. Metal1 changes with the vias' pads on the pins. Metal3
 is the least that the branches could take.
 
+The 37 nets, as eco/changes.py lists them (``build/checks/eco_changed_nets.txt``):
+
+- with other pins and wires: the miss events ``_00268_``, ``_00274_``,
+  ``_00492_``, ``_00498_``, ``_00716_``, ``_00722_``, ``_00940_`` and
+  ``_00946_``; the flags' old next states ``_12657_``, ``_12659_``,
+  ``net5227``, ``_12663_``, ``_12665_``, ``_12667_``, ``_12669_`` and
+  ``_12671_``; the tie nets ``spare_c28_lo1``, ``spare_c29_lo1``,
+  ``spare_c33_lo1``, ``spare_c35_lo1``, ``spare_c46_lo1``, ``spare_c48_lo1``,
+  ``spare_c49_lo1`` and ``spare_c52_lo1``; the revision nets ``_02025_`` and
+  ``_02037_``;
+- new: ``eco2_flag_set[0]`` to ``eco2_flag_set[7]``;
+- other wires alone: ``_12656_``, ``net4615`` and
+  ``u_counters.gen_port[4].gen_counter[3].low[15]``.
+
 Timing
 ------
 
@@ -219,16 +233,25 @@ The ECO's top, signed by ``signoff/ebs_top_eco.toml`` in run
 ``release-1.4``, gave SIGNOFF OPEN on the die-area goal alone, the verdict
 of release 1.3's top in the same run, with 30 checks passed (frozen among
 them), where release 1.3's top has 29 and no frozen table. Lines from the
-excerpt (``signoff/reports/ebs_top_eco.txt``):
+excerpts (``signoff/reports/ebs_top.txt`` before, ``ebs_top_eco.txt``
+after):
 
 ::
 
-    PASS  frozen       14 of 14 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  drc          3 of 3 items passed
-    OPEN  goals        5 of 6 items passed
-    SIGNOFF OPEN ebs_top_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
-    cells_added,0  cells_removed,0  cells_moved,0  cells_resized,0  nets_rerouted,37
+    before  N/A   frozen       the configuration freezes nothing
+    before  OPEN  goals        1 of 2 items passed
+    before  SIGNOFF OPEN ebs_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+    after   PASS  frozen       14 of 14 items passed
+    after   OPEN  goals        5 of 6 items passed
+    after   SIGNOFF OPEN ebs_top_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+    after   cells_added,0  cells_removed,0  cells_moved,0  cells_resized,0  nets_rerouted,37
+
+The figures of both excerpts agree but for the ECO's setup slack (+0.6665
+against +0.6664 ns), hold slack in both modes (+0.0834 against +0.0838 ns),
+clock latency (2.4329 against 2.4328 ns), power (235.18 against 235.21 mW),
+IR drop (0.690% against 0.693%), its synthesis cells (14,765 against 14,701)
+and all-level cells (94,433 against 94,414), which count the patched
+synthesis, and the frozen figures that only the ECO has.
 
 Its bench, coverage and mutants ran on the patched copy: lines and branches
 100%, mutants 93.3% and 95.0% in control logic, the survivors those of
