@@ -44,7 +44,10 @@ CI at the same commit, from another fresh clone with an empty ``HOME`` (run
 ``ci-1.4``), passed in 1,903 s while the release run shared the machine. CI
 at ``1f41f9a``, whose tree differs from it only in the recipe of ``make
 signoff`` and in what ``make eco`` builds, passed in 1,633 s (run
-``ci-1.4a``), also sharing the machine. Neither was timed alone.
+``ci-1.4a``), also sharing the machine. Alone on the machine, CI at commit
+``6ada615``, whose changes to ``10b575e`` are records, documents, the
+recorded figures, the excerpt script and the text of one pending row,
+passed in 1,505 s (run ``ci-1.4c``).
 
 A first release run at ``0d1535c`` (run ``release-1.4a``) failed the ECO's
 sign-off, since ``make eco`` did not build the patched sources and their

@@ -111,3 +111,4 @@ ci-1.4a,both,ci,-,-,-,-,-,-,eco-2.rst
 release-1.4a,all,sign-off,-,-,-,-,-,-,eco-2.rst
 ci-1.4,both,ci,-,-,-,-,-,-,release-1.4.rst
 release-1.4,all,sign-off,0.24,0.00,0.08,-,0,-,release-1.4.rst
+ci-1.4c,both,ci,-,-,-,-,-,-,release-1.4.rst
