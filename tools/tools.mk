@@ -24,12 +24,14 @@ FLOW_THREADS := 8
 # The H-tree's leaf nets end on register clock pins, so their layers are set per net, by the router's
 # own command.
 export HTREE_LAYERS_TCL := $(ROOT)/tools/htree_layers.tcl
-# A metal-only change holds its nets to its layers and checks its wiring by the router's own commands.
-export ECO_ROUTE_TCL := $(ROOT)/tools/eco_route.tcl
 
 # simulation: poppy, four-state; sim FILELIST, TOP, SEED
 SIMULATOR_EXE ?= $(shell command -v poppy)
 simulate = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3)
+# a bench run in the simulator, which exits 0 after BENCH FAIL: the run fails
+# unless its last line is BENCH PASS and no line says BENCH FAIL; simulate_bench
+# FILELIST, TOP, SEED, LOG
+simulate_bench = $(ROOT)/tools/bench_run.sh $(4) $(call simulate,$(1),$(2),$(3))
 simulate_random_start = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4)
 
 # equivalence: eqcheck on a job file that tools/equivalence.sh writes

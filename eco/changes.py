@@ -1,123 +1,0 @@
-#!/usr/bin/env python3
-import argparse
-import collections
-import re
-import sys
-
-# a routing statement: a layer and points, a via, or a patch
-STATEMENT = re.compile(r"^(?:\+ ROUTED|NEW)\s+(\S+)\s+(.*)$")
-VIA = re.compile(r"^(Via\d|TopVia\d)_")
-METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-CUTS = {"Via1": 0, "Via2": 1, "Via3": 2, "Via4": 3, "TopVia1": 4, "TopVia2": 5}
-
-
-class Failure(Exception):
-    pass
-
-
-def read_nets(path):
-    nets = {}
-    declared = None
-    name = None
-    section = False
-    try:
-        stream = open(path, errors="replace")
-    except OSError as error:
-        raise Failure(f"cannot read {path}: {error.strerror}")
-    with stream:
-        for number, line in enumerate(stream, 1):
-            text = line.strip()
-            if not section:
-                words = text.split()
-                if len(words) >= 2 and words[0] == "NETS":
-                    declared = int(words[1])
-                    section = True
-                continue
-            if text.startswith("END NETS"):
-                break
-            if text.startswith("- "):
-                name = text.split()[1]
-                if name in nets:
-                    raise Failure(f"{path} line {number}: net {name} appears twice")
-                nets[name] = {"pins": re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0]),
-                              "wires": collections.Counter()}
-                continue
-            if name is None:
-                raise Failure(f"{path} line {number}: wiring before any net")
-            statement = text.rstrip(";").strip()
-            match = STATEMENT.match(statement)
-            if match:
-                nets[name]["wires"][f"{match.group(1)} {match.group(2).strip()}"] += 1
-            elif statement.startswith("("):
-                nets[name]["pins"] += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
-            elif not statement.startswith("+") and statement:
-                raise Failure(f"{path} line {number}: unread wiring {statement[:60]}")
-        else:
-            raise Failure(f"{path} has no complete NETS section")
-    if declared != len(nets):
-        raise Failure(f"{path}: NETS says {declared} but {len(nets)} were read")
-    return nets
-
-
-def layers_of(statement):
-    words = statement.split()
-    touched = {words[0]}
-    for word in words[1:]:
-        match = VIA.match(word)
-        if match:
-            cut = match.group(1)
-            below = CUTS[cut]
-            touched |= {cut, METALS[below], METALS[below + 1]}
-    return touched
-
-
-def main():
-    parser = argparse.ArgumentParser(description="Nets and layers whose wiring differs between two DEFs of one design.")
-    parser.add_argument("start", help="DEF before the change")
-    parser.add_argument("final", help="DEF after the change")
-    parser.add_argument("--list", dest="listing", help="file for the names of the changed nets")
-    arguments = parser.parse_args()
-    try:
-        before = read_nets(arguments.start)
-        after = read_nets(arguments.final)
-    except (Failure, ValueError) as error:
-        print(f"FAIL input: {error}")
-        return 1
-
-    added = collections.Counter()
-    removed = collections.Counter()
-    changed = []
-    for name in sorted(set(before) | set(after)):
-        old = before.get(name, {"wires": collections.Counter(), "pins": []})
-        new = after.get(name, {"wires": collections.Counter(), "pins": []})
-        if old["wires"] == new["wires"] and sorted(old["pins"]) == sorted(new["pins"]):
-            continue
-        state = "new" if name not in before else "removed" if name not in after else \
-            "pins and wires" if sorted(old["pins"]) != sorted(new["pins"]) else "wires"
-        changed.append((name, state))
-        for statement, count in (new["wires"] - old["wires"]).items():
-            for layer in layers_of(statement):
-                added[layer] += count
-        for statement, count in (old["wires"] - new["wires"]).items():
-            for layer in layers_of(statement):
-                removed[layer] += count
-
-    order = METALS + list(CUTS)
-    touched = sorted(set(added) | set(removed), key=lambda layer: order.index(layer) if layer in order else len(order))
-    print(f"nets changed: {len(changed)} ({sum(state == 'new' for _, state in changed)} new, "
-          f"{sum(state == 'pins and wires' for _, state in changed)} with other pins, "
-          f"{sum(state == 'wires' for _, state in changed)} with other wires alone)")
-    for layer in touched:
-        print(f"layer {layer}: {added[layer]} statements added, {removed[layer]} removed")
-    untouched = [layer for layer in order if layer not in touched]
-    print(f"layers unchanged: {', '.join(untouched) if untouched else 'none'}")
-    if arguments.listing:
-        with open(arguments.listing, "w") as stream:
-            stream.write("# generated by eco/changes.py; do not edit\n")
-            for name, state in changed:
-                stream.write(f"{name}\t{state}\n")
-    return 0
-
-
-if __name__ == "__main__":
-    sys.exit(main())
