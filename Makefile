@@ -173,81 +173,6 @@ equiv-tile: $(TILE_EQUIVALENCE_NETLIST) $(TILE_NETLIST)
 equiv-top: $(TOP_EQUIVALENCE_NETLIST)
 	$(call equivalence,ebs_top,$(TOP_WORK)/equivalence,$(TOP_RTL),ebs_tile,$(SLOW_LIBS),$(TOP_EQUIVALENCE_NETLIST),,clk pclk,scan_out,scan_en=0)
 
-# ECO 2: the assignment miss sets the error flag, on release 1.3's routed top
-# The released sources and scripts stay as they are, so that release 1.3
-# still builds. The patch is applied to a copy of the sources, whose synthesis
-# is the reference netlist. The layout changes in metal alone: spare cells of
-# the base layers are wired into the routed top by the map, and only the nets
-# that the change touches are routed.
-ECO := $(BUILD)/eco
-ECO_PATCH ?= $(ROOT)/eco/asg_miss.patch
-ECO_MAP ?= $(ROOT)/eco/asg_miss.map
-ECO_SRC := $(ECO)/src
-ECO_SOURCES := $(shell find $(addprefix $(ROOT)/,rtl tb designs tests) -type f 2>/dev/null | sort)
-ECO_RTL = $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
-ECO_NETLIST = $(ECO)/synth/ebs_top.v
-ECO_SYNTH_CMD = $(call synthesize,ebs_top,$(dir $(ECO_NETLIST)),$(ECO_RTL),$(TOP_SDC_FUNC),ebs_tile,\
-  $(SLOW_LIBS) $(TILE_LIB_SLOW),$(LEFS) $(TILE_LEF),rst_n presetn)
-ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ebs_top/eco
-ECO_FLOW = $(TOP_FLOW_COPY) FLOW_VARIANT=eco
-# The router's result repeats only at one thread count.
-ECO_THREADS := 4
-# layers that the change may use; Metal5 and above carry the H-tree and the grid
-ECO_LAYERS ?= Metal2-Metal3
-
-$(ECO)/stamps/src.sum: FORCE
-	$(call stamp,copy,$(ECO_PATCH) $(ECO_SOURCES))
-
-$(ECO_SRC)/patched: $(ECO)/stamps/src.sum
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(addprefix $(ROOT)/,rtl tb designs tests) $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-
-$(ECO)/stamps/synth.sum: $(ECO_SRC)/patched $(TILE_VIEW_FILES) FORCE
-	$(call stamp,$(ECO_SYNTH_CMD),$(ECO_RTL) $(TOP_SDC_FUNC) $(TILE_LIB_SLOW) $(TILE_LEF) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk)
-
-$(ECO_NETLIST): $(ECO)/stamps/synth.sum
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(ECO_SYNTH_CMD) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
-	$(call synthesis_summary,$(ECO)/synth.log)
-
-# layout: the spares are rewired in the final database and the touched nets routed
-$(ECO)/stamps/layout.sum: $(TOP_RESULTS)/6_final.odb $(TOP_PARASITICS)/slow_1p08V_125C.spef FORCE
-	$(call stamp,$(PNR_EXE) $(ECO_THREADS) $(ECO_LAYERS),$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO_MAP) \
-	  $(wildcard $(TOP_PARASITICS)/*.spef) $(ROOT)/eco/asg_miss.tcl $(ROOT)/flow/ebs_top/config.mk)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO)/stamps/layout.sum
-	mkdir -p $(ECO_RESULTS) $(ECO)/reports
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_MAP=$(ECO_MAP) \
-	  ECO_PARASITICS=$(TOP_PARASITICS) ECO_REPORTS=$(ECO)/reports ECO_OUT=$@ ECO_LAYERS=$(ECO_LAYERS) \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/asg_miss.tcl RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=$(ECO_THREADS) \
-	  > $(ECO)/layout.log 2>&1 || (tail -30 $(ECO)/layout.log; exit 1)
-	grep '^eco:' $(ECO)/layout.log
-	grep -q '^eco: finished' $(ECO)/layout.log || (tail -30 $(ECO)/layout.log; exit 1)
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-
-$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb ;
-
-# pictures of the ECO's top and of the nets that it changed
-.PHONY: eco-pictures
-eco-pictures: $(ECO_RESULTS)/6_final.odb
-	mkdir -p $(TOP_PICTURES)
-	python3 eco/changes.py $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --list $(TOP_PICTURES)/eco_changed_nets.txt
-	export ECO_NETS=$(TOP_PICTURES)/eco_changed_nets.txt && $(call draw_top,$(ECO_RESULTS)/6_final.def,ebs_top_eco)
-
-.PHONY: eco-src eco-synth eco equiv-eco
-eco-src: $(ECO_SRC)/patched
-eco-synth: $(ECO_NETLIST)
-eco: $(ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
-
-equiv-eco: $(ECO_RESULTS)/6_final.v $(ECO_SRC)/patched
-	$(call equivalence,ebs_top,$(ECO)/equivalence,$(ECO_RTL),ebs_tile,$(SLOW_LIBS),$(ECO_RESULTS)/6_final.v,,clk pclk,scan_out,scan_en=0)
-
 # project checks on the final data of both levels
 # Each check fails on its own; run make -k checks to see every figure. The
 # tile's channel check comes last in its recipe, since it fails on the listed
@@ -266,8 +191,8 @@ TOP_CELL_LEFS = $(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(TOP_PARASITICS) \
   FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_PARASITICS=$(TILE_PARASITICS) FLAT_OUT=$(CHECKS)/flat
 
-.PHONY: checks checks-tile checks-top checks-eco
-checks: checks-tile checks-top checks-eco
+.PHONY: checks checks-tile checks-top
+checks: checks-tile checks-top
 
 checks-tile: $(TILE_RESULTS)/6_final.odb
 	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_tile $(TILE_RESULTS)/6_final.v
@@ -295,26 +220,6 @@ checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
 	env $(FLAT_INPUTS) CLOCK_CORNER=fast_1p32V_m40C $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
 	env $(FLAT_INPUTS) CLOCK_CORNER=slow_1p08V_125C $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
 
-# the same measures on the ECO's top, with the parasitics of its own sign-off
-TOP_ECO_SIGNOFF_RUN ?= $(BUILD)/signoff/top_eco
-ECO_SIGNOFF_PARASITICS = $(TOP_ECO_SIGNOFF_RUN)/parasitics
-ECO_FLAT_INPUTS = FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(ECO_SIGNOFF_PARASITICS) \
-  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_PARASITICS=$(TILE_PARASITICS) FLAT_OUT=$(CHECKS)/flat_eco
-
-checks-eco: $(ECO_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
-	test -f $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef || { echo "checks-eco: no sign-off run of the ECO in $(TOP_ECO_SIGNOFF_RUN)"; exit 1; }
-	SCAN_BUILD=$(CHECKS)/scan_eco scripts/scan_shift.sh -t ebs_top $(ECO_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
-	python3 scripts/xbar_latency.py --top $(ECO_RESULTS)/6_final.v --tile $(TILE_RESULTS)/6_final.v
-	python3 scripts/hold_share.py --def $(ECO_RESULTS)/6_final.def --level top --tile-def $(TILE_RESULTS)/6_final.def $(TOP_LEFS)
-	python3 scripts/htree_leaves.py --def $(ECO_RESULTS)/6_final.def
-	python3 scripts/spares.py --def $(ECO_RESULTS)/6_final.def --level top --used $(TOP_LEFS)
-	python3 eco/changes.py $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --list $(CHECKS)/eco_changed_nets.txt
-	env $(ECO_FLAT_INPUTS) FLAT_ENDPOINTS='u_counters.gen_port*.error_flag*/D' $(PNR_EXE) -no_init -exit scripts/flat_timing.tcl
-	python3 scripts/em_check.py --def $(TOP_ECO_SIGNOFF_RUN)/layout/final.def $(TOP_CELL_LEFS) --via-reach 4.5 \
-	  --current $(TOP_ECO_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TOP_ECO_SIGNOFF_RUN)/ir/VSS.current.csv
-	env $(ECO_FLAT_INPUTS) CLOCK_CORNER=fast_1p32V_m40C $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
-	env $(ECO_FLAT_INPUTS) CLOCK_CORNER=slow_1p08V_125C $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
-
 # protocol models
 model:
 	MODEL_BUILD_DIR=$(BUILD)/model $(ROOT)/model/murphi/run.sh
@@ -331,7 +236,7 @@ SIM_FILES = $(ALL_RTL) $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp
 sim:
 	mkdir -p $(SIM_BUILD)
 	( echo '+define+FUNCTIONAL' ; echo '+incdir+$(ROOT)/tb' ; printf '%s\n' $(SIM_FILES) $(SIM_PLUSARGS) ) > $(SIM_BUILD)/files.f
-	cd $(SIM_BUILD) && $(call simulate,$(SIM_BUILD)/files.f,ebs_tb,$(SIM_SEED))
+	cd $(SIM_BUILD) && $(call simulate_bench,$(SIM_BUILD)/files.f,ebs_tb,$(SIM_SEED),$(SIM_BUILD)/sim.log)
 
 # continuous integration: sign-off's early groups, both flows and the floorplan check
 # listed misses of the floorplan checks; any other failure stops CI
@@ -354,27 +259,20 @@ ci:
 	! grep '^FAIL' $(BUILD)/top_check.log | grep -v -E '$(CHECK_LISTED)'
 	$(MAKE) equiv-tile equiv-top
 	signoff run signoff/ebs_top.toml --early $(TOP_RESULTS)/3_place.odb.def --out $(BUILD)/signoff/ci_top_early
-	$(MAKE) eco equiv-eco
 
-# sign-off from a clean build of both levels and of ECO 2, then the project's own checks
+# sign-off from a clean build of both levels, then the project's own checks
 # The build folder is emptied, not removed, since it may be a link to another
 # disk. Every sign-off run and every check run, and the target fails if any
-# of them failed. The ECO's sign-off runs beside the top's, once the tile's
-# has passed, since both tops read the tile's sign-off report.
+# of them failed.
 signoff:
 	mkdir -p $(BUILD) && find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 	$(MAKE) tile-final
 	$(MAKE) views RUN_NAME=$(RUN_NAME)
 	$(MAKE) top-final
-	$(MAKE) eco
 	status=0; \
 	signoff run signoff/ebs_tile.toml $(SIGNOFF_FLAGS) --out $(TILE_SIGNOFF_RUN) || status=1; \
-	signoff run signoff/ebs_top_eco.toml $(SIGNOFF_FLAGS) --out $(TOP_ECO_SIGNOFF_RUN) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/ebs_top.toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_RUN) || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD)/signoff_eco.log; \
-	$(MAKE) -k checks equiv-eco || status=1; \
-	$(MAKE) eco-views RUN_NAME=$(RUN_NAME) || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # tile views
@@ -465,43 +363,6 @@ views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_SPEFS)
 	$(call views_sdc,ebs_top,$(TOP_RESULTS),$(SLOW_LIBS) $(TILE_VIEW_DIR)/ebs_tile_slow.lib,$(TOP_PARASITICS))
 	$(PYTHON_EXE) scripts/views_manifest.py $(VIEWS) --commit $(VIEWS_COMMIT) --run $(RUN_NAME)
 
-# hand-off views of release 1.4, the ECO's top beside the unchanged tile
-# The spare list marks each spare cell that the change uses with the net that
-# it drives.
-ECO_VIEWS = $(BUILD)/views_eco
-ECO_VIEW_DIR = $(ECO_VIEWS)/ebs_top
-ECO_VIEW_FILES = $(ECO_VIEW_DIR)/ebs_top.lef $(ECO_VIEW_DIR)/ebs_top_slow.lib $(ECO_VIEW_DIR)/ebs_top_typ.lib $(ECO_VIEW_DIR)/ebs_top_fast.lib
-
-$(ECO_VIEW_FILES) &: $(ECO_RESULTS)/6_final.odb
-	mkdir -p $(ECO_VIEW_DIR)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_views.odb
-	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_views.sdc
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_views.spef
-	for corner in fast typ slow; do \
-	  $(ECO_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views \
-	    ADDITIONAL_TYP_LIBS=$(TILE_VIEW_DIR)/ebs_tile_typ.lib || exit 1; \
-	done
-	mv $(ECO_RESULTS)/ebs_top_fast.lib $(ECO_RESULTS)/ebs_top_typ.lib $(ECO_RESULTS)/ebs_top_slow.lib $(ECO_RESULTS)/ebs_top.lef $(ECO_VIEW_DIR)/
-
-.PHONY: eco-views
-eco-views: $(ECO_VIEW_FILES)
-	test -d $(VIEWS)/ebs_tile || { echo "eco-views: no views of release 1.3 in $(VIEWS)"; exit 1; }
-	test -f $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef || { echo "eco-views: no sign-off run of the ECO in $(TOP_ECO_SIGNOFF_RUN)"; exit 1; }
-	rm -rf $(ECO_VIEWS)/ebs_tile $(ECO_VIEWS)/MANIFEST.rst $(ECO_VIEW_DIR)/*.sdc $(ECO_VIEW_DIR)/*.csv
-	cp -r $(VIEWS)/ebs_tile $(ECO_VIEWS)/
-	for file in gds v; do cp $(ECO_RESULTS)/6_final.$$file $(ECO_VIEW_DIR)/ebs_top.$$file; done
-	$(PYTHON_EXE) scripts/spine_gds.py $(ECO_VIEW_DIR)/ebs_top.gds ebs_tile $(ECO_VIEW_DIR)/ebs_top_spine.gds
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	  cp $(ECO_SIGNOFF_PARASITICS)/$$corner.spef $(ECO_VIEW_DIR)/ebs_top_$${corner%%_*}.spef || exit 1; done
-	python3 scripts/spares.py --def $(ECO_RESULTS)/6_final.def --level top --used $(TOP_LEFS) \
-	  --list $(ECO_VIEW_DIR)/ebs_top_spares.csv > $(ECO_VIEWS)/ebs_top_spares.log || test -s $(ECO_VIEW_DIR)/ebs_top_spares.csv
-	for mode in $(VIEW_MODES); do \
-	  VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
-	  VIEWS_LIBERTY='$(SLOW_LIBS) $(TILE_VIEW_DIR)/ebs_tile_slow.lib' VIEWS_CONSTRAINTS=$(ROOT)/constraints \
-	  VIEWS_MODE=$$mode VIEWS_OUT=$(ECO_VIEW_DIR) VIEWS_NAME=ebs_top \
-	  $(PNR_EXE) -exit -no_init $(ROOT)/scripts/views_sdc.tcl || exit 1; done
-	$(PYTHON_EXE) scripts/views_manifest.py $(ECO_VIEWS) --commit $(VIEWS_COMMIT) --run $(RUN_NAME)
-
 clean:
 	rm -rf $(BUILD)
 
@@ -517,4 +378,3 @@ doc-pictures:
 	convert $(TILE)/pictures/ebs_tile_grt_congestion.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_tile_grt_congestion.png
 	convert $(TOP_PICTURES)/ebs_top_routed_layout.png -resize 400x400 -strip -colors 64 PNG8:doc/pictures/ebs_top_layout.png
 	convert $(TOP_PICTURES)/ebs_top_hub_congestion.png -resize 700x700 -strip -colors 64 PNG8:doc/pictures/ebs_top_hub_congestion.png
-	convert $(TOP_PICTURES)/ebs_top_eco_nets.png -crop 2x1@ +repage -append -strip -colors 16 PNG8:doc/pictures/ebs_top_eco_nets.png

@@ -507,6 +507,11 @@ ECO 2 lets an assignment miss set the port's ERR_FLAGS bit as well, with the
 ID 0xEB5C_0102, for software that polls the flags alone. It is release 1.4,
 made on the metal layers of release 1.3's routed top from its spare cells
 and revision tie cells (record *ECO 2: assignment misses in ERR_FLAGS*).
+Release 1.5 takes ECO 2 into the source as it stood, for a new base of both
+levels: the RTL and bench changes of the ECO's patch are in ``rtl/`` and
+``tb/``, equal to the patched copy of release 1.4's sources (an empty
+``diff -r``), and the revision tie cells give 0x02 from the base layers. The
+bench is locked from here on, as release 1.4's patched bench.
 
 Spare cells and revision field
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -26,7 +26,7 @@ module ebs_apb_regs
 
   // ID: the design code and major number, and the revision in bits 7:0
   localparam logic [23:0] ID_CODE = 24'hEB5C_01;
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
 
   typedef enum logic {
     IDLE,

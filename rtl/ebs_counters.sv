@@ -67,13 +67,15 @@ module ebs_counters
     end
 
     // error flag
-    // A fragment or crc error in the cycle of a clear leaves the flag set, so that no error is lost.
+    // Set in the cycle in which counter 3 (frag_errors), 4 (crc_errors) or 5
+    // (asg_misses) counts. A set in the cycle of a clear leaves the flag set,
+    // so that no error is lost.
     logic error_flag;
 
     always_ff @(posedge clk or negedge rst_n[port]) begin
       if (!rst_n[port]) begin
         error_flag <= 1'b0;
-      end else if (events[port][3] || events[port][4]) begin
+      end else if (events[port][3] || events[port][4] || events[port][5]) begin
         error_flag <= 1'b1;
       end else if (clear[port]) begin
         error_flag <= 1'b0;

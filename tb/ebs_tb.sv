@@ -1167,11 +1167,12 @@ module ebs_tb;
   endtask
 
   // counters read back against the reference's bounds
-  task automatic check_counters(string what, int port_mask = 8'hFF);
+  task automatic check_counters(string what, int port_mask = 8'hFF, int counter_mask = 6'h3F);
     for (int p = 0; p < PORTS; p++) begin
       if (!port_mask[p]) continue;
       for (int k = 0; k < COUNTERS; k++) begin
         logic [31:0] value;
+        if (!counter_mask[k]) continue;
         apb_read(count_address(p, k), value);
         if (longint'(value) < count_low[p][k] || longint'(value) > count_high[p][k]) begin
           if (count_low[p][k] == count_high[p][k])
@@ -1180,6 +1181,26 @@ module ebs_tb;
             fail($sformatf("%s: counter %0d of port %0d reads %0d, expected %0d to %0d", what, k, p, value, count_low[p][k], count_high[p][k]));
         end
       end
+    end
+    check_flags_by_counts(what, port_mask);
+  endtask
+
+  // ERR_FLAGS from the same bounds: bit n is set once counter 3, 4 or 5 of port n has counted since the last clear
+  task automatic check_flags_by_counts(string what, int port_mask);
+    logic [31:0] value;
+    apb_read(ADDR_ERROR_FLAGS, value);
+    if (value[31:8] !== 24'h0) fail($sformatf("%s: ERR_FLAGS bits 31:8 read %06h", what, value[31:8]));
+    for (int p = 0; p < PORTS; p++) begin
+      longint low;
+      longint high;
+      if (!port_mask[p]) continue;
+      low = count_low[p][FRAG_ERRORS] + count_low[p][CRC_ERRORS] + count_low[p][ASG_MISSES];
+      high = count_high[p][FRAG_ERRORS] + count_high[p][CRC_ERRORS] + count_high[p][ASG_MISSES];
+      checks++;
+      if (value[p] !== 1'b1 && low > 0)
+        fail($sformatf("%s: ERR_FLAGS bit %0d reads %0b, while counters 3 to 5 of its port counted %0d since the clear", what, p, value[p], low));
+      if (value[p] !== 1'b0 && high == 0)
+        fail($sformatf("%s: ERR_FLAGS bit %0d reads %0b, while counters 3 to 5 of its port counted nothing since the clear", what, p, value[p]));
     end
   endtask
 

@@ -10,7 +10,7 @@ package ebs_tb_pkg;
   localparam int TABLE_DEPTH = 64;
   localparam int IDLE_LIMIT_RESET = 64;
   localparam int COUNTERS = 6;
-  localparam logic [31:0] ID_VALUE = 32'hEB5C_0101;
+  localparam logic [31:0] ID_VALUE = 32'hEB5C_0102;
 
   // port word
   localparam int BIT_SOF = 34;

@@ -20,40 +20,6 @@ gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Layers/TopMetal2" visible true
 save_image -area $die_area -width 1400 $::env(PICTURES)/$::env(PICTURE_STEM)_layout.png
 
-# nets of a change of the metal layers
-# ECO_NETS names a file of changed nets, one a line with its state; they are
-# highlighted on Metal1 to Metal3 over the band of the die that holds them.
-if { [info exists ::env(ECO_NETS)] } {
-  set block [ord::get_db_block]
-  set band {}
-  set stream [open $::env(ECO_NETS)]
-  while { [gets $stream line] >= 0 } {
-    if { [string match "#*" $line] || $line eq "" } {
-      continue
-    }
-    set net [$block findNet [lindex [split $line "\t"] 0]]
-    if { $net eq "NULL" } {
-      error "pictures: no net [lindex [split $line "\t"] 0]"
-    }
-    select -type Net -name [$net getName] -highlight 0
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      if { [[[$iterm getInst] getMaster] getType] eq "CORE" } {
-        lappend band [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
-      }
-    }
-  }
-  close $stream
-  gui::set_display_controls "Layers/*" visible false
-  foreach layer {Metal1 Metal2 Metal3} {
-    gui::set_display_controls "Layers/$layer" visible true
-  }
-  gui::set_display_controls "Instances/*" visible false
-  gui::set_display_controls "Nets/*" visible false
-  set band [lsort -real $band]
-  set eco_area [list 0 [expr { [lindex $band 0] - 20 }] [lindex $die_area 2] [expr { [lindex $band end] + 20 }]]
-  save_image -area $eco_area -width 2400 $::env(PICTURES)/$::env(PICTURE_STEM)_nets.png
-}
 if { $::env(PICTURE_STEM) ne "ebs_top" } {
   exit
 }
