@@ -30,6 +30,12 @@ expect 0 xbar_good python3 scripts/xbar_latency.py --top "$cases/xbar/top_good.v
 expect 1 xbar_five_registers python3 scripts/xbar_latency.py --top "$cases/xbar/top_five.v" --tile "$cases/xbar/tile.v"
 expect 1 xbar_missing python3 scripts/xbar_latency.py --top "$cases/xbar/absent.v" --tile "$cases/xbar/tile.v"
 
+# power table by unit and kind (inputs written by tests/cases/scripts/power/make_cases.py)
+power_args="--level tile --netlist $cases/power/tile.v --run selftest"
+expect 0 power_good python3 scripts/power_table.py $power_args --instances "$cases/power/instances.tsv" --activity "$cases/power/activity.tcl"
+expect 1 power_unparsed python3 scripts/power_table.py $power_args --instances "$cases/power/instances.tsv" --activity "$cases/power/activity_unparsed.tcl"
+expect 1 power_unknown_instance python3 scripts/power_table.py $power_args --instances "$cases/power/instances_extra.tsv" --activity "$cases/power/activity.tcl"
+
 # hold-buffer share
 expect 0 hold_good python3 scripts/hold_share.py --def "$cases/hold/good.def"
 expect 1 hold_over python3 scripts/hold_share.py --def "$cases/hold/over.def"

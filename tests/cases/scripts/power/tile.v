@@ -1,0 +1,36 @@
+// a made-up netlist for the power table's self-test, written by make_cases.py
+module ebs_tile (clk, d, q);
+ input clk;
+ input d;
+ output q;
+ wire n1;
+ wire n2;
+ wire gclk;
+ sg13g2_buf_8 clkbuf_leaf_0_clk (.A(clk), .X(n2));
+ sg13g2_slgcp_1 \u_ingress0.u_word_gate.u_cell  (.GATE(d), .SCE(1'b0), .CLK(n2), .GCLK(gclk));
+ sg13g2_sdfrbpq_1 \u_ingress0.word_q[0]$_DFF_PN0_  (.Q(n1), .CLK(gclk), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(d));
+ sg13g2_sdfrbpq_1 \u_ingress0.quiet_q[0]$_DFF_PN0_  (.Q(q0), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_buf_2 _17_ (.A(n1), .X(q));
+ RM_IHPSG13_2P_512x32_c2_bm_bist \u_middle0.u_data_ram.u_macro  (.A_CLK(n2), .A_MEN(d), .B_CLK(n2), .B_MEN(n1), .B_DOUT({q1}));
+ sg13g2_sdfrbpq_1 \u_middle0.capture_q[0]$_DFF_PN0_  (.Q(q2), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(q1));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[0]$_DFF_PN0_  (.Q(z0), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[1]$_DFF_PN0_  (.Q(z1), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[2]$_DFF_PN0_  (.Q(z2), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[3]$_DFF_PN0_  (.Q(z3), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[4]$_DFF_PN0_  (.Q(z4), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[5]$_DFF_PN0_  (.Q(z5), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[6]$_DFF_PN0_  (.Q(z6), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[7]$_DFF_PN0_  (.Q(z7), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[8]$_DFF_PN0_  (.Q(z8), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[9]$_DFF_PN0_  (.Q(z9), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[10]$_DFF_PN0_  (.Q(z10), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[11]$_DFF_PN0_  (.Q(z11), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[12]$_DFF_PN0_  (.Q(z12), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[13]$_DFF_PN0_  (.Q(z13), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[14]$_DFF_PN0_  (.Q(z14), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[15]$_DFF_PN0_  (.Q(z15), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[16]$_DFF_PN0_  (.Q(z16), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[17]$_DFF_PN0_  (.Q(z17), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[18]$_DFF_PN0_  (.Q(z18), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+ sg13g2_sdfrbpq_1 \u_reorder0.idle_q[19]$_DFF_PN0_  (.Q(z19), .CLK(n2), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0), .D(1'b0));
+endmodule
