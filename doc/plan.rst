@@ -513,6 +513,31 @@ levels: the RTL and bench changes of the ECO's patch are in ``rtl/`` and
 ``diff -r``), and the revision tie cells give 0x02 from the base layers. The
 bench is locked from here on, as release 1.4's patched bench.
 
+Release 1.5 also changes the tile's RTL for power, with the function and
+registers as they stand: the same outputs in every cycle from the same
+inputs. Each change answers a line of the power breakdown of release 1.4
+(record *Power of release 1.4 by unit and kind*), on the sign-off workload:
+
+- ``ebs_ingress``: the 32 word-buffer entries are written from one copy of
+  the staged word a bank of eight entries, and only the bank that the write
+  pointer stands in sees the word; the other copies stay at 0. The entries'
+  clocks were gated (2.2% of cycles), but their 1,216 data inputs moved with
+  every staged word: 1.9 mW of register internal power a port.
+- ``ebs_ingress``: the parse word and its CRC term load only with a valid
+  word (a clock gate on ``rx_valid``); they are read only with the word's
+  valid bit. They were 67 registers a port clocked in every cycle.
+- ``ebs_framer``: the output store's seven entries take the framed word only
+  while the output register holds a word that ``tx_ready`` does not take, or
+  the store holds words; else their shared input stays at 0. The store was
+  written in almost no cycle, but its 245 data inputs moved with every word:
+  0.4 mW a port.
+- ``ebs_reorder``: each source's 16 valid bits are clocked only with an
+  arrival from that source or its fourth read, where all 128 were clocked in
+  every cycle (0.3 mW a port).
+- ``ebs_middle``: each queue's pointers and count are clocked only when that
+  queue changes, where the 120 registers of all eight queues were clocked at
+  every change of any queue (70.8% of cycles).
+
 Spare cells and revision field
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -574,6 +599,14 @@ the target; on the global routes the chains and feeds are set once more from
 the routed estimate. The tree report of each top run gives the tap spread,
 the spine registers' arrivals against the target and the hold buffers'
 share of the top's cell area.
+
+From release 1.5 the trees of both levels aim their leaves at 0.15 ns of
+clock slew at the registers at the slow corner (about 0.11 ns at the typical
+one, against the 150 ps that sign-off allows there), where the tree builder
+had aimed at the libraries' own pace of 84 ps and driven eight registers with
+8x and 16x buffers; and the spine's delay chains are built of 4x buffers,
+where 8x buffers drew 1.5 mW (record *Power of release 1.4 by unit and
+kind*).
 
 ============================ =========== ======================================
 quantity                     limit       share

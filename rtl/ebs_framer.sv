@@ -121,7 +121,17 @@ module ebs_framer
   end
 
   // buffer entries
+  // An entry is written only while the output register holds a word that
+  // tx_ready does not take, or the store holds words already. In every other
+  // cycle the entries' shared input stays at 0, so that the framed words do
+  // not move the inputs of all seven entries while the output streams
+  // (power breakdown of release 1.4: 0.4 mW a port).
+  logic store_open;
+  logic [WORD_W-1:0] store_input;
   logic [WORD_W-1:0] store_word [STORE_WORDS];
+
+  assign store_open = (tx_valid & ~tx_ready) | ~store_empty;
+  assign store_input = framed_word & {WORD_W{store_open}};
 
   for (genvar i = 0; i < STORE_WORDS; i++) begin : g_store
     logic entry_clk;
@@ -135,7 +145,7 @@ module ebs_framer
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= framed_word;
+      entry_q <= store_input;
     end
 
     assign store_word[i] = entry_q;

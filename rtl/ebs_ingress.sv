@@ -93,16 +93,34 @@ module ebs_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid_q <= 1'b0;
-      word_q <= '0;
-      data_term_q <= '0;
       throttle_at_rx_q <= 1'b1;
       throttle_at_word_q <= 1'b1;
     end else begin
       word_valid_q <= rx_valid;
-      word_q <= rx_data;
-      data_term_q <= data_term;
       throttle_at_rx_q <= rx_throttle;
       throttle_at_word_q <= throttle_at_rx_q;
+    end
+  end
+
+  // The word and its crc term are read only with word_valid_q, so they load
+  // only with a valid word and hold through idle cycles (power breakdown of
+  // release 1.4: 67 registers a port clocked in every cycle).
+  logic word_clk;
+
+  ebs_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(rx_valid),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_q <= '0;
+      data_term_q <= '0;
+    end else begin
+      word_q <= rx_data;
+      data_term_q <= data_term;
     end
   end
 
@@ -350,6 +368,29 @@ module ebs_ingress
   assign push_eof = stage_eof_q || mark_stage;
   assign push_err = stage_err_q || mark_stage;
 
+  // write word, one copy a bank of eight entries
+  // Only the bank that the write pointer stands in sees the word to be
+  // written; the other banks' copies stay at 0. So a staged word moves the
+  // data inputs of eight entries rather than of all 32, whose clocks are
+  // gated but whose inputs switched with every word (power breakdown of
+  // release 1.4: 1.9 mW a port).
+  localparam int BANKS = 4;
+  localparam int BANK_W = $clog2(BANKS);
+  localparam int BANK_ENTRIES = INGRESS_WORDS / BANKS;
+  localparam int ENTRY_W = 3 + 3 + 32;
+
+  logic [ENTRY_W-1:0] write_word;
+  logic [ENTRY_W-1:0] bank_word [BANKS];
+
+  assign write_word = {fragment_dest_q, stage_sof_q, push_eof, push_err, stage_data_q};
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic bank_select;
+
+    assign bank_select = (write_ptr_q[PTR_W-1 -: BANK_W] == BANK_W'(b));
+    assign bank_word[b] = write_word & {ENTRY_W{bank_select}};
+  end
+
   for (genvar k = 0; k < INGRESS_WORDS; k++) begin : g_entry
     logic entry_write;
     logic entry_clk;
@@ -376,11 +417,7 @@ module ebs_ingress
         err_q <= 1'b0;
         data_q <= '0;
       end else begin
-        dest_q <= fragment_dest_q;
-        sof_q <= stage_sof_q;
-        eof_q <= push_eof;
-        err_q <= push_err;
-        data_q <= stage_data_q;
+        {dest_q, sof_q, eof_q, err_q, data_q} <= bank_word[k / BANK_ENTRIES];
       end
     end
 

@@ -358,38 +358,45 @@ module ebs_middle
 
   // pointer and count updates
   logic count_dec;
-  logic pointer_change;
-  logic pointer_clk;
 
   assign count_dec = read_valid_q && (request_word == 2'd3);
-  assign pointer_change = arrive_first_word || arrive_last_word || select || count_dec;
-
-  ebs_clock_gate u_pointer_gate (
-    .clk(clk),
-    .enable(pointer_change),
-    .test_enable(scan_en),
-    .gated_clk(pointer_clk)
-  );
 
   // A cell becomes visible to the decision with its fourth write, so a read
-  // never reaches a cell that is still being written.
+  // never reaches a cell that is still being written. Each queue's pointers
+  // and count are clocked only when that queue changes (power breakdown of
+  // release 1.4: all eight queues' 120 registers were clocked at every
+  // change of any one queue).
   for (genvar q = 0; q < 8; q++) begin : g_queue
     logic inc;
     logic dec;
+    logic write_step;
+    logic read_step;
+    logic queue_change;
+    logic queue_clk;
 
     assign inc = arrive_first_word && (arrive_dest == 3'(q));
     assign dec = count_dec && (read_queue_q == 3'(q));
+    assign write_step = arrive_last_word && (cell_queue_q == 3'(q));
+    assign read_step = select && decide_onehot_q[q];
+    assign queue_change = inc || dec || write_step || read_step;
 
-    always_ff @(posedge pointer_clk or negedge rst_n) begin
+    ebs_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(queue_change),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_ptr_q[q] <= '0;
         read_ptr_q[q] <= '0;
         count_q[q] <= '0;
       end else begin
-        if (arrive_last_word && (cell_queue_q == 3'(q))) begin
+        if (write_step) begin
           write_ptr_q[q] <= write_ptr_q[q] + (SLOT_W + 1)'(1);
         end
-        if (select && decide_onehot_q[q]) begin
+        if (read_step) begin
           read_ptr_q[q] <= read_ptr_q[q] + (SLOT_W + 1)'(1);
         end
         if (inc && !dec) begin

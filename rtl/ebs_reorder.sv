@@ -184,7 +184,22 @@ module ebs_reorder
       assign entry_tag[s][p] = tag_q;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A source's valid bits change only with an arrival from that source or
+    // its fourth read, so they are clocked only then (power breakdown of
+    // release 1.4: 128 registers a port clocked in every cycle).
+    logic valid_change;
+    logic valid_clk;
+
+    assign valid_change = (arrival_q && (cell_source == 3'(s))) || advance_q[s];
+
+    ebs_clock_gate u_valid_gate (
+      .clk(clk),
+      .enable(valid_change),
+      .test_enable(scan_en),
+      .gated_clk(valid_clk)
+    );
+
+    always_ff @(posedge valid_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_valid_q[s] <= '0;
       end else begin
