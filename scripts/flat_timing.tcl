@@ -212,6 +212,26 @@ if {[info exists ::env(FLAT_SESSION)]} {
         puts "PATH endpoint $check $tag [get_full_name [get_property $worst startpoint]] -> [get_full_name [get_property $worst endpoint]]"
       }
     }
+    # the three worst paths of each check, by start and end, for the run record;
+    # a path of one tile that another tile repeats counts once
+    foreach delay [expr {[string match slow* $corner] ? {max min} : {min}}] {
+      set check [expr {$delay eq "max" ? "setup" : "hold"}]
+      set paths [find_timing_paths -path_delay $delay -group_path_count 60 -endpoint_path_count 1 -sort_by_slack]
+      if {![llength $paths]} { fail "no $check path in $tag" }
+      set rank 0
+      set seen {}
+      foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        regsub -all {^u_tile[0-9]/} "$start $end" {} key
+        regsub -all { u_tile[0-9]/} $key { } key
+        if {[dict exists $seen $key]} continue
+        dict set seen $key 1
+        incr rank
+        puts "WORST $check $rank $tag [format %.3f [get_property $path slack]] $start -> $end"
+        if {$rank == 3} break
+      }
+    }
     report_checks -path_delay min_max -format end -group_path_count 5
   } error]} {
     fail $error

@@ -108,8 +108,12 @@ export SKIP_LAST_GASP = 0
 # Sign-off allows 150 ps of clock slew at registers at the typical corner,
 # about 0.21 ns at the slow one, so the tree aims at 0.2 ns there; on the
 # tile with spare clusters the tree built without that aim left two leaf nets
-# over 0.17 ns on the global routes.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1 -max_sink_slew 0.2
+# over 0.17 ns on the global routes. Without -max_slew the tree builder aims
+# the leaves at the libraries' own pace, 84 ps at the registers, and drove
+# eight registers with 8x and 16x buffers, which drew 4.7 mW of the tile's
+# 6.5 mW of clock tree power (power breakdown of release 1.4); -max_slew 0.15
+# aims them at 0.15 ns at the slow corner, about 0.11 ns at the typical one.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1 -max_sink_slew 0.2 -max_slew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
 

@@ -349,7 +349,7 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   if { [llength $built] } {
     clock_tree_synthesis -clk_nets $built -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-      -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW)
+      -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
     set_dont_touch $built
   }
   puts "balance: round $round, $changes changes"

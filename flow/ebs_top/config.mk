@@ -119,12 +119,21 @@ export HTREE_TAP_BUFFER = sg13g2_buf_8
 export HTREE_SEGMENT = 700
 export HTREE_SPINE_STEPS = 3
 export HTREE_SPINE_MIN_SINKS = 40
-export HTREE_DELAY_BUFFER = sg13g2_buf_8
+# The delay chains ahead of the spine taps toggle in every cycle and drive
+# only their next stage and the wire to it; as 8x buffers their 129 cells drew
+# 1.5 mW (power breakdown of release 1.4), so they are 4x buffers, and the
+# balance step sets the number of stages from the delay that a stage gives.
+export HTREE_DELAY_BUFFER = sg13g2_buf_4
 export HTREE_SPINE_DELAY_STAGES = 8
 export HTREE_SPREAD_LIMIT = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_MAX_SKEW = 0.1
+# Leaves aim at 0.15 ns of clock slew at the slow corner, about 0.11 ns at the
+# typical one, against sign-off's 150 ps there; at the libraries' own pace of
+# 84 ps they took 8x buffers and 16x inverters (the tile's setting gives the
+# figures).
+export CTS_MAX_SLEW = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -290,7 +290,7 @@ while { [llength $pending] } {
   }
 }
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW)]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)]
 puts "htree: the tree builder takes [llength $tree_nets] nets"
 
 # tap arrivals
