@@ -720,6 +720,23 @@ than the 40 s allowed for all the design's bench runs together, so it is not
 one of them and runs in the top's project checks (``make checks``) instead. With the mutant applied by hand it fails with
 ``counter 1 of port 4 reads 224, expected 65760``.
 
+Release 1.5's RTL moved sign-off's draw of the tile's mutants, and one new
+draw survives the locked bench: ``rtl/ebs_reorder.sv`` line 42, bit 2 of
+source 4's next window position read as 1 in the window state's "at or
+after the next position" compare. It changes only when a fragment is
+released: with source 4's next position at 3, a fragment whose cells stand
+at positions 3 to 7 with position 6 missing is taken as complete, and its
+first cells leave before the missing one arrives. The words and their order
+are unchanged, and the top-level bench checks words and order, not that a
+fragment waits until it is complete (the specification, section Release).
+This is a weakness of the locked bench, which stays as it is. The tile's
+directed bench ``tests/benches/ebs_tile_release_tb.sv``, outside the locked
+set, drives cells into one tile's deliver input out of order for every
+source and next position and fails on any word that leaves before its
+fragment is complete; sign-off runs it as an extra bench of the tile, which
+catches the mutant (96.7% of the tile's draw, 93.3% by the locked bench
+alone, which is what a release's bars count).
+
 Three earlier survivors are answered by bench checks at the ports.
 
 =============================== ============================================ ==============================================================

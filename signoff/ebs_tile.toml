@@ -144,3 +144,18 @@ reason = "every level has the same test ports; the tile has no synchronizer or r
 what = "unread_input"
 names = ["xs_in0[44]", "xs_in0[43]", "xs_in1[44]", "xs_in1[43]", "xd_in0[44]", "xd_in0[43]", "xd_in1[44]", "xd_in1[43]", "xd_in0[7]", "xd_in1[7]"]
 reason = "a crossbar path word carries its sof and eof flags beside the cell tag, whose first and last bits the middle stage and the egress read instead; tag bit 7 holds the destination's low bit in the first word and 0 in the third, and the egress, which the slot already selects, reads tag bits 9 and 8 only in the third word"
+
+# a directed bench of the tile alone: the egress window releases a fragment
+# only once it is complete, or once the window is full of in-order cells
+[[extra_bench]]
+top = "ebs_tile_release_tb"
+files = ["tests/benches/ebs_tile_release_tb.sv"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=release"]
+
+# release 1.5's own goal, not a limit of the specification: at most 90% of
+# release 1.4's power on the same workload (54.1 mW, run release-1.4)
+[[goal]]
+figure = "power_mw"
+max = 48.7

@@ -84,3 +84,10 @@ reason = "held request, used by the core only when the synchronized request rise
 scheme = "qualified"
 from = ["u_apb_regs.core_read_data"]
 reason = "held read data, taken by the APB side only when the synchronized acknowledge rises"
+
+# release 1.5's own goal, not a limit of the specification: at most 90% of
+# release 1.4's power on the same workload, the four tiles included (235.2 mW,
+# run release-1.4)
+[[goal]]
+figure = "power_mw"
+max = 211.7
