@@ -6,9 +6,12 @@ in IHP SG13G2 at 128 MHz. The chip receives it as one hard block,
 ``ebs_top``, in which four placements of the hardened port-pair tile
 ``ebs_tile`` stand around a cross-shaped spine that holds both crossbars. The
 24 SRAM macros lie inside the tiles. The tile is signed off (SIGNOFF PASS,
-runs ``release-1.0`` and ``tile-signoff-1.1``). All checks of the top's
-sign-off pass but the die area, so the block is not signed off (runs
-``release-1.0`` and ``top-signoff-1.1``, see Open items). What is seen at the ports and registers is given in the
+runs ``release-1.0``, ``tile-signoff-1.1`` and, for release 1.5,
+``release-1.5``). All checks of the top's sign-off pass but the die area, so
+the block is not signed off (runs ``release-1.0``, ``top-signoff-1.1`` and
+``release-1.5``, see Open items). On the sign-off workload release 1.5 draws
+47.4 mW a tile and 207.0 mW for the block with its four tiles (run
+``release-1.5``). What is seen at the ports and registers is given in the
 interface, and the derivation of the floorplan, clocking and budgets in the
 specification.
 
@@ -119,10 +122,12 @@ left to the router and run mostly on Metal3 and Metal2.
 
 The spine's registers hang on ``sg13g2_buf_8`` taps at even steps along the
 horizontal arm. Each tap is fed from its half branch through a chain of
-``sg13g2_buf_8`` delay stages (eight before balancing), a tap keeps at least
+``sg13g2_buf_4`` delay stages (eight before balancing; from release 1.5,
+``sg13g2_buf_8`` before), a tap keeps at least
 40 clock sinks, and no half branch drives more than six chains. The trees below
 the taps, behind the clock gates and on ``pclk`` are built by the tree builder
-with a skew bound of 0.1 ns.
+with a skew bound of 0.1 ns, and from release 1.5 they aim the leaves at
+0.15 ns of slew at the slow corner.
 
 Each spine branch is built to one target arrival, the arrival at the tile
 clock pin plus the tile's insertion delay, which is the first entry of
@@ -137,15 +142,14 @@ registers, with the insertion delay excluded. The chip must therefore balance
 the clock of each neighbour (link receivers, serializers and the trigger
 source) to the mean ``clk`` arrival at the block's port registers, and the
 APB master's clock to the mean ``pclk`` arrival at the register file.
-Sign-off gives these means over the top's port registers, 21 on ``clk`` and
-83 on ``pclk`` (run ``release-1.4``, the same for release 1.3's top and the
-ECO's):
+Sign-off gives these means over the top's port registers, 22 on ``clk`` and
+85 on ``pclk`` (run ``release-1.5``):
 
 ======== =============== =============== ===============
 clock    slow corner     typical         fast corner
 ======== =============== =============== ===============
-``clk``  2.433 ns        1.561 ns        1.081 ns
-``pclk`` 0.601 ns        0.379 ns        0.257 ns
+``clk``  2.536 ns        1.617 ns        1.114 ns
+``pclk`` 0.629 ns        0.395 ns        0.260 ns
 ======== =============== =============== ===============
 
 The resolved SDC views give the register clock pin that each budget is
@@ -153,34 +157,33 @@ counted from.
 
 The figures below are flat over both levels, from the clock reports of
 ``make checks`` with sign-off's parasitics, and the hold-buffer counts of the
-routed DEFs (run ``release-1.4``, on the layouts of release 1.3, whose clock
-tree ECO 2 leaves as it is: the ECO's top gives the same figures). A tap
+routed DEFs (run ``release-1.5``). A tap
 arrival is the arrival at the first cells on a tile's ``clk`` pin, and the
 insertion delay runs to the latest flop of the block.
 
 =============================================== ========== ========================= =========================
 quantity                                        limit      slow corner               fast corner
 =============================================== ========== ========================= =========================
-tap arrival, ``u_tile0``, ``u_tile1``           none       1.027 ns, 1.029 ns        0.489 ns, 0.485 ns
-tap arrival, ``u_tile2``, ``u_tile3``           none       1.028 ns, 1.029 ns        0.489 ns, 0.485 ns
-tap arrival spread                              0.1 ns     0.002 ns                  0.005 ns
-insertion delay to the latest flop              5.1 ns     2.739 ns                  1.197 ns
-core-domain skew, SRAM clock pins included      0.6 ns     0.581 ns                  0.221 ns
-SRAM clock advance on its tile's mean arrival   0.3 ns     0.267 ns at most          0.119 ns at most
+tap arrival, ``u_tile0``, ``u_tile1``           none       0.980 ns, 0.976 ns        0.461 ns, 0.456 ns
+tap arrival, ``u_tile2``, ``u_tile3``           none       0.980 ns, 0.975 ns        0.461 ns, 0.455 ns
+tap arrival spread                              0.1 ns     0.005 ns                  0.006 ns
+insertion delay to the latest flop              5.1 ns     2.846 ns                  1.278 ns
+core-domain skew, SRAM clock pins included      0.6 ns     0.459 ns                  0.227 ns
+SRAM clock advance on its tile's mean arrival   0.3 ns     0.210 ns at most          0.085 ns at most
 =============================================== ========== ========================= =========================
 
 ================================================ ========== ============ ==========================
 hold buffers, share of standard-cell area        limit      measured     run
 ================================================ ========== ============ ==========================
-in the tile                                      2%         0.97%        ``release-1.4``
-in the top's own cells                           2%         0.40%        ``release-1.4``
-over the whole block (the top and four tiles)    2%         0.90%        ``release-1.4``
+in the tile                                      2%         1.02%        ``release-1.5``
+in the top's own cells                           2%         1.03%        ``release-1.5``
+over the whole block (the top and four tiles)    2%         1.02%        ``release-1.5``
 ================================================ ========== ============ ==========================
 
 Sign-off's own clock check at the top gives the ``clk`` port registers a
-skew of 0.070 ns at the slow corner and 0.034 ns at the fast one (limit
-0.5 ns), and the ``pclk`` port registers 0.400 ns (limit 0.75 ns), in run
-``release-1.4``.
+skew of 0.070 ns at the slow corner and 0.033 ns at the fast one (limit
+0.5 ns), and the ``pclk`` port registers 0.432 ns (limit 0.75 ns), in run
+``release-1.5``.
 
 Port budgets
 ------------
@@ -253,10 +256,10 @@ The drops of the two levels add, so the specification's static drop limit of
 ============================ ================ =============================== =========================
 figure                       limit            measured                        run
 ============================ ================ =============================== =========================
-static drop, ``ebs_tile``    1.5% (18 mV)     0.13%                           ``tile-signoff-1.1``
-static drop, ``ebs_top``     1.5% (18 mV)     0.72%                           ``top-signoff-1.1``
-DC current density, tile     technology LEF   18.5% of the limit at most      ``release-1.3``
-DC current density, top      technology LEF   25.6% of the limit at most      ``release-1.3``
+static drop, ``ebs_tile``    1.5% (18 mV)     0.10%                           ``release-1.5``
+static drop, ``ebs_top``     1.5% (18 mV)     0.69%                           ``release-1.5``
+DC current density, tile     technology LEF   28.8% of the limit at most      ``release-1.5``
+DC current density, top      technology LEF   22.3% of the limit at most      ``release-1.5``
 ============================ ================ =============================== =========================
 
 Resets
@@ -318,24 +321,24 @@ Spare cells
 Both levels hold spare cells in their base layers, for changes in the metal
 layers alone. They stand in clusters, one row of abutted cells each, placed so
 that every logic cell of the level lies within 150 um of a cluster centre.
-The figures are those of the final DEFs of run ``release-1.3``, measured by
+The figures are those of the final DEFs of run ``release-1.5``, measured by
 ``scripts/spares.py``.
 
 ================================ ============= ============
 kind                             ``ebs_tile``  ``ebs_top``
 ================================ ============= ============
-clusters                         72            80
-``sg13g2_inv_1``, ``inv_4``      72 each       80 each
-``sg13g2_buf_1``, ``buf_4``      72 each       80 each
-``sg13g2_nand2_1``, ``nor2_1``   72 each       80 each
-``sg13g2_and2_1``, ``or2_1``     72 each       80 each
-``sg13g2_xor2_1``, ``mux2_1``    72 each       80 each
-``sg13g2_a21oi_1``, ``o21ai_1``  72 each       80 each
-``sg13g2_tiehi``, ``tielo``      72 each       80 each
-``sg13g2_sdfrbpq_1``             36            40
-spares                           1,044         1,160
-share of the level's cells       3.33%         5.90%
-input tie cells (not spares)     288           320
+clusters                         73            91
+``sg13g2_inv_1``, ``inv_4``      73 each       91 each
+``sg13g2_buf_1``, ``buf_4``      73 each       91 each
+``sg13g2_nand2_1``, ``nor2_1``   73 each       91 each
+``sg13g2_and2_1``, ``or2_1``     73 each       91 each
+``sg13g2_xor2_1``, ``mux2_1``    73 each       91 each
+``sg13g2_a21oi_1``, ``o21ai_1``  73 each       91 each
+``sg13g2_tiehi``, ``tielo``      73 each       91 each
+``sg13g2_sdfrbpq_1``             37            46
+spares                           1,059         1,320
+share of the level's cells       3.44%         6.56%
+input tie cells (not spares)     292           364
 ================================ ============= ============
 
 Cluster ``c<k>`` holds ``spare_c<k>_<kind>``, with the flop in every even
@@ -355,15 +358,15 @@ sets a constant.
 
 Bits 7:0 of ID come from eight tie cells, ``u_apb_regs.gen_revision[i]``,
 beside the register file's read path at the west end of the horizontal arm,
-within 82 um of a cluster. A new revision moves a bit's load from its tie
+within 39 um of a cluster (run ``release-1.5``). A new revision moves a bit's load from its tie
 cell to a tie cell of the other kind (interface, section Registers).
 
-Release 1.4 (ECO 2) uses eight of the top's spares, the OR gates
-``spare_c28_or2``, ``c29``, ``c33``, ``c35``, ``c46``, ``c48``, ``c49`` and
-``c52``, one for each port's error flag, and sets the revision to 0x02 by
-swapping the loads of bits 0 and 1 between their two tie cells, a tie-high
-and a tie-low. Its spare list marks each spare in use with the net that it
-drives (column ``drives``). The tile's spares are all free.
+Release 1.4 (ECO 2, on release 1.3's layout) used eight of the top's spares,
+the OR gates ``spare_c28_or2``, ``c29``, ``c33``, ``c35``, ``c46``, ``c48``,
+``c49`` and ``c52``, one for each port's error flag, and set the revision to
+0x02 by swapping the loads of bits 0 and 1 between their two tie cells. From
+release 1.5 that change is in the source: the revision tie cells give 0x02
+from the base layers, and every spare of both levels is free.
 
 Views
 -----

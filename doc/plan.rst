@@ -685,7 +685,7 @@ Surviving mutants
 Four mutants survive the design's bench runs. Three of them change nothing at
 the ports, and the fourth needs more cycles than the runs can spend.
 
-``rtl/ebs_apb_regs.sv`` line 130, the state taken as idle in the logic of
+``rtl/ebs_apb_regs.sv`` line 149 (130 before ECO 2), the state taken as idle in the logic of
 ``respond_error``, gives the request state the idle state's error decode. In
 the request state ``apb_pready`` is 0, and an APB master holds ``apb_psel``,
 ``apb_penable`` and ``apb_paddr`` until it rises, so the idle decode sees a
@@ -709,7 +709,7 @@ initial CRC in place of ``crc_q`` and loads it, so the value left after a
 reset is never read. The proof cannot show this, since it cuts out the
 memories that feed the framer.
 
-``rtl/ebs_counters.sv`` line 29, ``low == 16'hFFFF`` stuck at 0 in
+``rtl/ebs_counters.sv`` line 30 (29 before ECO 2), ``low == 16'hFFFF`` stuck at 0 in
 ``high_enable``, stops the carry into a counter's upper half. It shows at the
 pins only once a count passes 0xFFFF. The counters have no preset, and
 ``cells_out`` counts at most one cell in four cycles, so the cheapest test

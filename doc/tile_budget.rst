@@ -168,7 +168,11 @@ paths through each group of tile ports at each tile instance (run
 ``checks-advance``, ``build/checks/flat/port_groups.csv``). The chip-side groups
 run from the block's ports through the port band, so their slack holds the
 block's own budgets as well. The port numbers are tied at the top, so no path
-runs through them.
+runs through them. The tables below are those of run ``checks-advance``; in
+run ``release-1.5`` every group at every instance meets its budget too, the
+worst setup being +0.537 ns through ``tx*_ready`` of ``u_tile1`` and the
+worst fast-corner hold +0.090 ns through ``tx*_valid`` and ``tx*_data``
+(``build/checks/flat/port_groups.csv`` of that run).
 
 Setup at the slow corner, in ns:
 

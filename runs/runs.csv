@@ -112,3 +112,11 @@ release-1.4a,all,sign-off,-,-,-,-,-,-,eco-2.rst
 ci-1.4,both,ci,-,-,-,-,-,-,release-1.4.rst
 release-1.4,all,sign-off,0.24,0.00,0.08,-,0,-,release-1.4.rst
 ci-1.4c,both,ci,-,-,-,-,-,-,release-1.4.rst
+tile-func-1,ebs_tile,sign-off,-,-,-,-,-,-,release-1.5.rst
+top-func-1,ebs_top,sign-off,-,-,-,-,-,-,release-1.5.rst
+power-tile-1,ebs_tile,sign-off,0.43,0.00,0.08,-,-,703035,release-1.5.rst
+power-top-1,ebs_top,sign-off,0.57,0.00,0.09,-,-,384990,release-1.5.rst
+tile-func-2,ebs_tile,sign-off,-,-,-,-,-,-,release-1.5.rst
+release-1.5,all,sign-off,0.43,0.00,0.08,-,0,-,release-1.5.rst
+power-1.4-locked,ebs_tile,sign-off,-,-,-,-,-,-,release-1.5.rst
+ci-1.5,both,ci,-,-,-,-,-,-,release-1.5.rst
