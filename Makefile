@@ -215,6 +215,7 @@ checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
 	python3 scripts/htree_leaves.py --def $(TOP_RESULTS)/6_final.def
 	python3 scripts/spares.py --def $(TOP_RESULTS)/6_final.def --level top --revision $(TOP_LEFS)
 	env $(FLAT_INPUTS) $(PNR_EXE) -no_init -exit scripts/flat_timing.tcl
+	python3 scripts/views_table.py --tolerance 0.020 $(TOP_VIEW_CHECK)/comparison.csv
 	python3 scripts/em_check.py --def $(TOP_SIGNOFF_RUN)/layout/final.def $(TOP_CELL_LEFS) --via-reach 4.5 \
 	  --current $(TOP_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TOP_SIGNOFF_RUN)/ir/VSS.current.csv
 	env $(FLAT_INPUTS) CLOCK_CORNER=fast_1p32V_m40C $(PNR_EXE) -no_init -exit scripts/clock_report.tcl
@@ -304,27 +305,40 @@ $(TILE_VIEW_FILES) &: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb $(TILE_FLOW)/abstr
 tile-views: $(TILE_VIEW_FILES)
 
 # hand-off views of both levels
-# The top's views come the same way, one session a corner, from the routed
-# top; its GDS is the assembled block, with the tiles' layouts inside.
+# The top's abstract comes from the routed top, as the tile's does. Its timing
+# views come from flat timing instead (scripts/flat_views.tcl): the top's and
+# the tiles' final netlists linked as one, each level's sign-off parasitics on
+# its own instances, the functional constraints without driving cells, one
+# session a corner. The same script then times each view against the flat
+# design at the slow and fast corners, port group by port group; it exits 1
+# when a group differs by more than 20 ps, and the manifest then calls the
+# view an estimate. The table is build/checks/flat_views/comparison.csv.
 TOP_VIEW_DIR = $(BUILD)/views/ebs_top
 TOP_VIEW_FILES = $(TOP_VIEW_DIR)/ebs_top.lef $(TOP_VIEW_DIR)/ebs_top_slow.lib $(TOP_VIEW_DIR)/ebs_top_typ.lib $(TOP_VIEW_DIR)/ebs_top_fast.lib
+TOP_VIEW_CHECK = $(BUILD)/checks/flat_views
+TOP_VIEW_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(TOP_PARASITICS) \
+  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_PARASITICS=$(TILE_PARASITICS) \
+  VIEWS_OUT=$(TOP_VIEW_DIR) FLAT_OUT=$(TOP_VIEW_CHECK)
 
-$(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb
+$(TOP_WORK)/stamps/views.sum: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS) FORCE
+	$(call stamp,$(PNR_EXE),$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v \
+	  $(TOP_PARASITICS)/*.spef $(TILE_PARASITICS)/*.spef $(ROOT)/constraints/ebs_top.func.sdc $(ROOT)/scripts/flat_views.tcl)
+
+$(TOP_VIEW_FILES) &: $(TOP_WORK)/stamps/views.sum
 	mkdir -p $(TOP_VIEW_DIR)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_views.odb
 	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_views.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_views.spef
-	for corner in fast typ slow; do \
-	  $(TOP_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views \
-	    ADDITIONAL_TYP_LIBS=$(TILE_VIEW_DIR)/ebs_tile_typ.lib || exit 1; \
-	done
-	mv $(TOP_RESULTS)/ebs_top_fast.lib $(TOP_RESULTS)/ebs_top_typ.lib $(TOP_RESULTS)/ebs_top_slow.lib $(TOP_RESULTS)/ebs_top.lef $(TOP_VIEW_DIR)/
+	$(TOP_FLOW) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
+	mv $(TOP_RESULTS)/ebs_top.lef $(TOP_VIEW_DIR)/
+	rm -f $(TOP_RESULTS)/ebs_top_slow.lib
+	env $(TOP_VIEW_INPUTS) $(PNR_EXE) -no_init -exit $(ROOT)/scripts/flat_views.tcl; \
+	  status=$$?; [ $$status -le 1 ] || exit 1; echo "flat_views: exit $$status"
 
 # hand-off views of both levels: GDS, LEF, Liberty and SPEF by corner, netlist,
 # the SDC of each mode and the list of spare cells, each text view headed with the
 # commit and the run
-# ebs_top.gds is the assembled block; ebs_top_spine.gds holds the top level's own
-# layout, with each tile an empty cell.
+# ebs_top.gds is the assembled block.
 VIEW_MODES := func shift
 RUN_NAME ?= make-$(or $(firstword $(MAKECMDGOALS)),all)
 VIEWS_COMMIT = $(shell git -C $(ROOT) rev-parse --short HEAD)$(if $(shell git -C $(ROOT) status --porcelain --untracked-files=no),-modified)
@@ -351,7 +365,6 @@ views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_SPEFS)
 	cp $(TILE_VIEW_FILES) $(VIEWS)/ebs_tile/
 	for file in gds v; do cp $(TILE_RESULTS)/6_final.$$file $(VIEWS)/ebs_tile/ebs_tile.$$file; done
 	for file in gds v; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_VIEW_DIR)/ebs_top.$$file; done
-	$(PYTHON_EXE) scripts/spine_gds.py $(TOP_VIEW_DIR)/ebs_top.gds ebs_tile $(TOP_VIEW_DIR)/ebs_top_spine.gds
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	  cp $(TILE_PARASITICS)/$$corner.spef $(VIEWS)/ebs_tile/ebs_tile_$${corner%%_*}.spef && \
 	  cp $(TOP_PARASITICS)/$$corner.spef $(VIEWS)/ebs_top/ebs_top_$${corner%%_*}.spef || exit 1; done
@@ -361,7 +374,8 @@ views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_SPEFS)
 	  --list $(VIEWS)/ebs_top/ebs_top_spares.csv > $(VIEWS)/ebs_top_spares.log || test -s $(VIEWS)/ebs_top/ebs_top_spares.csv
 	$(call views_sdc,ebs_tile,$(TILE_RESULTS),$(SLOW_LIBS),$(TILE_PARASITICS))
 	$(call views_sdc,ebs_top,$(TOP_RESULTS),$(SLOW_LIBS) $(TILE_VIEW_DIR)/ebs_tile_slow.lib,$(TOP_PARASITICS))
-	$(PYTHON_EXE) scripts/views_manifest.py $(VIEWS) --commit $(VIEWS_COMMIT) --run $(RUN_NAME)
+	$(PYTHON_EXE) scripts/views_manifest.py $(VIEWS) --commit $(VIEWS_COMMIT) --run $(RUN_NAME) \
+	  --liberty-check ebs_top=$(TOP_VIEW_CHECK)/comparison.csv
 
 clean:
 	rm -rf $(BUILD)

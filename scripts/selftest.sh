@@ -76,6 +76,13 @@ expect 0 clock_report_good flat top_good clock_report.tcl
 expect 1 clock_report_late_hub flat top_late clock_report.tcl
 expect 1 clock_report_missing env FLAT_TOP_NETLIST="$cases/flat/absent.v" "$sta" -no_init -exit scripts/clock_report.tcl
 
+# the block's timing views against flat timing
+expect 0 views_table_good python3 scripts/views_table.py --tolerance 0.020 "$cases/views/good.csv"
+expect 1 views_table_over python3 scripts/views_table.py --tolerance 0.020 "$cases/views/over.csv"
+expect 1 views_table_no_fast python3 scripts/views_table.py --tolerance 0.020 "$cases/views/no_fast.csv"
+expect 1 views_table_unparsed python3 scripts/views_table.py --tolerance 0.020 "$cases/views/unparsed.csv"
+expect 1 views_table_missing python3 scripts/views_table.py --tolerance 0.020 "$cases/views/absent.csv"
+
 # four-state control outputs after reset
 expect 0 xprop_good scripts/xprop_check.sh --out "$build/xprop_good" "$cases/xprop/good.v"
 expect 1 xprop_unreset scripts/xprop_check.sh --out "$build/xprop_unreset" "$cases/xprop/unreset.v"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import hashlib
 import os
 import re
@@ -10,6 +11,7 @@ LIBERTY_CORNERS = ('slow', 'typ', 'fast')
 SPEF_CORNERS = {'slow': 'max RC: sign-off times this capacitance by 1.12', 'typ': 'nominal RC', 'fast': 'min RC: sign-off times this capacitance by 0.88'}
 MODES = ('func', 'shift')
 COMMENTS = {'.csv': ('# ', ''), '.lef': ('# ', ''), '.sdc': ('# ', ''), '.lib': ('/* ', ' */'), '.v': ('// ', ''), '.spef': ('// ', '')}
+TOLERANCE_NS = 0.020
 HEADER = re.compile(r'^(#|//|/\*) hand-off view of commit \S+, run ')
 
 
@@ -58,12 +60,52 @@ def cell_types(netlist):
     return types
 
 
-def notes_of(level, kind, name, levels, types):
+def liberty_check(path):
+    # the comparison of a level's timing views with flat timing: by corner, the largest group difference and where
+    try:
+        with open(path, newline='') as source:
+            rows = list(csv.DictReader(source))
+    except OSError as error:
+        fail(f'cannot read {path}: {error.strerror}')
+    if not rows:
+        fail(f'{path} holds no rows')
+    corners = {}
+    for row in rows:
+        try:
+            value = row['difference_ns']
+            corner = row['corner']
+            name = f"{row['group']} {row['figure']} {corner}"
+        except KeyError as error:
+            fail(f'{path} has no column {error}')
+        if corner not in LIBERTY_CORNERS:
+            fail(f'{path}: unknown corner {corner!r}')
+        if value == 'none':
+            fail(f'{path}: {name} was timed on one side only')
+        try:
+            difference = abs(float(value))
+        except ValueError:
+            fail(f'{path}: unparsed difference {value!r} for {name}')
+        if corner not in corners or difference >= corners[corner][0]:
+            corners[corner] = (difference, name)
+    return corners
+
+
+def notes_of(level, kind, name, levels, types, checks):
     lower = sorted(other for other in levels if other != level and other in types[level])
     srams = any(cell.startswith('RM_IHPSG13') for other in [level] + lower for cell in types[other])
     notes = []
     if kind.startswith('Liberty'):
-        if lower:
+        corner = kind.split()[1]
+        if lower and level in checks:
+            notes.append(f'from flat timing with {", ".join(lower)} inside')
+            largest, where = checks[level].get(corner, (None, ''))
+            if largest is None:
+                notes.append('not compared with flat timing')
+            elif largest <= TOLERANCE_NS + 1e-9:
+                notes.append(f'every port group within {largest * 1000:.0f} ps of flat timing')
+            else:
+                notes.append(f'estimate, up to {largest * 1000:.0f} ps off flat timing ({where})')
+        elif lower:
             notes.append(f'estimate, rests on the Liberty of {", ".join(lower)}')
         if srams:
             notes.append("arcs through SRAMs rest on the kit's SRAM Liberty")
@@ -77,8 +119,6 @@ def notes_of(level, kind, name, levels, types):
         notes.append('physical-only cells left out')
     elif kind == 'spare list':
         notes.append('spare cells and their ties, from the final DEF by scripts/spares.py')
-    elif kind == 'GDS' and name != f'{level}.gds':
-        notes.append(f'{level} level alone' + (f', {", ".join(lower)} as empty cells' if lower else ''))
     return ', '.join(notes)
 
 
@@ -116,6 +156,8 @@ def main():
     parser.add_argument('views', help='folder with one subfolder of views per level')
     parser.add_argument('--commit', required=True, help='commit id, with -modified for a changed work tree')
     parser.add_argument('--run', required=True, help='name of the run that made the views')
+    parser.add_argument('--liberty-check', action='append', default=[], metavar='LEVEL=CSV',
+                        help="comparison of the level's timing views with flat timing (scripts/flat_views.tcl)")
     arguments = parser.parse_args()
 
     if not re.fullmatch(r'[0-9a-f]{7,40}(-modified)?', arguments.commit):
@@ -136,6 +178,9 @@ def main():
         missing = [name for name in expected_views(level) if name not in names]
         if missing:
             fail(f'{level} lacks {", ".join(missing)}')
+        extra = [name for name in names if name not in expected_views(level)]
+        if extra:
+            fail(f'{level} holds {", ".join(extra)}, which is no view of this release')
         for name in names:
             path = os.path.join(folder, name)
             try:
@@ -144,6 +189,12 @@ def main():
             except OSError as error:
                 fail(f'cannot read {path}: {error.strerror}')
         files[level] = {name: kind_of(level, name) for name in names}
+    checks = {}
+    for entry in arguments.liberty_check:
+        level, separator, path = entry.partition('=')
+        if not separator or level not in levels:
+            fail(f'--liberty-check {entry!r} names no level of {arguments.views}')
+        checks[level] = liberty_check(path)
     types = {level: cell_types(os.path.join(arguments.views, level, f'{level}.v')) for level in levels}
 
     # header lines and rows
@@ -156,7 +207,7 @@ def main():
                 opening, closing = COMMENTS[extension]
                 add_header(path, f'{opening}hand-off view of commit {arguments.commit}, run {arguments.run}{closing}')
             rows.append((level, name, kind, str(os.path.getsize(path)), sha256(path),
-                         notes_of(level, kind, name, levels, types)))
+                         notes_of(level, kind, name, levels, types, checks)))
 
     title = 'Hand-off views'
     text = [title, '=' * len(title), '',
