@@ -5,11 +5,12 @@ Fafnir-EBS is the event builder of the detector data-aggregation ASIC, built
 in IHP SG13G2 at 128 MHz. The chip receives it as one hard block,
 ``ebs_top``, in which four placements of the hardened port-pair tile
 ``ebs_tile`` stand around a cross-shaped spine that holds both crossbars. The
-24 SRAM macros lie inside the tiles. The tile is signed off (SIGNOFF PASS,
-runs ``release-1.0``, ``tile-signoff-1.1`` and, for release 1.5,
-``release-1.5``). All checks of the top's sign-off pass but the die area, so
-the block is not signed off (runs ``release-1.0``, ``top-signoff-1.1`` and
-``release-1.5``, see Open items). On the sign-off workload release 1.5 draws
+24 SRAM macros lie inside the tiles. These notes describe release 1.5.1,
+which has release 1.5's layouts and new timing views of the block. The tile
+is signed off (SIGNOFF PASS, run ``release-1.5``).
+All checks of the top's sign-off pass but the die area, so the block is not
+signed off (SIGNOFF OPEN, same run, see Open items). On the sign-off
+workload release 1.5 draws
 47.4 mW a tile and 207.0 mW for the block with its four tiles (run
 ``release-1.5``). What is seen at the ports and registers is given in the
 interface, and the derivation of the floorplan, clocking and budgets in the
@@ -19,7 +20,7 @@ Outline
 -------
 
 The block is a rectangle of 2961.60 x 2982.42 um (8.83 mm2, run
-``top-route-advance``), with its origin at the south-west corner. Each tile is
+``release-1.5``), with its origin at the south-west corner. Each tile is
 1388.16 x 1387.26 um. The vertical arm of the spine is 165.12 um wide
 (x from 1398.24 to 1563.36 um) and the horizontal arm 162.54 um, or 43 rows
 (y from 1409.94 to 1572.48 um). The tiles stand 10.08 um from the west and
@@ -47,8 +48,8 @@ Signal pins lie on the north, south and west edges. The east edge has none.
 Ports 0 to 3 are on the north edge and ports 4 to 7 on the south edge, in port
 order from west to east. Clock, reset, trigger, APB and scan pins are on the
 west edge, within the horizontal arm. The positions below follow from the pin
-scripts and the outline of run ``top-route-advance``, and were read back from
-the routed top's DEF.
+scripts and the outline, and were read back from the routed top's DEF of run
+``release-1.5``.
 
 Each ``rx`` and ``tx`` pin is on Metal2, 0.2 um wide and 0.8 um deep, and
 stands straight over the tile pin that its net reaches, so the pitch within a
@@ -116,8 +117,9 @@ half branch drives one leaf buffer (``sg13g2_buf_16``) at each of its tiles'
 pin positions, in the rows beside the middle of the arm. The trunk, the half
 branches and the four leaf nets are routed on Metal5 and TopMetal1 and kept
 from later repair. Each leaf net runs about 75 um on TopMetal1 and drops to
-the tile's Metal4 clock pin beside the tile's edge, with at most 1.6 um of
-wire below Metal5 at its two pins (run ``top-htree-leaves``). The tap chains are
+the tile's Metal4 clock pin beside the tile's edge, with at most 1.7 um of
+wire below Metal5 at its two pins (75.2 to 76.4 um on TopMetal1, run
+``release-1.5``, ``scripts/htree_leaves.py``). The tap chains are
 left to the router and run mostly on Metal3 and Metal2.
 
 The spine's registers hang on ``sg13g2_buf_8`` taps at even steps along the
@@ -227,9 +229,11 @@ register within 40 ns.
 
 The tile's budgets are given in the tile port budget. Its section The four
 placements gives the worst flat setup and hold slack through each group of
-tile ports at each of the four tile instances (run ``checks-advance``): every
-group meets its budget in every placement, the chip-side groups with at least
-+0.735 ns of setup (``tx*_ready``) and +0.095 ns of hold.
+tile ports at each of the four tile instances (tables of run
+``checks-advance``). In run ``release-1.5`` every group meets its budget in
+every placement, the chip-side groups with at least +0.537 ns of setup
+(``tx*_ready`` of ``u_tile1``) and +0.090 ns of hold at the fast corner
+(``tx*_valid`` and ``tx*_data``).
 
 Supply grid
 -----------
@@ -276,7 +280,8 @@ Each branch releases through a two-stage synchronizer of its own, and the
 tiles take their branch on their ``rst_n`` pin. The flow places the
 counters' and the control logic's branches beside their registers; the
 others stand in the spine, 0.7 to 1.2 mm from what they reset (run
-``release-1.0``). Every reset register of the core leaves reset four clk
+``release-1.0``; not measured again at release 1.5, whose placement
+differs). Every reset register of the core leaves reset four clk
 cycles after ``rst_n`` rises, or one cycle later where the release meets the
 clock edge. The APB domain's
 copy of the core reset is released two pclk cycles after the core
@@ -292,24 +297,30 @@ in the shift mode, in which ``clk`` and ``pclk`` run at 25 MHz (40 ns). With
 ``test_mode`` at 1, the reset synchronizers and branches are bypassed, so
 ``rst_n`` and ``presetn`` act directly on the registers. With ``scan_en`` at
 1, each flop takes its scan input, the clock gates are open and both enables
-of each SRAM are held low. The SRAMs are not on the chains and their BIST
-inputs are tied off.
+of each SRAM are held low.
+
+The SRAMs are not on the chains and their BIST inputs are tied off, so the
+memory arrays cannot be tested through this block: a memory test needs a
+change to the block. The chains are shown to shift by simulation only (the
+scan shift simulation of ``make checks`` on the final netlists), and no ATPG
+was run on the block, so no fault coverage figure exists.
 
 Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The tile cuts its 7,311
 flops into four chains. Each of the top's clk chains takes two or three tile
 chains, the spine's clk flops fill the shorter chains, and chain 7 holds the
 pclk flops alone, so no chain mixes the two clocks. The lengths are those of
-the scan shift simulation on the routed top, which passes through all eight
-chains (runs ``checks-advance`` and ``release-1.0``).
+the scan shift simulation on the final netlists of run ``release-1.5``, which
+passes through all eight chains of the top and all four of the tile (1,827
+or 1,828 flops each).
 
 ===== ======= ======================================= ========
 chain clock   tile chains                             flops
 ===== ======= ======================================= ========
-0     clk     tile 0 chains 0, 1                      4,196
-1     clk     tile 0 chains 2, 3                      4,197
-2     clk     tile 1 chains 0, 1                      4,196
-3     clk     tile 1 chains 2, 3                      4,196
-4     clk     tile 2 chains 0, 1                      4,195
+0     clk     tile 0 chains 0, 1                      4,198
+1     clk     tile 0 chains 2, 3                      4,198
+2     clk     tile 1 chains 0, 1                      4,197
+3     clk     tile 1 chains 2, 3                      4,198
+4     clk     tile 2 chains 0, 1                      4,197
 5     clk     tile 2 chains 2, 3, tile 3 chain 0      5,483
 6     clk     tile 3 chains 1, 2, 3                   5,484
 7     pclk    none                                    90
@@ -383,9 +394,7 @@ the run that they come from.
      - ``ebs_top``
    * - layout
      - ``ebs_tile.gds``
-     - ``ebs_top.gds``, the assembled block with the tiles and SRAMs inside,
-       and ``ebs_top_spine.gds``, the top level alone with the tiles as
-       empty cells
+     - ``ebs_top.gds``, the assembled block with the tiles and SRAMs inside
    * - abstract
      - ``ebs_tile.lef``
      - ``ebs_top.lef``
@@ -422,7 +431,8 @@ the run that they come from.
 
 Each Liberty view is written in a separate session with one corner loaded,
 from the final constraints without their driving cells, because a driving
-cell would count the clock port's driver into every arc. The SPEF of each
+cell would count the clock port's driver into every arc. The tile's come
+from the routed tile; the top's come from flat timing (next section). The SPEF of each
 corner is sign-off's own extraction of the final layout, with each via's
 resistance from the technology LEF. The flow's extraction rules hold one
 model, so the three files hold the same values, and sign-off's timing takes
@@ -430,24 +440,98 @@ model, so the three files hold the same values, and sign-off's timing takes
 the fast one (min RC); an STA of the chip should do the same. The kit also
 holds min, nominal and max rule files written for another flow; they gave 2.4
 to 3.3 times the capacitance of the flow's rules on this layout (run
-``views-magic-rules``) and are not used. The SDC of each mode is written out with the
+``views-magic-rules``, on an earlier layout and not measured again) and are
+not used. The SDC of each mode is written out with the
 budgets resolved against a register clock pin of the routed tree, so it
 reads without the project's scripts. ``MANIFEST.rst`` lists every view with
 its size and checksum, and each text view starts with a comment line that
 names the commit and the run.
 
-The kit's DRC and LVS passed on the tile's GDS (run ``release-1.0``, tile)
-and on the assembled GDS (run ``release-1.0``, top). At the top, sign-off
-takes each tile as a black box, covered by the tile's passing run on the
-same GDS, and at both levels the SRAMs as the kit's black boxes. Neither run
-checks density, and ``ebs_top_spine.gds`` is not checked on its own. The
-views of release 1.0 come from commit ``7f717ff``, run ``release-1.0``.
+The kit's DRC and LVS passed on the tile's GDS and on the assembled GDS in
+run ``release-1.5`` (sign-off's drc and lvs groups of each level). At the top, sign-off takes each tile as a black box, covered by
+the tile's passing run on the same GDS, and at both levels the SRAMs as the
+kit's black boxes. Neither level's run checks metal density. Up to release
+1.5 the views also held ``ebs_top_spine.gds``, the top level alone with the
+tiles as empty cells, which no check read; from release 1.5.1 it is left
+out, and the top level's layout is handed over only inside ``ebs_top.gds``,
+where sign-off checked it. The views of a release come from its release
+run at the commit that the README names.
 
 The tile's abstract blocks Metal1 to Metal5 over the whole tile and TopMetal1
-only at its straps, which are its supply pins. The top's Liberty rests on the
-tile's Liberty, which is an abstract, so its arcs are estimates. Arcs through
-the SRAMs rest on the PDK's SRAM Liberty. Note that the PDK gives the SRAM's
-fast view at 1.32 V and -55 C, which the fast corner uses.
+only at its straps, which are its supply pins. Arcs through the SRAMs rest
+on the kit's SRAM Liberty. Note that the kit gives the SRAM's fast view at
+1.32 V and -55 C, which the fast corner uses.
+
+The block's timing views
+------------------------
+
+From release 1.5.1 the Liberty views of ``ebs_top`` come from flat timing
+(``scripts/flat_views.tcl``, called by ``make views``): the top's and the
+tile's final netlists linked as one, each level's sign-off SPEF on its own
+instances (the tile's on each of the four), the SRAMs from the kit's
+Liberty, and the functional constraints without driving cells, with one
+session for each corner. Release 1.5's views rested on the tile's Liberty
+instead, and were estimates. The views hold the block's own delays, without
+the constraints' 5% OCV derate and without clock uncertainty, which the
+chip's timing applies itself. ``rst_n`` and ``presetn`` are asynchronous and
+are not compared below.
+
+The same script then times each view, as one cell in a wrapper, and the flat
+design alike: zero external delays, no clock uncertainty, no derate, ideal
+input transitions, 10 fF on each output and the clocks propagated from
+``clk`` and ``pclk``. For each group of ports it compares the worst setup
+and hold constraint of the inputs, and the latest and earliest clock to
+output of the outputs, each counted from the block's ``clk`` or ``pclk``
+pin. A group that differs by more than 20 ps fails ``make checks``, and the
+manifest then calls the view an estimate. The table gives both figures at the slow
+and fast corners, and beside them the flat figure with the 5% derate kept,
+to show what the chip's own derate has to cover. It is the output of
+``scripts/views_table.py`` on ``build/checks/flat_views/comparison.csv``
+of run ``views-1.5.1``, in ns:
+
+============================== ========================= ========== ========== =============== ========== ========== ===============
+ports                          figure                    slow: view slow: flat slow: flat, OCV fast: view fast: flat fast: flat, OCV
+============================== ========================= ========== ========== =============== ========== ========== ===============
+``rx*_valid``, ``rx*_data``    setup constraint          -1.177     -1.177     -0.994          -0.621     -0.621     -0.539
+``rx*_valid``, ``rx*_data``    hold constraint           1.847      1.847      1.998           0.823      0.823      0.889
+``rx*_throttle``               clock to output, latest   3.664      3.663      3.846           1.519      1.518      1.594
+``rx*_throttle``               clock to output, earliest 3.420      3.421      3.249           1.484      1.484      1.410
+``tx*_valid``, ``tx*_data``    clock to output, latest   3.207      3.207      3.367           1.383      1.383      1.452
+``tx*_valid``, ``tx*_data``    clock to output, earliest 3.074      3.074      2.921           1.327      1.327      1.260
+``tx*_ready``                  setup constraint          0.283      0.283      0.471           -0.051     -0.051     0.028
+``tx*_ready``                  hold constraint           1.820      1.820      1.962           0.805      0.805      0.867
+``trig_valid``, ``trig_event`` setup constraint          -1.400     -1.400     -1.239          -0.652     -0.652     -0.582
+``trig_valid``, ``trig_event`` hold constraint           1.597      1.597      1.753           0.711      0.711      0.780
+APB inputs                     setup constraint          3.036      3.030      3.216           1.110      1.107      1.180
+APB inputs                     hold constraint           0.088      0.088      0.132           0.038      0.038      0.057
+APB outputs                    clock to output, latest   1.384      1.383      1.452           0.565      0.564      0.592
+APB outputs                    clock to output, earliest 1.060      1.060      1.007           0.450      0.450      0.427
+``scan_in``                    setup constraint          0.319      0.319      0.328           0.119      0.119      0.124
+``scan_in``                    hold constraint           1.475      1.475      1.649           0.696      0.696      0.768
+``scan_out``                   clock to output, latest   4.917      4.917      5.163           2.203      2.203      2.313
+``scan_out``                   clock to output, earliest 1.007      1.007      0.957           0.414      0.414      0.394
+============================== ========================= ========== ========== =============== ========== ========== ===============
+
+Largest difference between view and flat timing: fast 4 ps (apb_in setup fast), slow 6 ps (apb_in setup slow), typ 5 ps (apb_in setup typ).
+
+The typical view was compared the same way. Every group of every corner
+agrees within 20 ps, so neither the manifest nor these notes call the
+views estimates. With the derate, an input's constraints grow by up to
+0.19 ns at the slow corner and the clock to output moves by up to 0.25 ns,
+since it runs through the whole clock tree of the block: the chip's timing
+must derate the block's check arcs as well as its delays, or keep that
+margin. The comparison was seen to fail on a bad input: a copy of the slow
+view with every setup arc of ``tx*_ready`` raised by 30 ps failed on that
+group alone, with +0.030 ns (run ``views-1.5.1-bad``, record *Release
+1.5.1*).
+
+Release 1.5's views, timed the same way against flat timing, were up to
+548 ps off (the latest clock to output of ``scan_out`` at the slow corner);
+their clock to output of ``rx*_throttle`` was 229 ps early and their setup
+constraint of ``rx*_valid`` and ``rx*_data`` 397 ps larger than flat
+timing's at the slow corner (run ``views-1.5-flat``; record *Release 1.5.1*
+gives the whole table). A chip that timed
+against them should take release 1.5.1's.
 
 Open items
 ----------
@@ -469,13 +553,13 @@ These items stand open in ``signoff/pending``.
        8.5 mm2 (records *Tile: outline at the 7 mm2 share of the die*,
        *Tile: area recovery at the 7 mm2 share* and *Tile: outline by
        placeable area*).
-     - ``top-route-advance``
+     - ``release-1.5``
    * - tile outline
      - The floorplan check fails the tile outline of 1388.16 x 1387.26 um
        against the 7 mm2 share of 1237.875 um, for the same reason.
      - ``make ci`` (floorplan check)
    * - bench run time
-     - The twelve bench runs took 56 s (tile) and 61 s (top) inside the
-       sign-off runs, and 59 s in a run of the bench alone, against 40 s.
-       The time is simulated cycles that carry checked behaviour.
-     - ``tile-signoff-1.1``, ``top-signoff-1.1``, ``bench-quiet-1.1``
+     - The bench runs took 64 s (tile) and 50 s (top) inside the sign-off
+       runs, against 40 s. The time is simulated cycles that carry checked
+       behaviour.
+     - ``release-1.5``

@@ -190,6 +190,8 @@ release  ID           function
 1.4      0xEB5C_0102  assignment misses set ERR_FLAGS, by ECO 2 on the
                       metal layers of 1.3
 1.5      0xEB5C_0102  as 1.4, on a new base layout with less power
+1.5.1    0xEB5C_0102  as 1.5, the same layouts, with the block's timing
+                      views from flat timing
 ======== ============ =============================================
 
 ERR_FLAGS exists from release 1.2 (ID 0xEB5C_0101). In releases 1.0 and 1.1

@@ -30,19 +30,3 @@ ebs_top,setup_slack_ns,0.569413
 ebs_top,synth_cells,14772
 ebs_top,timed_endpoints,20220
 ebs_top,wire_length_um,1.82996e+06
-ebs_top_eco,bench_steady_end_ns,67642.4
-ebs_top_eco,bench_steady_start_ns,28592.4
-ebs_top_eco,bench_throughput_words_per_cycle,8
-ebs_top_eco,cell_area_um2,386382
-ebs_top_eco,core_area_um2,8.7059e+06
-ebs_top_eco,die_area_um2,8.83274e+06
-ebs_top_eco,excepted_endpoints,6510
-ebs_top_eco,exceptions,26
-ebs_top_eco,hold_slack_ns,0.08342
-ebs_top_eco,max_delays_ns,72.81
-ebs_top_eco,period_ns,7.81
-ebs_top_eco,power_mw,235.184
-ebs_top_eco,setup_slack_ns,0.666451
-ebs_top_eco,synth_cells,14765
-ebs_top_eco,timed_endpoints,20220
-ebs_top_eco,wire_length_um,1.83977e+06
