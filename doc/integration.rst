@@ -277,11 +277,26 @@ for at least 100 ns, which covers four pclk cycles and twelve clk cycles.
 The synchronized core reset feeds sixteen branches, one for each tile, each
 port's counters, each crossbar, the centre of the hub and the control logic.
 Each branch releases through a two-stage synchronizer of its own, and the
-tiles take their branch on their ``rst_n`` pin. The flow places the
-counters' and the control logic's branches beside their registers; the
-others stand in the spine, 0.7 to 1.2 mm from what they reset (run
-``release-1.0``; not measured again at release 1.5, whose placement
-differs). Every reset register of the core leaves reset four clk
+tiles take their branch on their ``rst_n`` pin. The flow places each port's
+counter branch in the outer part of the arm that holds that port's counters,
+and the control logic's at the west end of the horizontal arm with the
+control logic; the others stand in the spine. On release
+1.5's routed top, the distance from each branch's second synchronizer stage
+to the reset pins that it drives, counted in x plus y, is (run
+``resets-1.5``, ``scripts/reset_reach.tcl``):
+
+============================== ============== =====================
+branch                         reset pins     distance
+============================== ============== =====================
+a tile (four)                  its ``rst_n``  0.96 to 1.08 mm
+a port's counters (eight)      193 to 257     9 um to 1.06 mm
+control logic                  96             13 to 362 um
+the spread crossbar            368            0.57 to 1.12 mm
+the deliver crossbar           368            0.17 to 1.29 mm
+the centre of the hub          205            48 um to 1.11 mm
+============================== ============== =====================
+
+Every reset register of the core leaves reset four clk
 cycles after ``rst_n`` rises, or one cycle later where the release meets the
 clock edge. The APB domain's
 copy of the core reset is released two pclk cycles after the core
