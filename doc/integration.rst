@@ -7,9 +7,9 @@ in IHP SG13G2 at 128 MHz. The chip receives it as one hard block,
 ``ebs_tile`` stand around a cross-shaped spine that holds both crossbars. The
 24 SRAM macros lie inside the tiles. These notes describe release 1.5.1,
 which has release 1.5's layouts and new timing views of the block. The tile
-is signed off (SIGNOFF PASS, run ``release-1.5``).
+is signed off (SIGNOFF PASS, runs ``release-1.5`` and ``release-1.5.1``).
 All checks of the top's sign-off pass but the die area, so the block is not
-signed off (SIGNOFF OPEN, same run, see Open items). On the sign-off
+signed off (SIGNOFF OPEN, same runs, see Open items). On the sign-off
 workload release 1.5 draws
 47.4 mW a tile and 207.0 mW for the block with its four tiles (run
 ``release-1.5``). What is seen at the ports and registers is given in the
@@ -463,7 +463,8 @@ its size and checksum, and each text view starts with a comment line that
 names the commit and the run.
 
 The kit's DRC and LVS passed on the tile's GDS and on the assembled GDS in
-run ``release-1.5`` (sign-off's drc and lvs groups of each level). At the top, sign-off takes each tile as a black box, covered by
+runs ``release-1.5`` and ``release-1.5.1`` (sign-off's drc and lvs groups of
+each level). At the top, sign-off takes each tile as a black box, covered by
 the tile's passing run on the same GDS, and at both levels the SRAMs as the
 kit's black boxes. Neither level's run checks metal density. Up to release
 1.5 the views also held ``ebs_top_spine.gds``, the top level alone with the
@@ -502,7 +503,8 @@ manifest then calls the view an estimate. The table gives both figures at the sl
 and fast corners, and beside them the flat figure with the 5% derate kept,
 to show what the chip's own derate has to cover. It is the output of
 ``scripts/views_table.py`` on ``build/checks/flat_views/comparison.csv``
-of run ``views-1.5.1``, in ns:
+of run ``views-1.5.1``, which run ``release-1.5.1`` gave again line for
+line, in ns:
 
 ============================== ========================= ========== ========== =============== ========== ========== ===============
 ports                          figure                    slow: view slow: flat slow: flat, OCV fast: view fast: flat fast: flat, OCV
@@ -575,6 +577,7 @@ These items stand open in ``signoff/pending``.
      - ``make ci`` (floorplan check)
    * - bench run time
      - The bench runs took 64 s (tile) and 50 s (top) inside the sign-off
-       runs, against 40 s. The time is simulated cycles that carry checked
+       runs of release 1.5, and 58 s and 64 s in those of release 1.5.1,
+       against 40 s. The time is simulated cycles that carry checked
        behaviour.
-     - ``release-1.5``
+     - ``release-1.5``, ``release-1.5.1``

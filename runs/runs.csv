@@ -120,3 +120,9 @@ tile-func-2,ebs_tile,sign-off,-,-,-,-,-,-,release-1.5.rst
 release-1.5,all,sign-off,0.43,0.00,0.08,-,0,-,release-1.5.rst
 power-1.4-locked,ebs_tile,sign-off,-,-,-,-,-,-,release-1.5.rst
 ci-1.5,both,ci,-,-,-,-,-,-,release-1.5.rst
+views-1.5.1,ebs_top,views,-,-,-,-,-,-,release-1.5.1.rst
+views-1.5-flat,ebs_top,views,-,-,-,-,-,-,release-1.5.1.rst
+views-1.5.1-bad,ebs_top,views,-,-,-,-,-,-,release-1.5.1.rst
+resets-1.5,ebs_top,project checks,-,-,-,-,-,-,release-1.5.1.rst
+release-1.5.1,all,sign-off,0.43,0.00,0.08,-,0,-,release-1.5.1.rst
+ci-1.5.1,both,ci,-,-,-,-,-,-,release-1.5.1.rst
