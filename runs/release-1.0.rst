@@ -21,7 +21,7 @@ project check passed.
 Figures against the README
 --------------------------
 
-The README's figures come from runs ``tile-route-advance``,
+The figures of the README at that commit come from runs ``tile-route-advance``,
 ``top-route-advance`` and ``checks-advance``, made on layouts built from
 commit ``8edd009`` with the SRAM clock window of commit ``07ebebc``. The
 release rebuilt both final DEFs byte for byte (sha256 ``e3e2c90c...`` for

@@ -20,10 +20,32 @@ level        verdict                                                      figure
 fails on the listed tile utilization (60.87% against 62% +- 1). Every other
 project check passed.
 
+What changed
+------------
+
+Release 1.1 changes the top's layout and the bench; the tile's layout is
+release 1.0's, byte for byte.
+
+- The H-tree's four leaf nets run on TopMetal1 and Metal5 to the tile clock
+  pins, with at most 1.6 um of lower metal at each pin, where they ran 78 um
+  on Metal4 (record *Top: H-tree leaf nets on the clock layers*). The top was
+  signed off again on this layout (run ``top-signoff-1.1``): SIGNOFF OPEN on
+  the die-area goal alone, as in release 1.0.
+- The bench checks the exact outcome of a fragment that lost a word at the
+  ingress, and the full link lag with the throttle rising at each word
+  position of a cell in each cycle of a slot; each check was seen to fail on
+  a scratch copy (record *Bench: the exact lost-word outcome and the link
+  lag*). The tile was signed off again with the new bench (run
+  ``tile-signoff-1.1``, SIGNOFF PASS).
+- The bench gained checks that catch three of the seven mutants that
+  survived release 1.0, and the specification's Verification section gives
+  the reason for each remaining survivor.
+- CI runs the sign-off command's mutants on both levels (section CI below).
+
 Figures against the README
 --------------------------
 
-The README's figures come from runs ``tile-signoff-1.1``, ``top-signoff-1.1``
+The figures of the README at that commit come from runs ``tile-signoff-1.1``, ``top-signoff-1.1``
 and ``checks-1.1``, made at commit ``8708653`` on the same layouts. The
 release rebuilt both final DEFs byte for byte (sha256 ``e3e2c90c...`` for
 the tile, as in release 1.0, and ``2f64551e...`` for the top). The sign-off

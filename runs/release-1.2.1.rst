@@ -3,8 +3,12 @@ Release 1.2.1
 
 Release 1.2.1 is release 1.2 with two more checks in the ECO's patched
 bench (record *ECO 1: sticky error flags*, section Mutants on the patched
-copy), at commit ``2e4ac48``. The RTL, the scripts and the frozen sources
-are release 1.2's; only ``eco/err_flags.patch`` changed, in its bench part.
+copy), at commit ``2e4ac48``: the patched bench's run ``apb`` makes every
+port lose a word inside a fragment and pause past IDLE_LIMIT, with exact
+counts and ERR_FLAGS, and both ingress mutants that survived release 1.2
+fail it (run ``eco-bench-2``: 93.3% of the draw, 95.0% in control logic).
+The RTL, the scripts and the frozen sources are release 1.2's; only
+``eco/err_flags.patch`` changed, in its bench part.
 A fresh clone of the repository at that commit, beside the folder that
 holds the locked limits, with ``build/`` linked to an empty folder, ran
 ``make signoff RUN_NAME=release-1.2.1 ECO_SIGNOFF_FLAGS=--record`` once (run

@@ -25,6 +25,23 @@ exited with status 2, because the project's channel check fails on the
 listed tile utilization, as in release 1.1. Every other project check
 passed, those on the ECO among them.
 
+What changed
+------------
+
+Release 1.2 is ECO 1 on release 1.1's routed top: the read-only register
+ERR_FLAGS at 0x10C, a sticky flag per ingress port for fragment and CRC
+errors, and the ID 0xEB5C_0101 (interface, section Registers). The frozen
+sources, scripts and databases stay release 1.1's, so ``make`` still
+rebuilds release 1.1. At that commit, ``eco/err_flags.patch`` holds the RTL and bench
+change; ``make eco`` applies it to a copy, synthesizes the copy, and puts
+the changed cones into release 1.1's final top database with every
+unchanged cell locked (``eco/err_flags.tcl``): 115 cells added, 36
+removed, none moved. The tiles do not change. ``make equiv-eco`` proves the
+ECO's netlist equal to the patched RTL, and ``signoff/ebs_top_eco.toml``
+signs the ECO's top with the same locked limits and a frozen table. In this
+run the ECO's top had setup +0.741 ns and hold +0.078 ns at sign-off, and
+met every flat timing and clock target.
+
 Release 1.1 rebuilt unchanged
 -----------------------------
 

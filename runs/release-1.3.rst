@@ -11,6 +11,28 @@ the machine for its last 27 minutes and a stopped DRC probe for its first
 60). It built both levels, signed each off with ``--record`` and ran ``make
 -k checks`` on the same layouts; it exited 0.
 
+What changed
+------------
+
+- ECO 1 is in the source. Release 1.2.1's patch applied to its own ``rtl/``
+  and ``tb/`` gives exactly the new ``rtl/`` and ``tb/`` (an empty ``diff
+  -r``), and the make stage of the ECO left main.
+- Both levels hold spare-cell clusters in their base layers, placed by a
+  flow stage after global placement: 72 clusters with 1,044 spares in the
+  tile and 80 with 1,160 at the top, every logic cell within 124.5 um (tile)
+  and 129.0 um (top) of a cluster (``scripts/spares.py``, this run). The
+  integration notes give the spares by kind and how a metal-only change uses
+  them; the views list every spare.
+- Bits 7:0 of ID come from eight kit tie cells beside the register file's
+  read path, each within 150 um of a cluster with spare tie cells of both
+  kinds.
+- The routed tile holds 62.20% of its placeable area with the spares, inside
+  the project's 62% +- 1, so the tile utilization no longer fails and ``make
+  signoff`` exits 0.
+
+Verdicts
+--------
+
 ============ ======================================================= ============================================
 level        verdict                                                  main figures
 ============ ======================================================= ============================================
@@ -31,8 +53,11 @@ layout pictures and the DC current density record were read from. The
 recorded figures in ``runs/signoff.csv`` are this run's; the tile's lie
 within 2% of those of run ``tile-signoff-1.3``. The record run and the
 release run are one run here, so the README's figures were not compared
-with a second run.
+with a second run. A first release run at ``3f3bafd`` was stopped when that
+commit's top failed the kit's DRC on rule NW.b in the port bands (record
+*Release 1.3: spare cells and revision field*, section The top's port
+bands), and that commit is not a release.
 
 CI at the same commit, from another fresh clone with an empty ``HOME`` (run
-``ci-1.3``), passed in 1,634 s while the release run shared the machine. It
+``ci-1.3``), passed in 1,634 s (27.2 minutes) while the release run shared the machine. It
 was not timed alone at this commit.

@@ -32,7 +32,8 @@ empty ``diff -r``, and ``signoff lock`` passes (18 of 18 locked files). The
 revision tie cells give 0x02 from the base layers (``scripts/spares.py
 --revision``: 8 tie cells, the farthest 38.7 um from a cluster). The ECO 2
 stage, its sign-off configuration and design file left the branch; a fresh
-clone at ``10b575e`` rebuilds release 1.4.
+clone at ``10b575e`` rebuilds release 1.4, and release 1.4's ECO sign-off
+excerpt is ``signoff/reports/ebs_top_eco.txt`` at that commit.
 
 Power, before and after
 -----------------------
@@ -62,7 +63,8 @@ total               53.85      47.37      18.81      17.53      234.21      207.
 Block = four tiles and the spine. On the same workload the tile draws 12.0%
 less and the block 11.6% less; against the goal's reference runs, 12.4% and
 12.0% less. The goal (release 1.5's own, not a locked limit: tile at most
-48.7 mW, block at most 211.7 mW) is met at the first rebuild, so no further
+48.7 mW, block at most 211.7 mW, 90% of the reference runs' 54.1 and 235.2
+mW) is met at the first rebuild, so no further
 attempt was made. The SRAM macros do not change (their accesses are all
 used, record *Power of release 1.4 by unit and kind*).
 
@@ -167,7 +169,8 @@ Everything else held
 target                                         limit           release 1.5
 ============================================== =============== ===============================================
 flat setup, slow corner with 5% OCV            0               +0.435 ns
-flat hold, slow and fast                       0               +0.258 ns, +0.078 ns
+flat hold, slow and fast                       0               +0.258 ns, +0.078 ns (+0.106 ns on a hub to
+                                                               tile boundary path)
 tap arrival spread                             0.1 ns          0.005 ns slow, 0.006 ns fast
 insertion delay to any flop                    5.1 ns          2.846 ns slow, 1.278 ns fast
 core skew, SRAM clock pins included            0.6 ns          0.459 ns slow, 0.227 ns fast
@@ -185,6 +188,8 @@ spares                                         1%, 150 um      tile 1,059 (3.44%
 scan shift through every chain                 pass            tile and top pass
 four-state run, no unknown control output      pass            RTL and final netlists pass
 router DRC, kit DRC, LVS                       0, clean        0, clean at both levels
+cells at synthesis                             about 133,000   21,628 a tile and 14,772 in the spine; sign-off
+                                                               counts 95,718 logic cells over all levels
 ============================================== =============== ===============================================
 
 Worst paths
@@ -241,6 +246,15 @@ which fails unless the run's last line is BENCH PASS and no BENCH FAIL is
 printed. On a scratch copy with one RTL line broken (the framer's CRC not
 inverted, ``rtl/ebs_framer.sv``), ``make sim`` stopped with exit 2 after
 ``test workload: too many errors`` and BENCH FAIL; the clean tree passes.
+
+The routed tile
+---------------
+
+.. image:: ../doc/pictures/ebs_tile_routed.png
+   :alt: the routed tile of release 1.5
+
+The routed tile of this run (``make tile-pictures``, scaled by ``make
+doc-pictures``).
 
 CI
 --
