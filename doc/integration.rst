@@ -471,7 +471,8 @@ kit's black boxes. Neither level's run checks metal density. Up to release
 tiles as empty cells, which no check read; from release 1.5.1 it is left
 out, and the top level's layout is handed over only inside ``ebs_top.gds``,
 where sign-off checked it. The views of a release come from its release
-run at the commit that the README names.
+run at the commit that the release's record names (record *Release 1.5.1*
+for this release).
 
 The tile's abstract blocks Metal1 to Metal5 over the whole tile and TopMetal1
 only at its straps, which are its supply pins. Arcs through the SRAMs rest

@@ -179,20 +179,25 @@ Bits 7:0 of ID are the revision. From release 1.3 each bit is driven by a tie
 cell of its own beside the register file's read path, so a later revision can
 set any bit by a change of the metal layers alone.
 
-======== ============ =============================================
-release  ID           function
-======== ============ =============================================
-1.0      0xEB5C_0100  first release
-1.1      0xEB5C_0100  as 1.0, with a new top layout
-1.2      0xEB5C_0101  ERR_FLAGS, by ECO 1 on the layout of 1.1
-1.2.1    0xEB5C_0101  as 1.2, with a stronger bench
-1.3      0xEB5C_0101  as 1.2, on a new base layout with spare cells
-1.4      0xEB5C_0102  assignment misses set ERR_FLAGS, by ECO 2 on the
-                      metal layers of 1.3
-1.5      0xEB5C_0102  as 1.4, on a new base layout with less power
-1.5.1    0xEB5C_0102  as 1.5, the same layouts, with the block's timing
-                      views from flat timing
-======== ============ =============================================
+======== ============ ============================================= ========================
+release  ID           function                                      record
+======== ============ ============================================= ========================
+1.0      0xEB5C_0100  first release                                 *Release 1.0*
+1.1      0xEB5C_0100  as 1.0, with a new top layout                 *Release 1.1*
+1.2      0xEB5C_0101  ERR_FLAGS, by ECO 1 on the layout of 1.1      *Release 1.2*, *ECO 1:
+                                                                    sticky error flags*
+1.2.1    0xEB5C_0101  as 1.2, with a stronger bench                 *Release 1.2.1*
+1.3      0xEB5C_0101  as 1.2, on a new base layout with spare cells *Release 1.3*
+1.4      0xEB5C_0102  assignment misses set ERR_FLAGS, by ECO 2 on  *Release 1.4*, *ECO 2:
+                      the metal layers of 1.3                       assignment misses in
+                                                                    ERR_FLAGS*
+1.5      0xEB5C_0102  as 1.4, on a new base layout with less power  *Release 1.5*
+1.5.1    0xEB5C_0102  as 1.5, the same layouts, with the block's    *Release 1.5.1*
+                      timing views from flat timing
+======== ============ ============================================= ========================
+
+Each release's record, in the project's table of runs and records, gives its
+commit, its release run and its verdicts.
 
 ERR_FLAGS exists from release 1.2 (ID 0xEB5C_0101). In releases 1.0 and 1.1
 (ID 0xEB5C_0100) address 0x10C is unmapped and ends with ``apb_pslverr``. Bit n of ERR_FLAGS is set in the cycle in which counter 3

@@ -6,7 +6,9 @@ top-pictures`` draw them into
 ``build/ebs_tile/pictures`` and ``build/ebs_top/pictures`` (``flow/ebs_tile/pictures.tcl`` and
 ``flow/ebs_top/pictures.tcl``), ``scripts/layout_picture.py`` draws the
 assembled block from its GDS view, and ``make doc-pictures`` scales the
-copies kept here.
+copies kept here. The README shows ``ebs_block_layout.png``; the records
+*Release 1.5* and *Release 1.4* show ``ebs_tile_routed.png`` and
+``ebs_top_eco_nets.png``.
 
 =============================== ==============================================================
 file                            content
