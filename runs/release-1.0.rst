@@ -10,8 +10,8 @@ ran the whole sign-off of each level and then ``make -k checks``.
 ============ ============================================================ =================
 level        verdict                                                      figures
 ============ ============================================================ =================
-``ebs_tile`` SIGNOFF PASS, 29 checks passed, record compared and passed    as README
-``ebs_top``  SIGNOFF OPEN, 29 checks passed, open: goals (die area)        as README
+``ebs_tile`` SIGNOFF PASS, 29 checks passed, record compared and passed    as its README
+``ebs_top``  SIGNOFF OPEN, 29 checks passed, open: goals (die area)        as its README
 ============ ============================================================ =================
 
 ``make signoff`` exited with status 2, because the project's channel check

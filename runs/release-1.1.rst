@@ -12,8 +12,8 @@ and then ``make -k checks``.
 ============ ============================================================ =================
 level        verdict                                                      figures
 ============ ============================================================ =================
-``ebs_tile`` SIGNOFF PASS, 30 checks passed, record compared and passed    as README
-``ebs_top``  SIGNOFF OPEN, 30 checks passed, open: goals (die area)        as README
+``ebs_tile`` SIGNOFF PASS, 30 checks passed, record compared and passed    as its README
+``ebs_top``  SIGNOFF OPEN, 30 checks passed, open: goals (die area)        as its README
 ============ ============================================================ =================
 
 ``make signoff`` exited with status 2, because the project's channel check
@@ -57,7 +57,7 @@ of ``runs/signoff.csv`` and passed at both levels (17 and 18 items). All
 project's checks are equal to those of run ``checks-1.1``. Nothing needed
 mending.
 
-The mutants that survived are the three that the README lists: the
+The mutants that survived are the three that the README at that commit lists: the
 framer's ``crc_q`` without its reset (tile), and at the top the APB register
 file's state taken as idle in ``respond_error`` and a tile's ``xs_in0_q``
 without its reset. The specification's Verification section gives the

@@ -52,7 +52,8 @@ top's as in the working build at ``6a5bb36`` (``5b517742...``), which the
 layout pictures and the DC current density record were read from. The
 recorded figures in ``runs/signoff.csv`` are this run's; the tile's lie
 within 2% of those of run ``tile-signoff-1.3``. The record run and the
-release run are one run here, so the README's figures were not compared
+release run are one run here, so the figures of the README at that commit
+were not compared
 with a second run. A first release run at ``3f3bafd`` was stopped when that
 commit's top failed the kit's DRC on rule NW.b in the port bands (record
 *Release 1.3: spare cells and revision field*, section The top's port

@@ -147,8 +147,8 @@ Judges
 
 - The locked bench passes at both levels, and ``make sim`` passes.
 - Coverage 100% of lines and branches at both levels.
-- Mutants: tile 96.7% and 100% (93.3% and 100% by the locked bench alone),
-  top 93.3% and 95.0%, as in release 1.4. The changed RTL moved the tile's
+- Mutants: tile 96.7% and 100% (93.3% and 100% by the locked bench alone,
+  below release 1.4's 96.7%), top 93.3% and 95.0%, as in release 1.4. The changed RTL moved the tile's
   draw onto a window-state mutant that only changes when a fragment leaves,
   which the locked bench misses; the tile's directed bench
   ``tests/benches/ebs_tile_release_tb.sv``, an extra bench of the tile's
