@@ -246,6 +246,17 @@ checks with their listed misses, the early sign-off runs and the
 equivalence of both final netlists. Release 1.5's CI took
 28.6 minutes (run ``ci-1.5``).
 
+Later commits
+-------------
+
+The commits after ``31dc19b`` change the README, the documents in ``doc/``
+and the records only: the README became a short front page with one table
+of releases, and the release narratives moved into the records. CI at
+``90d1c56``, from a fresh clone with an empty build folder and an empty
+``HOME``, alone on the machine, passed in 1,821 s, 30.4 minutes (run
+``ci-readme``), with the floorplan checks' listed misses as before. The
+commits after ``90d1c56`` change the README and the records only.
+
 Open
 ----
 

@@ -126,3 +126,4 @@ views-1.5.1-bad,ebs_top,views,-,-,-,-,-,-,release-1.5.1.rst
 resets-1.5,ebs_top,project checks,-,-,-,-,-,-,release-1.5.1.rst
 release-1.5.1,all,sign-off,0.43,0.00,0.08,-,0,-,release-1.5.1.rst
 ci-1.5.1,both,ci,-,-,-,-,-,-,release-1.5.1.rst
+ci-readme,both,ci,-,-,-,-,-,-,release-1.5.1.rst
