@@ -89,7 +89,7 @@ sof while a fragment is open                     the open fragment ends at its l
 IDLE_LIMIT cycles without a word inside a        the open fragment ends at its last word received, with eof and err, one fragment error
 fragment, throttled cycles not counted
 256 words without eof                            word 256 gets eof and err, one fragment error, words up to the next sof are dropped
-a fragment whose event has no valid entry        dropped whole, one assignment miss
+a fragment whose event has no valid entry        dropped whole, ended by the rows above, with one assignment miss and no other count
 ================================================ ===========================================================================
 
 Assignment and trigger

@@ -72,7 +72,7 @@ module ebs_ingress
   typedef enum logic [1:0] {
     IDLE,
     OPEN,
-    DROP_TO_EOF,
+    MISSED,
     DROP_TO_SOF
   } parse_state_t;
 
@@ -153,11 +153,14 @@ module ebs_ingress
   logic word_eof;
   logic word_err;
   logic state_open;
+  logic state_missed;
+  logic in_fragment;
   logic push_possible;
   logic stage_available;
   logic idle_expired;
   logic close_by_sof;
   logic close_by_idle;
+  logic missed_by_idle;
   logic close_by_overflow;
   logic start;
   logic start_accept;
@@ -167,6 +170,8 @@ module ebs_ingress
   logic stray;
   logic extend;
   logic length_limit;
+  logic missed_word;
+  logic missed_limit;
   logic crc_fail;
   logic mark_stage;
   logic push;
@@ -176,12 +181,15 @@ module ebs_ingress
   assign word_eof = word_q[BIT_EOF];
   assign word_err = word_q[BIT_ERR];
   assign state_open = (state_q == OPEN);
+  assign state_missed = (state_q == MISSED);
+  assign in_fragment = state_open || state_missed;
   assign push_possible = stage_valid_q && !buffer_full;
   assign stage_available = !stage_valid_q || push_possible;
 
   assign idle_expired = (idle_limit != 8'd0) && (idle_count_q + 8'd1 == idle_limit);
   assign close_by_sof = word_valid_q && state_open && word_sof;
   assign close_by_idle = !word_valid_q && state_open && !throttle_at_word_q && idle_expired;
+  assign missed_by_idle = !word_valid_q && state_missed && !throttle_at_word_q && idle_expired;
   assign close_by_overflow = word_valid_q && state_open && !word_sof && buffer_full;
 
   assign reject = word_valid_q && word_sof && word_eof;
@@ -195,6 +203,10 @@ module ebs_ingress
   assign length_limit = extend && !word_eof && (word_count_q == COUNT_W'(MAX_WORDS - 1));
   assign crc_fail = extend && word_eof && (~crc_q != word_q[31:0]);
 
+  // a fragment that missed the table ends by the same rules, without a count
+  assign missed_word = word_valid_q && state_missed && !word_sof;
+  assign missed_limit = missed_word && !word_eof && (word_count_q == COUNT_W'(MAX_WORDS - 1));
+
   assign mark_stage = close_by_sof || close_by_idle || close_by_overflow;
   assign push = push_possible && (stage_closed_q || mark_stage || extend);
   assign accept = start_accept || extend;
@@ -204,7 +216,7 @@ module ebs_ingress
 
   always_comb begin
     state_next = state_q;
-    if (close_by_idle) begin
+    if (close_by_idle || missed_by_idle) begin
       state_next = IDLE;
     end else if (word_valid_q) begin
       if (reject) begin
@@ -213,7 +225,7 @@ module ebs_ingress
         if (start_accept) begin
           state_next = OPEN;
         end else if (asg_miss) begin
-          state_next = DROP_TO_EOF;
+          state_next = MISSED;
         end else begin
           state_next = DROP_TO_SOF;
         end
@@ -223,8 +235,12 @@ module ebs_ingress
         end else if (word_eof) begin
           state_next = IDLE;
         end
-      end else if ((state_q == DROP_TO_EOF) && word_eof) begin
-        state_next = IDLE;
+      end else if (state_missed) begin
+        if (missed_limit) begin
+          state_next = DROP_TO_SOF;
+        end else if (word_eof) begin
+          state_next = IDLE;
+        end
       end
     end
   end
@@ -260,7 +276,7 @@ module ebs_ingress
 
   always_comb begin
     idle_count_next = idle_count_q;
-    if (word_valid_q || !state_open || close_by_idle) begin
+    if (word_valid_q || !in_fragment || close_by_idle || missed_by_idle) begin
       idle_count_next = 8'd0;
     end else if (!throttle_at_word_q) begin
       idle_count_next = idle_count_q + 8'd1;
@@ -321,7 +337,7 @@ module ebs_ingress
     end
   end
 
-  // fragment crc, length and destination
+  // fragment crc and destination
   // The crc step is linear, so the data's share is taken a cycle early, in the
   // parse register, and only the state's share is left for this cycle.
   logic [31:0] crc_start;
@@ -344,14 +360,34 @@ module ebs_ingress
   always_ff @(posedge fragment_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_q <= '0;
-      word_count_q <= '0;
       fragment_dest_q <= '0;
     end else if (start_accept) begin
       crc_q <= crc_start;
-      word_count_q <= COUNT_W'(1);
       fragment_dest_q <= lookup_dest;
     end else begin
       crc_q <= crc_step;
+    end
+  end
+
+  // fragment length, counted for missed fragments too
+  logic count_start;
+  logic count_clk;
+
+  assign count_start = start_accept || asg_miss;
+
+  ebs_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_start || extend || missed_word),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count_q <= '0;
+    end else if (count_start) begin
+      word_count_q <= COUNT_W'(1);
+    end else begin
       word_count_q <= word_count_q + COUNT_W'(1);
     end
   end

@@ -85,6 +85,16 @@ scheme = "qualified"
 from = ["u_apb_regs.core_read_data"]
 reason = "held read data, taken by the APB side only when the synchronized acknowledge rises"
 
+# a directed bench of the top: a fragment whose event has no table entry is
+# ended by the timeout and the 256-word cut as any other, and counts one
+# assignment miss alone
+[[extra_bench]]
+top = "ebs_top_missed_tb"
+files = ["tests/benches/ebs_top_missed_tb.sv"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=missed"]
+
 # release 1.5's own goal, not a limit of the specification: at most 90% of
 # release 1.4's power on the same workload, the four tiles included (235.2 mW,
 # run release-1.4)
