@@ -205,6 +205,7 @@ checks-tile: $(TILE_RESULTS)/6_final.odb
 checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
 	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
 	scripts/xprop_check.sh --out $(CHECKS)/xprop_rtl
+	$(MAKE) --no-print-directory sim-window16 WINDOW16_BUILD=$(CHECKS)/window16
 	$(MAKE) --no-print-directory sim SIM_BUILD=$(CHECKS)/counter_carry SIM_PLUSARGS='+test=counter_carry +seed=13' \
 	  > $(CHECKS)/counter_carry.log 2>&1; status=$$?; grep -E '^(BENCH|test counter_carry)' $(CHECKS)/counter_carry.log; \
 	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(CHECKS)/counter_carry.log
@@ -239,12 +240,32 @@ sim:
 	( echo '+define+FUNCTIONAL' ; echo '+incdir+$(ROOT)/tb' ; printf '%s\n' $(SIM_FILES) $(SIM_PLUSARGS) ) > $(SIM_BUILD)/files.f
 	cd $(SIM_BUILD) && $(call simulate_bench,$(SIM_BUILD)/files.f,ebs_tb,$(SIM_SEED),$(SIM_BUILD)/sim.log)
 
+# the top's directed bench at WINDOW 16, the top of its accepted range, on a
+# copy of the package with the RTL's checks on
+# Every check of the RTL prints its error with the unit's name first, so the
+# run also fails on any such line, whatever the simulator's exit status.
+WINDOW16_BUILD ?= $(BUILD)/sim_window16
+WINDOW16_FILES = $(WINDOW16_BUILD)/ebs_pkg.sv $(filter-out $(PACKAGE),$(ALL_RTL)) \
+  $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+  $(foreach m,$(MACROS),$(SRAM_MODELS)/$(m).v) $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(ROOT)/tests/benches/ebs_top_missed_tb.sv
+
+.PHONY: sim-window16
+sim-window16:
+	mkdir -p $(WINDOW16_BUILD)
+	sed 's/localparam int WINDOW = [0-9]*;/localparam int WINDOW = 16;/' $(PACKAGE) > $(WINDOW16_BUILD)/ebs_pkg.sv
+	grep -q 'localparam int WINDOW = 16;' $(WINDOW16_BUILD)/ebs_pkg.sv
+	( echo '+define+FUNCTIONAL' ; printf '%s\n' $(WINDOW16_FILES) ) > $(WINDOW16_BUILD)/files.f
+	cd $(WINDOW16_BUILD) && $(call simulate_bench,$(WINDOW16_BUILD)/files.f,ebs_top_missed_tb,$(SIM_SEED),$(WINDOW16_BUILD)/sim.log)
+	! grep -E 'ebs_[a-z0-9_]+: ' $(WINDOW16_BUILD)/sim.log
+
 # continuous integration: sign-off's early groups, both flows and the floorplan check
 # listed misses of the floorplan checks; any other failure stops CI
 CHECK_LISTED := ^FAIL (outline|die)
 
 ci:
 	scripts/selftest.sh
+	$(MAKE) sim-window16
 	signoff run signoff/ebs_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tile
 	signoff run signoff/ebs_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	$(MAKE) tile-route

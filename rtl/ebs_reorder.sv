@@ -516,7 +516,7 @@ module ebs_reorder
       if (arrive_valid && arrive_word_q == 2'd0) begin
         assert (xd_in[9:7] == port_id)
           else $error("ebs_reorder: cell for port %0d arrived at port %0d", xd_in[9:7], port_id);
-        assert (xd_in[3:0] < POS_W'(WINDOW))
+        assert (int'(xd_in[3:0]) < WINDOW)
           else $error("ebs_reorder: cell position %0d outside the window", xd_in[3:0]);
       end
       if (arrival_q) begin
