@@ -77,10 +77,16 @@ set_false_path -hold -from [get_ports presetn]
 
 # clock crossings
 # The register file loads address, direction and write data one pclk period before its request rises and
-# holds them until the acknowledge returns. The core uses them only after the request has passed its
-# two-stage synchronizer, at least 25 + 2 x 7.81 ns after they load, so these paths are bounded by one pclk
-# period, which also covers the read multiplexer over the counters along the arms, and cannot break hold.
+# holds them until the acknowledge returns. The core's registers that act on them load only after the
+# request has passed its two-stage synchronizer, at least 25 + 2 x 7.81 ns after they load, so these paths
+# are bounded by one pclk period and cannot break hold.
 set_max_delay 25.0 -ignore_clock_latency -from [get_cells {u_apb_regs.hold_*}] -to [get_clocks clk]
+# The counters' two read stages sample the held address in every cycle, and the register file takes the
+# read register two cycles after the request's first synchronizer stage, which can take the request at
+# the first clk edge after it rises, 25 ns after the address loads. One clk period to both stages leaves
+# over 17 ns of that for their setup and the skew between pclk and clk at the registers.
+set_max_delay 7.81 -ignore_clock_latency -from [get_cells {u_apb_regs.hold_address*}] \
+  -to [get_cells {u_counters.gen_side*.data* u_counters.read_data*}]
 # The held request cannot change while the core reads it, so its hold is not checked.
 set_false_path -hold -from [get_cells {u_apb_regs.hold_*}] -to [get_clocks clk]
 

@@ -90,8 +90,11 @@ module ebs_counters
   // the vertical arm, and those of tiles 1 and 3 east of it. Each side selects
   // among its own counters and registers the count beside them, so only 32
   // bits of each side travel on to the read register, which picks the side.
-  // The register file holds the selects for at least three cycles before it
-  // takes the value, so both stages hold the selected counter by then.
+  // The selects come from the register file's held address, which the
+  // constraints bound to both stages by one clock period. The register file
+  // takes the value two cycles after the request's first synchronizer stage,
+  // at least 25 ns after the address loads, so both stages hold the selected
+  // counter by then.
   logic [1:0][31:0] side_data;
 
   for (genvar side = 0; side < 2; side++) begin : gen_side
