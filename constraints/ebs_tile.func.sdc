@@ -29,15 +29,16 @@ source /opt/signoff/sdc.tcl
 set port_clock [at_mean_arrival clk]
 
 # chip side: ingress
-set_input_delay {*}$port_clock -max 5.1 [get_ports {rx0_valid rx0_data[*] rx1_valid rx1_data[*]}]
+# The block's budgets plus the 0.12 ns leg through the port band's buffer.
+set_input_delay {*}$port_clock -max 5.22 [get_ports {rx0_valid rx0_data[*] rx1_valid rx1_data[*]}]
 set_input_delay {*}$port_clock -min 0.0 [get_ports {rx0_valid rx0_data[*] rx1_valid rx1_data[*]}]
-set_output_delay {*}$port_clock -max 5.1 [get_ports {rx0_throttle rx1_throttle}]
+set_output_delay {*}$port_clock -max 5.22 [get_ports {rx0_throttle rx1_throttle}]
 set_output_delay {*}$port_clock -min 0.0 [get_ports {rx0_throttle rx1_throttle}]
 
 # chip side: egress
-set_output_delay {*}$port_clock -max 3.5 [get_ports {tx0_valid tx0_data[*] tx1_valid tx1_data[*]}]
+set_output_delay {*}$port_clock -max 3.62 [get_ports {tx0_valid tx0_data[*] tx1_valid tx1_data[*]}]
 set_output_delay {*}$port_clock -min 0.0 [get_ports {tx0_valid tx0_data[*] tx1_valid tx1_data[*]}]
-set_input_delay {*}$port_clock -max 3.9 [get_ports {tx0_ready tx1_ready}]
+set_input_delay {*}$port_clock -max 4.02 [get_ports {tx0_ready tx1_ready}]
 set_input_delay {*}$port_clock -min 0.0 [get_ports {tx0_ready tx1_ready}]
 
 # spine: crossbars, credits and queue status

@@ -90,21 +90,18 @@ margin and the 11.34 um band of three rows), and each port passes a
 ``sg13g2_buf_2`` in the band straight over its tile pin. At the slow corner
 the buffer and its wires take about 0.12 ns (0.005 ns of pin wire, 0.116 ns
 of buffer, 0.001 ns to the tile pin on ``tx*_ready``, run
-``top-route-advance``). The tile's port registers are the registers that the
-top's budgets count from, and the tile meets the figures below with room for
-that leg: the top's worst setup path, at +0.743 ns in the same run, is a
-``tx*_ready`` input through its band buffer into the tile. No repair cell
-stands between band buffer and tile pin.
+``top-route-advance``), which the tile's external delays add to the top's.
+No repair cell stands between band buffer and tile pin.
 
 ===================== ===== ========== ========== ============================
 ports                 dir   max        min        the tile must meet
 ===================== ===== ========== ========== ============================
-``rx*_valid``,        in    5.1 ns     0.0 ns     2.48 ns from pin to register
+``rx*_valid``,        in    5.22 ns    0.0 ns     2.36 ns from pin to register
 ``rx*_data``
-``rx*_throttle``      out   5.1 ns     0.0 ns     2.48 ns from register to pin
-``tx*_valid``,        out   3.5 ns     0.0 ns     4.08 ns from register to pin
+``rx*_throttle``      out   5.22 ns    0.0 ns     2.36 ns from register to pin
+``tx*_valid``,        out   3.62 ns    0.0 ns     3.96 ns from register to pin
 ``tx*_data``
-``tx*_ready``         in    3.9 ns     0.0 ns     3.68 ns from pin to registers
+``tx*_ready``         in    4.02 ns    0.0 ns     3.56 ns from pin to registers
 ===================== ===== ========== ========== ============================
 
 Reset and test

@@ -21,18 +21,19 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # tile budget, per tile port, against the mean clock arrival at its port registers
+# chip side: the block's budgets plus the 0.12 ns leg through the port band
 [[timing.port]]
 name = "rx*"
 modes = ["func"]
-input_ns = [0.0, 5.1]
-output_ns = [0.0, 5.1]
+input_ns = [0.0, 5.22]
+output_ns = [0.0, 5.22]
 against = "mean"
 
 [[timing.port]]
 name = "tx*"
 modes = ["func"]
-input_ns = [0.0, 3.9]
-output_ns = [0.0, 3.5]
+input_ns = [0.0, 4.02]
+output_ns = [0.0, 3.62]
 against = "mean"
 
 # spine side: the spine takes 5.58 ns of each cycle, the tile keeps 2.0 ns
