@@ -72,13 +72,13 @@ Model findings
 ===== =================================================================== ======== ================================================================ ===================================================
 id    failing case                                                        severity fix or reason for none                                           covered by
 ===== =================================================================== ======== ================================================================ ===================================================
-M1    with sources out of step and one-cell fragments, two sources can    minor    none in the design: the specified workload has every source      reference model sweep with offset starts; the
-      share a phase of the rotation, so one middle queue gets twice its            send the fragments of one event together; the loss is stated     figures are in model/README.rst
-      drain rate, reaches almost full, and the head cell blocks its                in :doc:`plan` as a limit of the traffic for full rate
-      ingress; throughput falls to 5.7 (``WINDOW`` 4) to 7.3 (12)
+M1    with sources out of step and one-cell fragments, two sources can    minor    none in the design: the specified workload has every source      reference model sweep with offset starts, described in
+      share a phase of the rotation, so one middle queue gets twice its            send the fragments of one event together, and :doc:`plan`        *Reference model*, section Performance model. The design's rate
+      drain rate, reaches almost full, and the head cell blocks its                (section Full rate) states the loss as a limit of the traffic    with sources out of step is not measured
+      ingress; throughput falls to 5.7 (``WINDOW`` 4) to 7.3 (12)                  for full rate
 M2    the plan's fall to about ``WINDOW``/8 below a window of 8 does not  minor    the specification states the condition that the model shows      reference model sweep
-      appear in event traffic: full rate holds for fragments of at most            (fragments of at most ``WINDOW``/2 cells) and keeps 8 as the
-      ``WINDOW``/2 cells at every window from 4 to 16                              smallest window chosen
+      appear in event traffic: full rate holds for fragments of one                (fragments of one length of at most ``WINDOW``/2 cells) and
+      length of at most ``WINDOW``/2 cells at every window from 4 to 16            keeps 8 as the smallest window chosen
 ===== =================================================================== ======== ================================================================ ===================================================
 
 Verification and sign-off findings

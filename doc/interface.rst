@@ -44,8 +44,9 @@ Ingress
 A word is taken in every cycle with ``rx{n}_valid`` at 1. There is no ready:
 the port is valid-only. ``rx{n}_throttle`` at 1 asks the source to stop. A
 source that sees the throttle at 1 in cycle t may still send words up to cycle
-t+15 and sends none from cycle t+16 until it sees the throttle at 0 again. The
-ingress accepts every word that a source sends within this rule. A word that
+t+15 and sends none from cycle t+16 until it sees the throttle at 0 again. It
+may send again in the cycle in which it sees the throttle at 0. The ingress
+accepts every word that a source sends within this rule. A word that
 a source sends against it can be lost. Its fragment then leaves as the words
 that came before the lost word, in order, the last of them marked eof and
 err; the words from the lost word to the fragment's eof are dropped, and one
@@ -121,8 +122,9 @@ two egresses returning credits to one source in one cycle     both count (one cr
 a cell written and read in one SRAM in one cycle              never on one address: a middle queue reads only complete cells, and
                                                               a window entry is written only after its credit came back, which
                                                               follows its last read; the wrappers assert it in simulation
-an APB access to a core register during a core reset          ends with ``apb_pslverr`` within two pclk cycles, pending or new;
-                                                              no effect
+an APB access to a core register during a core reset          ends with ``apb_pslverr`` within two pclk cycles, pending or new,
+                                                              and has no effect. An access whose ``apb_pready`` is already 1
+                                                              when ``rst_n`` falls ends normally
 an APB access to a core register when ``presetn`` falls       abandoned on the APB side; a write already sent to the core may or
                                                               may not take effect
 a counter read in the cycle of its increment                  the read returns the count without that increment; the count is
@@ -142,7 +144,9 @@ Registers are 32 bits wide at byte addresses on ``apb_paddr``. An APB access
 is a setup cycle (``apb_psel`` 1, ``apb_penable`` 0) and an access phase that
 lasts until ``apb_pready`` is 1. Registers of the APB domain answer in the
 first access cycle. Core registers cross to the core clock by a four-phase
-handshake and answer some cycles later.
+handshake and answer some cycles later. A write to a core register that ends
+without ``apb_pslverr`` has taken effect in the core when ``apb_pready``
+rises.
 
 ======================== ========= ====== ======== ============= ==============================================================
 address                  name      access domain   reset         content
@@ -151,7 +155,9 @@ address                  name      access domain   reset         content
 0x004                    STATUS    RO     pclk     see content   bit 0: core in reset; bits 12:8: ``WINDOW``
 0x008                    SCRATCH   RW     pclk     0             free for software
 0x100                    DEST_ENA  RW     clk      0x0000_00FF   bits 7:0: destinations the assignment may give
-0x104                    IDLE_LIM  RW     clk      0x0000_0040   bits 7:0: idle timeout in cycles; 0 turns it off, for test only
+0x104                    IDLE_LIM  RW     clk      0x0000_0040   bits 7:0: idle timeout in cycles; 0 turns it off, for test only.
+                                                                 A new value applies to running idle gaps, and a gap that has
+                                                                 already passed it ends within 256 counted cycles
 0x108                    CNT_CLR   WO     clk      -             writing 1 to bit n clears the counters of port n
 0x10C                    ERR_FLAGS RO     clk      0             bit n: port n had a fragment or CRC error (release 1.2 and later) or an assignment miss (release 1.4)
 0x200 + 0x20 n + 4 k     COUNT     RO     clk      0             counter k of port n (n = 0..7, k = 0..5)
@@ -166,7 +172,9 @@ k         counter            counts
 ========= ================== ========================================================
 0         cells_in           cells that the ingress of port n sent into the switch
 1         cells_out          cells that the egress of port n released
-2         throttle_cycles    cycles with ``rx{n}_throttle`` at 1, outside reset
+2         throttle_cycles    cycles with ``rx{n}_throttle`` at 1, outside reset, except
+                             the first cycle after the core leaves reset, in which the
+                             throttle still holds its reset value
 3         frag_errors        fragment errors at the ingress of port n
 4         crc_errors         CRC errors at the ingress of port n
 5         asg_misses         fragments dropped for lack of an assignment
@@ -229,9 +237,12 @@ event                     outcome
 ``rst_n`` low             at once: every ``rx*_throttle`` 1, every ``tx*_valid`` 0, STATUS bit 0 set, core
                           register accesses end with ``apb_pslverr``; all traffic and buffered words are lost;
                           credits, positions, tables, counters, DEST_ENA and IDLE_LIM return to reset values
-``rst_n`` high again      the core leaves reset four clk cycles later (its synchronizer, then its branch);
-                          STATUS bit 0 clears two pclk cycles after the synchronizer, when the core has
-                          left reset; from then core registers answer normally
+``rst_n`` high again      the core leaves reset four clk cycles later (its synchronizer, then its branch).
+                          An APB access that ends at the third pclk edge after the synchronizer releases,
+                          or earlier, finds the core in reset (STATUS bit 0 reads 1, a core register
+                          access ends with ``apb_pslverr``), and one that ends at the fourth edge or later
+                          finds it out of reset. Where the release meets a pclk edge, counting that edge
+                          as the first, an access that ends at the fourth edge may find either
 ``presetn`` low           the APB side returns to idle and SCRATCH to 0; the core, its registers and its
                           traffic are not affected
 ``presetn`` high again    the APB side leaves reset two pclk cycles later; the first access is served in full,

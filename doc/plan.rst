@@ -263,13 +263,14 @@ Full rate
 ~~~~~~~~~
 
 Each port sustains one word a cycle, eight in aggregate, under all-to-all
-event traffic of whole-cell fragments of at most ``WINDOW``/2 cells. When all
-sources send the fragments of one event together, each source's window at the
-event's destination must hold two fragments while the credits of the first
-travel back, and the credit loop takes about 13 slots. Full rate therefore
-needs ``WINDOW`` of 8 or more. Below 8 the throughput falls to about
-``WINDOW``/8, and fragments of other lengths are accepted at the rate that the
-reference model gives.
+event traffic with every destination enabled and every ``tx*_ready`` at 1,
+when every source sends the fragments of each event together and every
+fragment has one length of at most ``WINDOW``/2 whole cells. Each source's
+window at an event's destination must then hold two fragments while the
+credits of the first travel back, and the credit loop takes about 13 slots.
+Other traffic, such as lengths that change from event to event or sources
+out of step, can be carried at a lower rate, which is not specified. The rate
+at a ``WINDOW`` below 8 is not specified.
 
 Sizing parameter
 ----------------
@@ -297,8 +298,8 @@ estimate assumed, because three quarters of a tile's area is flops (the
 ingress buffers, the window tags and the assignment table), and at 12 the
 placed tile already needs 0.73 mm2 of cells against about 0.80 mm2 of
 placeable area in the largest tile that fits the 7 mm2 die. The area limit
-binds before the cell estimate, so the window takes the smallest value that
-keeps full rate, 8. The planned size is corrected to 97,100 cells at
+binds before the cell estimate, so the window takes the smallest value of
+its chosen range, 8. The planned size is corrected to 97,100 cells at
 synthesis.
 
 The locked cell figures, 54,000 a tile and 50,000 at the top, are ceilings at
@@ -389,8 +390,9 @@ cycles). A core reset alone ends all traffic, empties every buffer, and
 returns credits, positions, tables, counters and core configuration to their
 reset values. While it lasts, every ``rx*_throttle`` is 1, every ``tx*_valid``
 is 0, and an APB access to a core register, pending or new, ends with
-``apb_pslverr``. An APB reset alone returns the APB side to idle and leaves
-the core, its configuration and its traffic as they are. Every transfer
+``apb_pslverr``, unless it had already been answered when the reset began. An
+APB reset alone returns the APB side to idle and leaves the core, its
+configuration and its traffic as they are. Every transfer
 between the clocks is a four-phase handshake that either reset clears.
 
 Floorplan
