@@ -54,6 +54,52 @@ proc fail {text} {
   exit 1
 }
 
+# nets with a load and no parasitics, from the timer's annotation report; with a level given, only the nets
+# with a pin at that level count, since the other level's parasitics are not read yet
+proc unannotated_nets {{level ""}} {
+  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  set counts {}
+  set listed {}
+  set missing {}
+  set section ""
+  set driver ""
+  foreach line [split $report "\n"] {
+    if {$line eq ""} continue
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
+      set section [expr {$partial eq "" ? "none" : "partial"}]
+      dict set counts $section $count
+      dict set listed $section 0
+      set driver ""
+    } elseif {$section eq "partial" && $driver ne "" && [regexp {^  (\S+)$} $line -> load]} {
+      if {$level eq "" || ([level_of $driver] eq $level && [level_of $load] eq $level)} {
+        dict set missing $driver "from $driver to $load"
+      }
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> driver]} {
+      dict incr listed $section
+      if {$section eq "partial"} {
+        if {$level eq ""} { dict set missing $driver "on a load of $driver" }
+        continue
+      }
+      set pin [get_pins -quiet $driver]
+      if {![llength $pin]} { set pin [get_ports -quiet $driver] }
+      if {![llength $pin]} { fail "the annotation report names $driver, which is no pin" }
+      set levels [lmap edge [get_timing_edges -from $pin] { level_of [get_full_name [get_property $edge to_pin]] }]
+      if {[llength $levels] && ($level eq "" || $level in [concat [level_of $driver] $levels])} {
+        dict set missing $driver "on $driver"
+      }
+    } else {
+      fail "unparsed line of the annotation report: '$line'"
+    }
+  }
+  foreach section {none partial} {
+    if {![dict exists $counts $section] || [dict get $counts $section] != [dict get $listed $section]} {
+      fail "the annotation report lists other $section drivers than it counts"
+    }
+  }
+  foreach text [lrange [dict values $missing] 0 4] { puts "NOTE no parasitics $text" }
+  return [dict size $missing]
+}
+
 # session: one corner and one mode
 if {[info exists ::env(FLAT_SESSION)]} {
   lassign $::env(FLAT_SESSION) mode corner
@@ -63,7 +109,9 @@ if {[info exists ::env(FLAT_SESSION)]} {
     set sdc [setting FLAT_SDC_DIR $root/constraints]/ebs_top.$mode.sdc
     set top_spef [spef_of top $corner]
     set tile_spef [spef_of tile $corner]
-    foreach file [list $top_netlist $tile_netlist $sdc $top_spef $tile_spef] {
+    set inputs [list $tile_netlist $tile_spef]
+    if {$mode ne "tile"} { lappend inputs $top_netlist $sdc $top_spef }
+    foreach file $inputs {
       if {$file eq "" || ![file readable $file]} { fail "missing input '$file'" }
     }
 
@@ -78,19 +126,37 @@ if {[info exists ::env(FLAT_SESSION)]} {
       foreach macro $macros { read_lef $sram_dir/lef/$macro.lef }
     }
 
-    # both levels, linked as one
+    # each level's parasitics are checked on their own as well, the tile's here and the top's before the tiles'
+    # are read, because the timer can take a net that crosses the tile edge with one half missing as annotated
     read_verilog $tile_netlist
+    if {$mode eq "tile"} {
+      if {[info commands read_lef] ne ""} {
+        link_design -hier ebs_tile
+      } else {
+        link_design ebs_tile
+      }
+      read_spef $tile_spef
+      puts "FIGURE unannotated_nets_tile_$corner [unannotated_nets]"
+      exit 0
+    }
+
+    # both levels, linked as one
     read_verilog $top_netlist
     if {[info commands read_lef] ne ""} {
       link_design -hier ebs_top
     } else {
       link_design ebs_top
     }
+    # the top's parasitics first, because the timer joins a tile's half of a net that crosses the tile edge
+    # only to a top half already read
+    set tag ${mode}_$corner
+    read_spef $top_spef
+    puts "FIGURE unannotated_nets_top_$tag [unannotated_nets top]"
     foreach tile $tiles {
       if {![llength [get_cells -quiet $tile]]} { fail "the top has no instance $tile" }
       read_spef -path $tile $tile_spef
     }
-    read_spef $top_spef
+    puts "FIGURE unannotated_nets_$tag [unannotated_nets]"
 
     # constraints of the mode, on the built tree
     set ::clock_tree_built 1
@@ -102,46 +168,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
     set_timing_derate -early 0.95 -net_delay
     set_timing_derate -late 1.05 -net_delay
 
-    # parasitics on every driven net with a load
-    # The timer does not join a net's two SPEF halves at a tile pin, so loads across the boundary from their driver
-    # stay unannotated; those are counted apart, and only a miss within one level fails.
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    set missing 0
-    set one_side 0
-    set section ""
-    set driver ""
-    foreach line [split $annotation "\n"] {
-      if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
-        set section [expr {$partial eq "" ? "none" : "partial"}]
-        continue
-      }
-      if {[regexp {^  (\S+)$} $line -> load] && $section eq "partial"} {
-        if {[level_of $load] eq [level_of $driver]} {
-          incr missing
-          if {$missing <= 5} { puts "NOTE no parasitics from $driver to $load" }
-        } else {
-          incr one_side
-        }
-        continue
-      }
-      if {![regexp {^ (\S+)$} $line -> driver]} continue
-      if {$section ne "none"} continue
-      set pin [get_pins -quiet $driver]
-      if {[llength $pin]} {
-        set net [get_nets -quiet -of_objects $pin]
-      } else {
-        set net [get_nets -quiet $driver]
-      }
-      if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-        incr missing
-        if {$missing <= 5} { puts "NOTE no parasitics on $driver" }
-      }
-    }
-    puts "FIGURE unannotated_nets_${mode}_$corner $missing"
-    puts "FIGURE boundary_loads_one_side_${mode}_$corner $one_side"
-
     # whole design
-    set tag ${mode}_$corner
     if {[string match slow* $corner]} {
       puts "FIGURE setup_wns_ns_$tag [format %.3f [worst_slack -max]]"
       puts "FIGURE setup_tns_ns_$tag [format %.3f [total_negative_slack -max]]"
@@ -251,7 +278,7 @@ if {[spef_of top slow] eq "" || [spef_of tile slow] eq ""} { puts $usage; fail "
 
 set figures [dict create]
 set problems {}
-foreach mode [setting FLAT_MODES {func shift}] {
+foreach mode [concat tile [setting FLAT_MODES {func shift}]] {
   foreach corner $corners {
     set log $out/$mode.$corner.log
     set ::env(FLAT_SESSION) [list $mode $corner]
@@ -265,7 +292,9 @@ foreach mode [setting FLAT_MODES {func shift}] {
       if {[regexp {^FIGURE (\S+) (\S+)} $line -> name value]} { dict set figures $name $value }
     }
     if {$status} { lappend problems "session $mode $corner failed, see $log" }
-    if {![string match "*FIGURE hold_wns_ns_${mode}_$corner *" $text]} { lappend problems "session $mode $corner gave no hold figure" }
+    if {$mode ne "tile" && ![string match "*FIGURE hold_wns_ns_${mode}_$corner *" $text]} {
+      lappend problems "session $mode $corner gave no hold figure"
+    }
   }
 }
 
@@ -285,6 +314,16 @@ proc target {figures name} {
   puts "$verdict $name $value ns (limit 0)"
   if {$verdict eq "FAIL"} { lappend problems "$name $value ns" }
 }
+
+proc complete {figures name} {
+  upvar problems problems
+  if {![dict exists $figures $name]} {
+    lappend problems "$name was not measured"
+  } elseif {[dict get $figures $name] ne "0"} {
+    lappend problems "$name [dict get $figures $name]: nets with a load and no parasitics"
+  }
+}
+foreach corner $corners { complete $figures unannotated_nets_tile_$corner }
 foreach mode [setting FLAT_MODES {func shift}] {
   set slow ${mode}_slow_1p08V_125C
   set fast ${mode}_fast_1p32V_m40C
@@ -293,9 +332,7 @@ foreach mode [setting FLAT_MODES {func shift}] {
     if {![dict exists $figures boundary_checks_$tag] || [dict get $figures boundary_checks_$tag] == 0} {
       lappend problems "no boundary path between hub and tile registers in $tag"
     }
-    if {[dict exists $figures unannotated_nets_$tag] && [dict get $figures unannotated_nets_$tag] > 0} {
-      lappend problems "[dict get $figures unannotated_nets_$tag] nets without parasitics in $tag"
-    }
+    foreach name [list unannotated_nets_top_$tag unannotated_nets_$tag] { complete $figures $name }
     dict for {name value} $figures {
       if {[string match boundary_*_ns_$tag $name] || [string match endpoint_*_ns_$tag $name]} { target $figures $name }
     }

@@ -58,8 +58,54 @@ proc level_of {name} {
   return top
 }
 
+# nets with a load and no parasitics, from the timer's annotation report; with a level given, only the nets
+# with a pin at that level count, since the other level's parasitics are not read yet
+proc unannotated_nets {{level ""}} {
+  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  set counts {}
+  set listed {}
+  set missing {}
+  set section ""
+  set driver ""
+  foreach line [split $report "\n"] {
+    if {$line eq ""} continue
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
+      set section [expr {$partial eq "" ? "none" : "partial"}]
+      dict set counts $section $count
+      dict set listed $section 0
+      set driver ""
+    } elseif {$section eq "partial" && $driver ne "" && [regexp {^  (\S+)$} $line -> load]} {
+      if {$level eq "" || ([level_of $driver] eq $level && [level_of $load] eq $level)} {
+        dict set missing $driver "from $driver to $load"
+      }
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> driver]} {
+      dict incr listed $section
+      if {$section eq "partial"} {
+        if {$level eq ""} { dict set missing $driver "on a load of $driver" }
+        continue
+      }
+      set pin [get_pins -quiet $driver]
+      if {![llength $pin]} { set pin [get_ports -quiet $driver] }
+      if {![llength $pin]} { fail "the annotation report names $driver, which is no pin" }
+      set levels [lmap edge [get_timing_edges -from $pin] { level_of [get_full_name [get_property $edge to_pin]] }]
+      if {[llength $levels] && ($level eq "" || $level in [concat [level_of $driver] $levels])} {
+        dict set missing $driver "on $driver"
+      }
+    } else {
+      fail "unparsed line of the annotation report: '$line'"
+    }
+  }
+  foreach section {none partial} {
+    if {![dict exists $counts $section] || [dict get $counts $section] != [dict get $listed $section]} {
+      fail "the annotation report lists other $section drivers than it counts"
+    }
+  }
+  foreach text [lrange [dict values $missing] 0 4] { puts "NOTE no parasitics $text" }
+  return [dict size $missing]
+}
+
 # the flat design of one corner: both levels linked as one, each level's parasitics on its own instances
-proc load_flat {corner} {
+proc load_flat {corner {tile_alone 0}} {
   lassign [dict get $::corner_files $corner] lib_corner sram_corner
   set top_netlist [setting FLAT_TOP_NETLIST ""]
   set tile_netlist [setting FLAT_TILE_NETLIST ""]
@@ -77,44 +123,41 @@ proc load_flat {corner} {
     read_lef $::platform/lef/sg13g2_stdcell.lef
     foreach macro $::macros { read_lef $::sram_dir/lef/$macro.lef }
   }
+  # each level's parasitics are checked on their own as well, the tile's here and the top's before the tiles'
+  # are read, because the timer can take a net that crosses the tile edge with one half missing as annotated
   read_verilog $tile_netlist
+  if {$tile_alone} {
+    if {[info commands read_lef] ne ""} {
+      link_design -hier ebs_tile
+    } else {
+      link_design ebs_tile
+    }
+    read_spef $tile_spef
+    set missing [unannotated_nets]
+    puts "FIGURE unannotated_nets_tile_$corner $missing"
+    if {$missing} { fail "nets of the tile alone with a load and no parasitics at the $corner corner: $missing" }
+    return
+  }
+
   read_verilog $top_netlist
   if {[info commands read_lef] ne ""} {
     link_design -hier $::cell
   } else {
     link_design $::cell
   }
+  # the top's parasitics first, because the timer joins a tile's half of a net that crosses the tile edge
+  # only to a top half already read
+  read_spef $top_spef
+  set missing [unannotated_nets top]
+  puts "FIGURE unannotated_nets_top_$corner $missing"
+  if {$missing} { fail "nets of the top with a load and no parasitics at the $corner corner: $missing" }
   foreach tile $::tiles {
     if {![llength [get_cells -quiet $tile]]} { fail "the top has no instance $tile" }
     read_spef -path $tile $tile_spef
   }
-  read_spef $top_spef
-
-  # every driven net with a load has parasitics, but for loads across a tile edge from their driver,
-  # whose two halves the timer does not join
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  set missing 0
-  set section ""
-  set driver ""
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
-      set section [expr {$partial eq "" ? "none" : "partial"}]
-      continue
-    }
-    if {[regexp {^  (\S+)$} $line -> load] && $section eq "partial"} {
-      if {[level_of $load] eq [level_of $driver]} { incr missing }
-      continue
-    }
-    if {![regexp {^ (\S+)$} $line -> driver]} continue
-    if {$section ne "none"} continue
-    set pin [get_pins -quiet $driver]
-    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $driver]}]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-      incr missing
-    }
-  }
+  set missing [unannotated_nets]
   puts "FIGURE unannotated_nets_$corner $missing"
-  if {$missing} { fail "$missing nets without parasitics at the $corner corner" }
+  if {$missing} { fail "nets with a load and no parasitics at the $corner corner: $missing" }
 }
 
 # the functional constraints without driving cells, on the built tree, with no source latency
@@ -282,6 +325,8 @@ if {[info exists ::env(VIEWS_SESSION)]} {
       zero_boundary
       set_load $output_load [all_outputs]
       port_figures ocv_$corner
+    } elseif {$step eq "tile"} {
+      load_flat $corner 1
     } elseif {$step eq "view"} {
       load_view $corner
       constrain_view
@@ -341,10 +386,12 @@ proc session {step corner} {
   set text [read $stream]
   close $stream
   foreach line [split $text "\n"] {
-    if {[regexp {^(FIGURE|WRITTEN|ERROR) } $line]} { puts $line }
+    if {[regexp {^(FIGURE|WRITTEN|NOTE|ERROR) } $line]} { puts $line }
   }
   if {$status} { fail "session $step $corner failed, see $log" }
 }
+
+foreach corner {fast typ slow} { session tile $corner }
 
 # one session a corner, fast first: with several corners loaded, every view would get the slow delays
 if {!$compare_only} {
