@@ -176,6 +176,19 @@ if {[info exists ::env(FLAT_SESSION)]} {
     puts "FIGURE hold_wns_ns_$tag [format %.3f [worst_slack -min]]"
     puts "FIGURE hold_tns_ns_$tag [format %.3f [total_negative_slack -min]]"
 
+    # held apb address into the counters' read stages
+    if {$mode eq "func" && [string match slow* $corner]} {
+      set ends [find_timing_paths -from [get_cells {u_apb_regs.hold_address*}] \
+        -to [get_cells {u_counters.gen_side*.data* u_counters.read_data*}] -path_delay max]
+      if {![llength $ends]} { fail "no path from the held address to the counters' read stages" }
+      set worst [lindex $ends 0]
+      set points [get_property $worst points]
+      set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      puts "FIGURE held_address_slack_ns_$tag [format %.3f [get_property $worst slack]]"
+      puts "FIGURE held_address_delay_ns_$tag [format %.3f $delay]"
+      puts "PATH held_address $tag [get_full_name [get_property $worst startpoint]] -> [get_full_name [get_property $worst endpoint]]"
+    }
+
     # boundary paths between hub registers and tile port registers
     set registers [all_registers -cells]
     set hub {}
@@ -328,6 +341,7 @@ foreach mode [setting FLAT_MODES {func shift}] {
   set slow ${mode}_slow_1p08V_125C
   set fast ${mode}_fast_1p32V_m40C
   foreach name [list setup_wns_ns_$slow hold_wns_ns_$slow hold_wns_ns_$fast] { target $figures $name }
+  if {$mode eq "func"} { target $figures held_address_slack_ns_$slow }
   foreach tag [list $slow $fast] {
     if {![dict exists $figures boundary_checks_$tag] || [dict get $figures boundary_checks_$tag] == 0} {
       lappend problems "no boundary path between hub and tile registers in $tag"
