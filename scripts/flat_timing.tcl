@@ -34,6 +34,8 @@ set port_groups [setting FLAT_PORT_GROUPS {
   reset {rst_n}
 }]
 set untimed_groups [setting FLAT_UNTIMED_GROUPS {port_id}]
+# start and end registers of the held apb address's bounded path, or none
+set held_path [setting FLAT_HELD_PATH {u_apb_regs.hold_address* {u_counters.gen_side*.data* u_counters.read_data*}}]
 
 proc spef_of {level corner} {
   set file [setting FLAT_[string toupper $level]_SPEF ""]
@@ -177,9 +179,9 @@ if {[info exists ::env(FLAT_SESSION)]} {
     puts "FIGURE hold_tns_ns_$tag [format %.3f [total_negative_slack -min]]"
 
     # held apb address into the counters' read stages
-    if {$mode eq "func" && [string match slow* $corner]} {
-      set ends [find_timing_paths -from [get_cells {u_apb_regs.hold_address*}] \
-        -to [get_cells {u_counters.gen_side*.data* u_counters.read_data*}] -path_delay max]
+    if {$mode eq "func" && [string match slow* $corner] && $held_path ne "none"} {
+      lassign $held_path held_from held_to
+      set ends [find_timing_paths -from [get_cells $held_from] -to [get_cells $held_to] -path_delay max]
       if {![llength $ends]} { fail "no path from the held address to the counters' read stages" }
       set worst [lindex $ends 0]
       set points [get_property $worst points]
@@ -341,7 +343,7 @@ foreach mode [setting FLAT_MODES {func shift}] {
   set slow ${mode}_slow_1p08V_125C
   set fast ${mode}_fast_1p32V_m40C
   foreach name [list setup_wns_ns_$slow hold_wns_ns_$slow hold_wns_ns_$fast] { target $figures $name }
-  if {$mode eq "func"} { target $figures held_address_slack_ns_$slow }
+  if {$mode eq "func" && $held_path ne "none"} { target $figures held_address_slack_ns_$slow }
   foreach tag [list $slow $fast] {
     if {![dict exists $figures boundary_checks_$tag] || [dict get $figures boundary_checks_$tag] == 0} {
       lappend problems "no boundary path between hub and tile registers in $tag"

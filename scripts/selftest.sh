@@ -64,7 +64,7 @@ expect 1 em_missing python3 scripts/em_check.py --def "$cases/em/grid.def" --cur
 model_groups='xs_in {xs_in*} xs_out {xs_out*}'
 flat() {
   env FLAT_TOP_NETLIST="$cases/flat/$1.v" FLAT_TOP_SPEF="$cases/flat/$1.spef" \
-    FLAT_PORT_GROUPS="${groups:-$model_groups}" FLAT_UNTIMED_GROUPS="${untimed:-none}" \
+    FLAT_PORT_GROUPS="${groups:-$model_groups}" FLAT_UNTIMED_GROUPS="${untimed:-none}" FLAT_HELD_PATH="${held:-none}" \
     FLAT_TILE_NETLIST="$cases/flat/tile.v" FLAT_TILE_SPEF="$cases/flat/tile.spef" \
     FLAT_SDC_DIR="$cases/flat" FLAT_OUT="$build/flat_$1" "$sta" -no_init -exit "scripts/$2"
 }
@@ -72,6 +72,7 @@ expect 0 flat_timing_good flat top_good flat_timing.tcl
 expect 1 flat_timing_late_hub flat top_late flat_timing.tcl
 groups="xs_in {xs_in*} clock {clk}" expect 1 flat_timing_group_without_path flat top_good flat_timing.tcl
 untimed=xs_in expect 1 flat_timing_tie_with_path flat top_good flat_timing.tcl
+held='u_apb_regs.hold_address* u_counters.read_data*' expect 1 flat_timing_held_path_missing flat top_good flat_timing.tcl
 expect 0 clock_report_good flat top_good clock_report.tcl
 expect 1 clock_report_late_hub flat top_late clock_report.tcl
 expect 1 clock_report_missing env FLAT_TOP_NETLIST="$cases/flat/absent.v" "$sta" -no_init -exit scripts/clock_report.tcl
