@@ -155,6 +155,17 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=release"]
 
+# the top's directed bench of a fragment that misses the assignment table, run
+# with the tiles inside the top: the tile's ingress ends such a fragment
+[[extra_bench]]
+top = "ebs_top_missed_tb"
+files = ["rtl/ebs_sync.sv", "rtl/ebs_xbar.sv", "rtl/ebs_return.sv", "rtl/ebs_slot.sv", "rtl/ebs_assign.sv",
+         "rtl/ebs_counters.sv", "rtl/ebs_apb_regs.sv", "rtl/ebs_reset.sv", "rtl/ebs_top.sv",
+         "tests/benches/ebs_top_missed_tb.sv"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=missed"]
+
 # release 1.5's own goal, not a limit of the specification: at most 90% of
 # release 1.4's power on the same workload (54.1 mW, run release-1.4)
 [[goal]]

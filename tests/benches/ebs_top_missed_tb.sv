@@ -3,7 +3,8 @@
 module ebs_top_missed_tb;
 
   localparam int PORTS = 8;
-  localparam int PORT = 5;
+  // ports 4 and 5 are local ports 0 and 1 of tile 2
+  localparam int TESTED_PORTS [2] = '{4, 5};
   localparam int DEST = 0;
   localparam logic [15:0] EVENT_NUMBER = 16'h2A37;
   localparam int LONG_WORDS = 270;
@@ -90,6 +91,7 @@ module ebs_top_missed_tb;
   );
 
   // bench state
+  int port;
   real period_ns;
   int errors;
   int checks;
@@ -163,19 +165,19 @@ module ebs_top_missed_tb;
 
   // source of the port under test: one item a cycle, none while the throttle is up
   always @(negedge clk) begin
-    rx_valid[PORT] <= 1'b0;
-    if (rst_n && items.size() > 0 && !rx_throttle[PORT]) begin
+    for (int p = 0; p < PORTS; p++) rx_valid[p] <= 1'b0;
+    if (rst_n && items.size() > 0 && !rx_throttle[port]) begin
       current_item = items.pop_front();
-      rx_valid[PORT] <= current_item.valid;
-      rx_data[PORT] <= current_item.word;
+      rx_valid[port] <= current_item.valid;
+      rx_data[port] <= current_item.word;
     end
   end
 
   // egress monitor: every word in place, and only at the destination
   always @(posedge clk) begin
     cycle++;
-    if (rx_valid[PORT] && rx_data[PORT][34]) sof_cycle = cycle;
-    if (watch_throttle && rx_throttle[PORT]) fail("rx_throttle rose inside the timed stimulus");
+    if (rx_valid[port] && rx_data[port][34]) sof_cycle = cycle;
+    if (watch_throttle && rx_throttle[port]) fail("rx_throttle rose inside the timed stimulus");
     for (int p = 0; p < PORTS; p++) begin
       if (rst_n && tx_valid[p] && tx_ready[p]) begin
         words_out++;
@@ -234,7 +236,7 @@ module ebs_top_missed_tb;
   // core reset with the idle limit set, then the trigger of the event if assigned
   task automatic start_case(input string name, input int idle_limit, input bit assigned);
     logic [31:0] status;
-    context_name = name;
+    context_name = $sformatf("port %0d, %s", port, name);
     rst_n = 1'b0;
     items.delete();
     expected.delete();
@@ -287,7 +289,7 @@ module ebs_top_missed_tb;
     logic [31:0] dest_cells;
     logic [31:0] flags;
     foreach (counts[k]) begin
-      if (k != 2) read_register(counter_address(PORT, k), counts[k]);
+      if (k != 2) read_register(counter_address(port, k), counts[k]);
     end
     read_register(counter_address(DEST, CELLS_OUT), dest_cells);
     read_register(ERR_FLAGS, flags);
@@ -301,7 +303,7 @@ module ebs_top_missed_tb;
     if (counts[CRC_ERRORS] !== 32'd0) fail($sformatf("crc_errors %0d, expected 0", counts[CRC_ERRORS]));
     if (counts[ASG_MISSES] !== 32'(asg_misses)) fail($sformatf("asg_misses %0d, expected %0d", counts[ASG_MISSES], asg_misses));
     if (dest_cells !== 32'(cells)) fail($sformatf("port %0d cells_out %0d, expected %0d", DEST, dest_cells, cells));
-    if (flags !== 32'(1 << PORT)) fail($sformatf("ERR_FLAGS %h, expected %h", flags, 32'(1 << PORT)));
+    if (flags !== 32'(1 << port)) fail($sformatf("ERR_FLAGS %h, expected %h", flags, 32'(1 << port)));
   endtask
 
   // idle case at an idle limit of 8: three words of the event, 20 cycles
@@ -330,7 +332,7 @@ module ebs_top_missed_tb;
     fork
       wait_sent();
       if (clear) begin
-        write_register(CNT_CLR, 32'(1 << PORT));
+        write_register(CNT_CLR, 32'(1 << port));
         clear_end_cycle = cycle + 1 - sof_cycle;
         $display("%s: CNT_CLR write ended in cycle %0d", context_name, clear_end_cycle);
         checks++;
@@ -403,11 +405,14 @@ module ebs_top_missed_tb;
     repeat (14) @(negedge clk);
     presetn = 1'b1;
 
-    idle_case("idle, missed", 1'b0, 1'b0);
-    idle_case("idle, missed, cleared", 1'b0, 1'b1);
-    idle_case("idle, assigned", 1'b1, 1'b0);
-    length_case("length, missed", 1'b0);
-    length_case("length, assigned", 1'b1);
+    foreach (TESTED_PORTS[i]) begin
+      port = TESTED_PORTS[i];
+      idle_case("idle, missed", 1'b0, 1'b0);
+      idle_case("idle, missed, cleared", 1'b0, 1'b1);
+      idle_case("idle, assigned", 1'b1, 1'b0);
+      length_case("length, missed", 1'b0);
+      length_case("length, assigned", 1'b1);
+    end
 
     context_name = "end";
     $display("checks %0d, errors %0d, cycles %0d", checks, errors, cycle);
