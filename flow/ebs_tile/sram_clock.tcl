@@ -5,10 +5,11 @@
 # the read path and the input hold, and costs the address setup; it counts
 # against the skew limit, so it stays at or under 0.3 ns at both corners.
 # The window is set on placement estimates, and the routed advance comes out
-# up to 0.12 ns larger, so the window lies that much below the limit.
-set advance_target 0.16
-set advance_least 0.08
-set advance_most 0.22
+# up to 0.15 ns larger in flat timing, so the window lies that much below the
+# limit.
+set advance_target 0.10
+set advance_least 0.04
+set advance_most 0.14
 set reach 600.0
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
