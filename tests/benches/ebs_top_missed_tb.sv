@@ -3,18 +3,16 @@
 module ebs_top_missed_tb;
 
   localparam int PORTS = 8;
-  // ports 4 and 5 are local ports 0 and 1 of tile 2
-  localparam int TESTED_PORTS [2] = '{4, 5};
-  localparam int DEST = 0;
   localparam logic [15:0] EVENT_NUMBER = 16'h2A37;
   localparam int LONG_WORDS = 270;
   localparam int CLEAR_LEAD = 4;
   localparam int DRAIN_CYCLES = 2000;
-  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int WATCHDOG_CYCLES = 40000;
   localparam int MAX_ERRORS = 20;
 
   // register map
   localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] DEST_ENA = 12'h100;
   localparam logic [11:0] IDLE_LIM = 12'h104;
   localparam logic [11:0] CNT_CLR = 12'h108;
   localparam logic [11:0] ERR_FLAGS = 12'h10C;
@@ -92,6 +90,7 @@ module ebs_top_missed_tb;
 
   // bench state
   int port;
+  int dest;
   real period_ns;
   int errors;
   int checks;
@@ -181,7 +180,7 @@ module ebs_top_missed_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (rst_n && tx_valid[p] && tx_ready[p]) begin
         words_out++;
-        if (p != DEST) begin
+        if (p != dest) begin
           fail($sformatf("tx%0d sent %h, expected nothing there", p, tx_data[p]));
         end else if (expected.size() == 0) begin
           fail($sformatf("tx%0d sent %h after the expected words", p, tx_data[p]));
@@ -233,7 +232,8 @@ module ebs_top_missed_tb;
     return 12'h200 + 12'(32 * port) + 12'(4 * index);
   endfunction
 
-  // core reset with the idle limit set, then the trigger of the event if assigned
+  // core reset with the idle limit and the destination set, then the trigger
+  // of the event if assigned
   task automatic start_case(input string name, input int idle_limit, input bit assigned);
     logic [31:0] status;
     context_name = $sformatf("port %0d, %s", port, name);
@@ -247,6 +247,8 @@ module ebs_top_missed_tb;
     if (status[0]) fail("STATUS still shows the core in reset");
     write_register(IDLE_LIM, 32'(idle_limit));
     expect_register("IDLE_LIM", IDLE_LIM, 32'(idle_limit));
+    write_register(DEST_ENA, 32'(1 << dest));
+    expect_register("DEST_ENA", DEST_ENA, 32'(1 << dest));
     words_out = 0;
     sof_cycle = -1;
     if (assigned) begin
@@ -291,18 +293,18 @@ module ebs_top_missed_tb;
     foreach (counts[k]) begin
       if (k != 2) read_register(counter_address(port, k), counts[k]);
     end
-    read_register(counter_address(DEST, CELLS_OUT), dest_cells);
+    read_register(counter_address(dest, CELLS_OUT), dest_cells);
     read_register(ERR_FLAGS, flags);
     $display("%s: cells_in %0d, cells_out %0d, frag_errors %0d, crc_errors %0d, asg_misses %0d, port %0d cells_out %0d, ERR_FLAGS %h",
              context_name, counts[CELLS_IN], counts[CELLS_OUT], counts[FRAG_ERRORS], counts[CRC_ERRORS],
-             counts[ASG_MISSES], DEST, dest_cells, flags);
+             counts[ASG_MISSES], dest, dest_cells, flags);
     checks += 7;
     if (counts[CELLS_IN] !== 32'(cells)) fail($sformatf("cells_in %0d, expected %0d", counts[CELLS_IN], cells));
     if (counts[CELLS_OUT] !== 32'd0) fail($sformatf("cells_out %0d, expected 0", counts[CELLS_OUT]));
     if (counts[FRAG_ERRORS] !== 32'(frag_errors)) fail($sformatf("frag_errors %0d, expected %0d", counts[FRAG_ERRORS], frag_errors));
     if (counts[CRC_ERRORS] !== 32'd0) fail($sformatf("crc_errors %0d, expected 0", counts[CRC_ERRORS]));
     if (counts[ASG_MISSES] !== 32'(asg_misses)) fail($sformatf("asg_misses %0d, expected %0d", counts[ASG_MISSES], asg_misses));
-    if (dest_cells !== 32'(cells)) fail($sformatf("port %0d cells_out %0d, expected %0d", DEST, dest_cells, cells));
+    if (dest_cells !== 32'(cells)) fail($sformatf("port %0d cells_out %0d, expected %0d", dest, dest_cells, cells));
     if (flags !== 32'(1 << port)) fail($sformatf("ERR_FLAGS %h, expected %h", flags, 32'(1 << port)));
   endtask
 
@@ -405,8 +407,11 @@ module ebs_top_missed_tb;
     repeat (14) @(negedge clk);
     presetn = 1'b1;
 
-    foreach (TESTED_PORTS[i]) begin
-      port = TESTED_PORTS[i];
+    // every port, each with a destination other than itself, so that every
+    // ingress instance of every tile is reached
+    for (int p = 0; p < PORTS; p++) begin
+      port = p;
+      dest = (p == 0) ? 1 : 0;
       idle_case("idle, missed", 1'b0, 1'b0);
       idle_case("idle, missed, cleared", 1'b0, 1'b1);
       idle_case("idle, assigned", 1'b1, 1'b0);
