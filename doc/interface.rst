@@ -202,6 +202,9 @@ release  ID           function                                      record
 1.5      0xEB5C_0102  as 1.4, on a new base layout with less power  *Release 1.5*
 1.5.1    0xEB5C_0102  as 1.5, the same layouts, with the block's    *Release 1.5.1*
                       timing views from flat timing
+1.6      0xEB5C_0102  a fragment that missed its assignment ends by *Release 1.6*
+                      the idle timeout and the 256-word cut, on new
+                      layouts of both levels
 ======== ============ ============================================= ========================
 
 Each release's record, in the project's table of runs and records, gives its
