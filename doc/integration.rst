@@ -5,22 +5,21 @@ Fafnir-EBS is the event builder of the detector data-aggregation ASIC, built
 in IHP SG13G2 at 128 MHz. The chip receives it as one hard block,
 ``ebs_top``, in which four placements of the hardened port-pair tile
 ``ebs_tile`` stand around a cross-shaped spine that holds both crossbars. The
-24 SRAM macros lie inside the tiles. These notes describe release 1.5.1,
-which has release 1.5's layouts and new timing views of the block. The tile
-is signed off (SIGNOFF PASS, runs ``release-1.5`` and ``release-1.5.1``).
-All checks of the top's sign-off pass but the die area, so the block is not
-signed off (SIGNOFF OPEN, same runs, see Open items). On the sign-off
-workload release 1.5 draws
-47.4 mW a tile and 207.0 mW for the block with its four tiles (run
-``release-1.5``). What is seen at the ports and registers is given in the
-interface, and the derivation of the floorplan, clocking and budgets in the
-specification.
+24 SRAM macros lie inside the tiles. These notes describe release 1.6,
+which has new layouts of both levels. The tile is signed off (SIGNOFF PASS,
+run ``release-1.6``). All checks of the top's sign-off pass but the die area,
+so the block is not signed off (SIGNOFF OPEN, same run, see Open items). The
+views come from commit ``569f15b`` in run ``release-1.6``. On the sign-off
+workload release 1.6 draws 47.6 mW a tile and 207.8 mW for the block with
+its four tiles (run ``release-1.6``). What is seen at the ports and registers
+is given in the interface, and the derivation of the floorplan, clocking and
+budgets in the specification.
 
 Outline
 -------
 
 The block is a rectangle of 2961.60 x 2982.42 um (8.83 mm2, run
-``release-1.5``), with its origin at the south-west corner. Each tile is
+``release-1.6``), with its origin at the south-west corner. Each tile is
 1388.16 x 1387.26 um. The vertical arm of the spine is 165.12 um wide
 (x from 1398.24 to 1563.36 um) and the horizontal arm 162.54 um, or 43 rows
 (y from 1409.94 to 1572.48 um). The tiles stand 10.08 um from the west and
@@ -49,7 +48,7 @@ Ports 0 to 3 are on the north edge and ports 4 to 7 on the south edge, in port
 order from west to east. Clock, reset, trigger, APB and scan pins are on the
 west edge, within the horizontal arm. The positions below follow from the pin
 scripts and the outline, and were read back from the routed top's DEF of run
-``release-1.5``.
+``release-1.6``.
 
 Each ``rx`` and ``tx`` pin is on Metal2, 0.2 um wide and 0.8 um deep, and
 stands straight over the tile pin that its net reaches, so the pitch within a
@@ -119,7 +118,7 @@ branches and the four leaf nets are routed on Metal5 and TopMetal1 and kept
 from later repair. Each leaf net runs about 75 um on TopMetal1 and drops to
 the tile's Metal4 clock pin beside the tile's edge, with at most 1.7 um of
 wire below Metal5 at its two pins (75.2 to 76.4 um on TopMetal1, run
-``release-1.5``, ``scripts/htree_leaves.py``). The tap chains are
+``release-1.6``, ``scripts/htree_leaves.py``). The tap chains are
 left to the router and run mostly on Metal3 and Metal2.
 
 The spine's registers hang on ``sg13g2_buf_8`` taps at even steps along the
@@ -145,13 +144,13 @@ the clock of each neighbour (link receivers, serializers and the trigger
 source) to the mean ``clk`` arrival at the block's port registers, and the
 APB master's clock to the mean ``pclk`` arrival at the register file.
 Sign-off gives these means over the top's port registers, 22 on ``clk`` and
-85 on ``pclk`` (run ``release-1.5``):
+85 on ``pclk`` (run ``release-1.6``):
 
 ======== =============== =============== ===============
 clock    slow corner     typical         fast corner
 ======== =============== =============== ===============
-``clk``  2.536 ns        1.617 ns        1.114 ns
-``pclk`` 0.629 ns        0.395 ns        0.260 ns
+``clk``  2.631 ns        1.677 ns        1.153 ns
+``pclk`` 0.629 ns        0.397 ns        0.263 ns
 ======== =============== =============== ===============
 
 The resolved SDC views give the register clock pin that each budget is
@@ -159,38 +158,39 @@ counted from.
 
 The figures below are flat over both levels, from the clock reports of
 ``make checks`` with sign-off's parasitics, and the hold-buffer counts of the
-routed DEFs (run ``release-1.5``). A tap
+routed DEFs (run ``release-1.6``). A tap
 arrival is the arrival at the first cells on a tile's ``clk`` pin, and the
 insertion delay runs to the latest flop of the block.
 
 =============================================== ========== ========================= =========================
 quantity                                        limit      slow corner               fast corner
 =============================================== ========== ========================= =========================
-tap arrival, ``u_tile0``, ``u_tile1``           none       0.980 ns, 0.976 ns        0.461 ns, 0.456 ns
-tap arrival, ``u_tile2``, ``u_tile3``           none       0.980 ns, 0.975 ns        0.461 ns, 0.455 ns
-tap arrival spread                              0.1 ns     0.005 ns                  0.006 ns
-insertion delay to the latest flop              5.1 ns     2.846 ns                  1.278 ns
-core-domain skew, SRAM clock pins included      0.6 ns     0.459 ns                  0.227 ns
-SRAM clock advance on its tile's mean arrival   0.3 ns     0.210 ns at most          0.085 ns at most
+tap arrival, ``u_tile0``, ``u_tile1``           none       1.017 ns, 0.997 ns        0.482 ns, 0.469 ns
+tap arrival, ``u_tile2``, ``u_tile3``           none       1.017 ns, 0.997 ns        0.482 ns, 0.470 ns
+tap arrival spread                              0.1 ns     0.020 ns                  0.013 ns
+insertion delay to the latest flop              5.1 ns     3.007 ns                  1.313 ns
+core-domain skew, SRAM clock pins included      0.6 ns     0.521 ns                  0.218 ns
+SRAM clock advance on its tile's mean arrival   0.3 ns     0.213 ns at most          0.073 ns at most
 =============================================== ========== ========================= =========================
 
 ================================================ ========== ============ ==========================
 hold buffers, share of standard-cell area        limit      measured     run
 ================================================ ========== ============ ==========================
-in the tile                                      2%         1.02%        ``release-1.5``
-in the top's own cells                           2%         1.03%        ``release-1.5``
-over the whole block (the top and four tiles)    2%         1.02%        ``release-1.5``
+in the tile                                      2%         1.43%        ``release-1.6``
+in the top's own cells                           2%         0.45%        ``release-1.6``
+over the whole block (the top and four tiles)    2%         1.31%        ``release-1.6``
 ================================================ ========== ============ ==========================
 
 Sign-off's own clock check at the top gives the ``clk`` port registers a
-skew of 0.070 ns at the slow corner and 0.033 ns at the fast one (limit
-0.5 ns), and the ``pclk`` port registers 0.432 ns (limit 0.75 ns), in run
-``release-1.5``.
+skew of 0.075 ns at the slow corner and 0.043 ns at the fast one (limit
+0.5 ns), and the ``pclk`` port registers 0.427 ns (limit 0.75 ns), in run
+``release-1.6``.
 
 Port budgets
 ------------
 
-The budgets below are the specification's limits, locked for each level. A
+The budgets below are the specification's limits for the block, and the
+top's sign-off limits lock those of the chip-side, trigger and APB ports. A
 delay is the share of the cycle taken outside the block at the slow corner
 with 5% OCV, counted from the mean clock arrival at the port registers. The
 last column is what is left inside the block once the setup uncertainty is
@@ -227,13 +227,14 @@ synchronizers, so the functional constraints bound only the wire to them
 shift mode, where ``test_mode`` bypasses the synchronizers, both reach every
 register within 40 ns.
 
-The tile's budgets are given in the tile port budget. Its section The four
-placements gives the worst flat setup and hold slack through each group of
-tile ports at each of the four tile instances (tables of run
-``checks-advance``). In run ``release-1.5`` every group meets its budget in
-every placement, the chip-side groups with at least +0.537 ns of setup
-(``tx*_ready`` of ``u_tile1``) and +0.090 ns of hold at the fast corner
-(``tx*_valid`` and ``tx*_data``).
+The tile's budgets are given in the tile port budget. On the chip-side ports
+they are the budgets above plus the 0.12 ns leg through the port band. Its
+section The four placements gives the worst flat setup and hold slack
+through each group of tile ports at each of the four tile instances (tables
+of run ``checks-advance``, on release 1.0's layouts). In run ``release-1.6``
+every group meets its budget in every placement, the chip-side groups with
+at least +0.869 ns of setup (``tx*_ready`` of ``u_tile1``) and +0.126 ns of
+hold at the fast corner (``tx*_ready`` of ``u_tile0`` and ``u_tile2``).
 
 Supply grid
 -----------
@@ -260,10 +261,10 @@ The drops of the two levels add, so the specification's static drop limit of
 ============================ ================ =============================== =========================
 figure                       limit            measured                        run
 ============================ ================ =============================== =========================
-static drop, ``ebs_tile``    1.5% (18 mV)     0.10%                           ``release-1.5``
-static drop, ``ebs_top``     1.5% (18 mV)     0.69%                           ``release-1.5``
-DC current density, tile     technology LEF   28.8% of the limit at most      ``release-1.5``
-DC current density, top      technology LEF   22.3% of the limit at most      ``release-1.5``
+static drop, ``ebs_tile``    1.5% (18 mV)     0.11%                           ``release-1.6``
+static drop, ``ebs_top``     1.5% (18 mV)     0.68%                           ``release-1.6``
+DC current density, tile     technology LEF   24.8% of the limit at most      ``release-1.6``
+DC current density, top      technology LEF   28.5% of the limit at most      ``release-1.6``
 ============================ ================ =============================== =========================
 
 Resets
@@ -280,20 +281,20 @@ Each branch releases through a two-stage synchronizer of its own, and the
 tiles take their branch on their ``rst_n`` pin. The flow places each port's
 counter branch in the outer part of the arm that holds that port's counters,
 and the control logic's at the west end of the horizontal arm with the
-control logic; the others stand in the spine. On release
-1.5's routed top, the distance from each branch's second synchronizer stage
-to the reset pins that it drives, counted in x plus y, is (run
-``resets-1.5``, ``scripts/reset_reach.tcl``):
+control logic; the others stand in the spine. On release 1.6's routed top,
+the distance from each branch's second synchronizer stage to the reset pins
+that it drives, counted in x plus y, is as below (run ``resets-1.6``,
+``scripts/reset_reach.tcl``).
 
 ============================== ============== =====================
 branch                         reset pins     distance
 ============================== ============== =====================
-a tile (four)                  its ``rst_n``  0.96 to 1.08 mm
-a port's counters (eight)      193 to 257     9 um to 1.06 mm
-control logic                  96             13 to 362 um
-the spread crossbar            368            0.57 to 1.12 mm
-the deliver crossbar           368            0.17 to 1.29 mm
-the centre of the hub          205            48 um to 1.11 mm
+a tile (four)                  its ``rst_n``  1.03 to 1.28 mm
+a port's counters (eight)      193 to 257     16 um to 1.06 mm
+control logic                  96             23 to 347 um
+the spread crossbar            368            0.68 to 1.12 mm
+the deliver crossbar           368            0.12 to 1.18 mm
+the centre of the hub          205            0.15 to 1.23 mm
 ============================== ============== =====================
 
 Every reset register of the core leaves reset four clk
@@ -324,7 +325,7 @@ Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The tile cuts its 7,311
 flops into four chains. Each of the top's clk chains takes two or three tile
 chains, the spine's clk flops fill the shorter chains, and chain 7 holds the
 pclk flops alone, so no chain mixes the two clocks. The lengths are those of
-the scan shift simulation on the final netlists of run ``release-1.5``, which
+the scan shift simulation on the final netlists of run ``release-1.6``, which
 passes through all eight chains of the top and all four of the tile (1,827
 or 1,828 flops each).
 
@@ -347,24 +348,24 @@ Spare cells
 Both levels hold spare cells in their base layers, for changes in the metal
 layers alone. They stand in clusters, one row of abutted cells each, placed so
 that every logic cell of the level lies within 150 um of a cluster centre.
-The figures are those of the final DEFs of run ``release-1.5``, measured by
+The figures are those of the final DEFs of run ``release-1.6``, measured by
 ``scripts/spares.py``.
 
 ================================ ============= ============
 kind                             ``ebs_tile``  ``ebs_top``
 ================================ ============= ============
-clusters                         73            91
-``sg13g2_inv_1``, ``inv_4``      73 each       91 each
-``sg13g2_buf_1``, ``buf_4``      73 each       91 each
-``sg13g2_nand2_1``, ``nor2_1``   73 each       91 each
-``sg13g2_and2_1``, ``or2_1``     73 each       91 each
-``sg13g2_xor2_1``, ``mux2_1``    73 each       91 each
-``sg13g2_a21oi_1``, ``o21ai_1``  73 each       91 each
-``sg13g2_tiehi``, ``tielo``      73 each       91 each
-``sg13g2_sdfrbpq_1``             37            46
-spares                           1,059         1,320
-share of the level's cells       3.44%         6.56%
-input tie cells (not spares)     292           364
+clusters                         74            87
+``sg13g2_inv_1``, ``inv_4``      74 each       87 each
+``sg13g2_buf_1``, ``buf_4``      74 each       87 each
+``sg13g2_nand2_1``, ``nor2_1``   74 each       87 each
+``sg13g2_and2_1``, ``or2_1``     74 each       87 each
+``sg13g2_xor2_1``, ``mux2_1``    74 each       87 each
+``sg13g2_a21oi_1``, ``o21ai_1``  74 each       87 each
+``sg13g2_tiehi``, ``tielo``      74 each       87 each
+``sg13g2_sdfrbpq_1``             37            44
+spares                           1,073         1,262
+share of the level's cells       3.40%         6.33%
+input tie cells (not spares)     296           348
 ================================ ============= ============
 
 Cluster ``c<k>`` holds ``spare_c<k>_<kind>``, with the flop in every even
@@ -384,8 +385,9 @@ sets a constant.
 
 Bits 7:0 of ID come from eight tie cells, ``u_apb_regs.gen_revision[i]``,
 beside the register file's read path at the west end of the horizontal arm,
-within 39 um of a cluster (run ``release-1.5``). A new revision moves a bit's load from its tie
-cell to a tie cell of the other kind (interface, section Registers).
+within 76.2 um of a cluster (run ``release-1.6``). A new revision moves a
+bit's load from its tie cell to a tie cell of the other kind (interface,
+section Registers).
 
 Release 1.4 (ECO 2, on release 1.3's layout) used eight of the top's spares,
 the OR gates ``spare_c28_or2``, ``c29``, ``c33``, ``c35``, ``c46``, ``c48``,
@@ -463,15 +465,14 @@ its size and checksum, and each text view starts with a comment line that
 names the commit and the run.
 
 The kit's DRC and LVS passed on the tile's GDS and on the assembled GDS in
-runs ``release-1.5`` and ``release-1.5.1`` (sign-off's drc and lvs groups of
-each level). At the top, sign-off takes each tile as a black box, covered by
-the tile's passing run on the same GDS, and at both levels the SRAMs as the
-kit's black boxes. Neither level's run checks metal density. Up to release
+run ``release-1.6`` (sign-off's drc and lvs groups of each level). At the
+top, sign-off takes each tile as a black box, covered by the tile's passing
+run on the same GDS, and at both levels the SRAMs as the kit's black boxes. Neither level's run checks metal density. Up to release
 1.5 the views also held ``ebs_top_spine.gds``, the top level alone with the
 tiles as empty cells, which no check read; from release 1.5.1 it is left
 out, and the top level's layout is handed over only inside ``ebs_top.gds``,
 where sign-off checked it. The views of a release come from its release
-run at the commit that the release's record names (record *Release 1.5.1*
+run at the commit that the release's record names (record *Release 1.6*
 for this release).
 
 The tile's abstract blocks Metal1 to Metal5 over the whole tile and TopMetal1
@@ -504,44 +505,43 @@ manifest then calls the view an estimate. The table gives both figures at the sl
 and fast corners, and beside them the flat figure with the 5% derate kept,
 to show what the chip's own derate has to cover. It is the output of
 ``scripts/views_table.py`` on ``build/checks/flat_views/comparison.csv``
-of run ``views-1.5.1``, which run ``release-1.5.1`` gave again line for
-line, in ns:
+of run ``release-1.6``, in ns:
 
 ============================== ========================= ========== ========== =============== ========== ========== ===============
 ports                          figure                    slow: view slow: flat slow: flat, OCV fast: view fast: flat fast: flat, OCV
 ============================== ========================= ========== ========== =============== ========== ========== ===============
-``rx*_valid``, ``rx*_data``    setup constraint          -1.177     -1.177     -0.994          -0.621     -0.621     -0.539
-``rx*_valid``, ``rx*_data``    hold constraint           1.847      1.847      1.998           0.823      0.823      0.889
-``rx*_throttle``               clock to output, latest   3.664      3.663      3.846           1.519      1.518      1.594
-``rx*_throttle``               clock to output, earliest 3.420      3.421      3.249           1.484      1.484      1.410
-``tx*_valid``, ``tx*_data``    clock to output, latest   3.207      3.207      3.367           1.383      1.383      1.452
-``tx*_valid``, ``tx*_data``    clock to output, earliest 3.074      3.074      2.921           1.327      1.327      1.260
-``tx*_ready``                  setup constraint          0.283      0.283      0.471           -0.051     -0.051     0.028
-``tx*_ready``                  hold constraint           1.820      1.820      1.962           0.805      0.805      0.867
-``trig_valid``, ``trig_event`` setup constraint          -1.400     -1.400     -1.239          -0.652     -0.652     -0.582
-``trig_valid``, ``trig_event`` hold constraint           1.597      1.597      1.753           0.711      0.711      0.780
-APB inputs                     setup constraint          3.036      3.030      3.216           1.110      1.107      1.180
-APB inputs                     hold constraint           0.088      0.088      0.132           0.038      0.038      0.057
-APB outputs                    clock to output, latest   1.384      1.383      1.452           0.565      0.564      0.592
-APB outputs                    clock to output, earliest 1.060      1.060      1.007           0.450      0.450      0.427
-``scan_in``                    setup constraint          0.319      0.319      0.328           0.119      0.119      0.124
-``scan_in``                    hold constraint           1.475      1.475      1.649           0.696      0.696      0.768
-``scan_out``                   clock to output, latest   4.917      4.917      5.163           2.203      2.203      2.313
-``scan_out``                   clock to output, earliest 1.007      1.007      0.957           0.414      0.414      0.394
+``rx*_valid``, ``rx*_data``    setup constraint          -1.593     -1.593     -1.441          -0.726     -0.726     -0.661
+``rx*_valid``, ``rx*_data``    hold constraint           1.821      1.821      1.969           0.807      0.807      0.872
+``rx*_throttle``               clock to output, latest   3.333      3.332      3.498           1.426      1.426      1.497
+``rx*_throttle``               clock to output, earliest 3.282      3.282      3.118           1.397      1.397      1.327
+``tx*_valid``, ``tx*_data``    clock to output, latest   3.394      3.393      3.563           1.454      1.453      1.526
+``tx*_valid``, ``tx*_data``    clock to output, earliest 3.187      3.187      3.028           1.373      1.373      1.304
+``tx*_ready``                  setup constraint          -0.049     -0.049     0.131           -0.168     -0.168     -0.093
+``tx*_ready``                  hold constraint           1.855      1.855      2.002           0.811      0.811      0.875
+``trig_valid``, ``trig_event`` setup constraint          -1.426     -1.426     -1.263          -0.668     -0.668     -0.598
+``trig_valid``, ``trig_event`` hold constraint           1.635      1.635      1.793           0.731      0.731      0.801
+APB inputs                     setup constraint          3.724      3.718      3.944           1.402      1.399      1.487
+APB inputs                     hold constraint           0.142      0.142      0.183           0.068      0.068      0.086
+APB outputs                    clock to output, latest   1.295      1.294      1.358           0.536      0.535      0.562
+APB outputs                    clock to output, earliest 1.047      1.047      0.995           0.446      0.446      0.424
+``scan_in``                    setup constraint          0.331      0.331      0.341           0.123      0.123      0.128
+``scan_in``                    hold constraint           1.450      1.450      1.613           0.727      0.727      0.797
+``scan_out``                   clock to output, latest   5.269      5.270      5.534           2.154      2.153      2.260
+``scan_out``                   clock to output, earliest 1.049      1.049      0.996           0.428      0.428      0.407
 ============================== ========================= ========== ========== =============== ========== ========== ===============
 
-Largest difference between view and flat timing: fast 4 ps (apb_in setup fast), slow 6 ps (apb_in setup slow), typ 5 ps (apb_in setup typ).
+Largest difference between view and flat timing: fast 3 ps (apb_in setup fast), slow 6 ps (apb_in setup slow), typ 5 ps (scan_out late_out typ).
 
 The typical view was compared the same way. Every group of every corner
 agrees within 20 ps, so neither the manifest nor these notes call the
 views estimates. With the derate, an input's constraints grow by up to
-0.19 ns at the slow corner and the clock to output moves by up to 0.25 ns,
+0.23 ns at the slow corner and the clock to output moves by up to 0.26 ns,
 since it runs through the whole clock tree of the block: the chip's timing
 must derate the block's check arcs as well as its delays, or keep that
-margin. The comparison was seen to fail on a bad input: a copy of the slow
-view with every setup arc of ``tx*_ready`` raised by 30 ps failed on that
-group alone, with +0.030 ns (run ``views-1.5.1-bad``, record *Release
-1.5.1*).
+margin. The comparison was seen to fail on a bad input: a copy of release
+1.5.1's slow view with every setup arc of ``tx*_ready`` raised by 30 ps
+failed on that group alone, with +0.030 ns (run ``views-1.5.1-bad``, record
+*Release 1.5.1*).
 
 Release 1.5's views, timed the same way against flat timing, were up to
 548 ps off (the latest clock to output of ``scan_out`` at the slow corner);
@@ -549,7 +549,7 @@ their clock to output of ``rx*_throttle`` was 229 ps early and their setup
 constraint of ``rx*_valid`` and ``rx*_data`` 397 ps larger than flat
 timing's at the slow corner (run ``views-1.5-flat``; record *Release 1.5.1*
 gives the whole table). A chip that timed
-against them should take release 1.5.1's.
+against them should take release 1.6's.
 
 Open items
 ----------
@@ -571,14 +571,13 @@ These items stand open in ``signoff/pending``.
        8.5 mm2 (records *Tile: outline at the 7 mm2 share of the die*,
        *Tile: area recovery at the 7 mm2 share* and *Tile: outline by
        placeable area*).
-     - ``release-1.5``
+     - ``release-1.6``
    * - tile outline
      - The floorplan check fails the tile outline of 1388.16 x 1387.26 um
        against the 7 mm2 share of 1237.875 um, for the same reason.
      - ``make ci`` (floorplan check)
    * - bench run time
-     - The bench runs took 64 s (tile) and 50 s (top) inside the sign-off
-       runs of release 1.5, and 58 s and 64 s in those of release 1.5.1,
-       against 40 s. The time is simulated cycles that carry checked
-       behaviour.
-     - ``release-1.5``, ``release-1.5.1``
+     - The bench runs took 57 s (tile) and 54 s (top) inside the sign-off
+       runs of release 1.6, against 40 s. The time is simulated cycles that
+       carry checked behaviour.
+     - ``release-1.6``

@@ -90,7 +90,8 @@ margin and the 11.34 um band of three rows), and each port passes a
 ``sg13g2_buf_2`` in the band straight over its tile pin. At the slow corner
 the buffer and its wires take about 0.12 ns (0.005 ns of pin wire, 0.116 ns
 of buffer, 0.001 ns to the tile pin on ``tx*_ready``, run
-``top-route-advance``), which the tile's external delays add to the top's.
+``top-route-advance`` on release 1.0's layout), which the tile's external
+delays add to the top's.
 No repair cell stands between band buffer and tile pin.
 
 ===================== ===== ========== ========== ============================
@@ -133,14 +134,16 @@ Clock at the registers
 ----------------------
 
 Every budget counts from the mean clock arrival at the tile's registers, which
-the tile's own tree sets. On the routed tile, with sign-off's parasitics at
-the slow corner, that arrival is 1.70 ns after the ``clk`` pin, and sign-off
-gives the tile a clock skew of 0.27 ns (run ``tile-route-advance``). The SRAM
-clock pins are tapped 0.08 to 0.28 ns ahead of the mean arrival of their tile
-at the slow corner, and 0.03 to 0.12 ns ahead at the fast one (flat over both
-levels, run ``checks-advance``). The spine's trees are balanced to this arrival. Every input, ``clk`` included,
-is driven by an ``sg13g2_buf_4`` in the constraints, and every output sees
-10 fF.
+the tile's own tree sets, and the spine's trees are balanced to this arrival.
+On release 1.0's routed tile, with sign-off's parasitics at the slow corner,
+that arrival was 1.70 ns after the ``clk`` pin, and sign-off gave the tile a
+clock skew of 0.27 ns (run ``tile-route-advance``). On those layouts the SRAM
+clock pins were tapped 0.08 to 0.28 ns ahead of the mean arrival of their
+tile at the slow corner, and 0.03 to 0.12 ns ahead at the fast one (flat over
+both levels, run ``checks-advance``). The integration notes, section Clock,
+give the clock figures of the current release. Every input, ``clk``
+included, is driven by an ``sg13g2_buf_4`` in the constraints, and every
+output sees 10 fF.
 
 Hold
 ----
@@ -165,10 +168,11 @@ paths through each group of tile ports at each tile instance (run
 ``checks-advance``, ``build/checks/flat/port_groups.csv``). The chip-side groups
 run from the block's ports through the port band, so their slack holds the
 block's own budgets as well. The port numbers are tied at the top, so no path
-runs through them. The tables below are those of run ``checks-advance``; in
-run ``release-1.5`` every group at every instance meets its budget too, the
-worst setup being +0.537 ns through ``tx*_ready`` of ``u_tile1`` and the
-worst fast-corner hold +0.090 ns through ``tx*_valid`` and ``tx*_data``
+runs through them. The tables below are those of run ``checks-advance``, on
+release 1.0's layouts. In run ``release-1.6`` every group at every instance
+meets its budget too, the worst setup being +0.869 ns through ``tx*_ready``
+of ``u_tile1`` and the worst fast-corner hold +0.126 ns through
+``tx*_ready`` of ``u_tile0`` and ``u_tile2``
 (``build/checks/flat/port_groups.csv`` of that run).
 
 Setup at the slow corner, in ns:
