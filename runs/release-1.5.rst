@@ -250,7 +250,7 @@ inverted, ``rtl/ebs_framer.sv``), ``make sim`` stopped with exit 2 after
 The routed tile
 ---------------
 
-.. image:: ../doc/pictures/ebs_tile_routed.png
+.. image:: ../doc/pictures/ebs_tile_routed_1.5.png
    :alt: the routed tile of release 1.5
 
 The routed tile of this run (``make tile-pictures``, scaled by ``make
