@@ -63,9 +63,9 @@ expect 1 em_missing python3 scripts/em_check.py --def "$cases/em/grid.def" --cur
 # flat timing and the clock tree, on a four-tile model with one SRAM a tile
 model_groups='xs_in {xs_in*} xs_out {xs_out*}'
 flat() {
-  env FLAT_TOP_NETLIST="$cases/flat/$1.v" FLAT_TOP_SPEF="$cases/flat/$1.spef" \
+  env FLAT_TOP_NETLIST="$cases/flat/$1.v" FLAT_TOP_SPEF="${top_spef:-$cases/flat/$1.spef}" \
     FLAT_PORT_GROUPS="${groups:-$model_groups}" FLAT_UNTIMED_GROUPS="${untimed:-none}" FLAT_HELD_PATH="${held:-none}" \
-    FLAT_TILE_NETLIST="$cases/flat/tile.v" FLAT_TILE_SPEF="$cases/flat/tile.spef" \
+    FLAT_TILE_NETLIST="$cases/flat/tile.v" FLAT_TILE_SPEF="${tile_spef:-$cases/flat/tile.spef}" \
     FLAT_SDC_DIR="$cases/flat" FLAT_OUT="$build/flat_$1" "$sta" -no_init -exit "scripts/$2"
 }
 expect 0 flat_timing_good flat top_good flat_timing.tcl
@@ -74,6 +74,17 @@ groups="xs_in {xs_in*} clock {clk}" expect 1 flat_timing_group_without_path flat
 untimed=xs_in expect 1 flat_timing_tie_with_path flat top_good flat_timing.tcl
 held='u_apb_regs.hold_address* u_counters.read_data*' expect 1 flat_timing_held_path_missing flat top_good flat_timing.tcl
 expect 0 clock_report_good flat top_good clock_report.tcl
+
+# parasitics missing on one side of a tile edge, or on the h-tree
+drop_net() { awk -v net="$2" '$1 == "*D_NET" { skip = ($2 == net) } !skip { print } $1 == "*END" && skip { skip = 0 }' "$1"; }
+drop_net "$cases/flat/top_good.spef" 'spread_out[0]' > "$build/top_without_spread_out.spef"
+drop_net "$cases/flat/top_good.spef" trunk > "$build/top_without_trunk.spef"
+drop_net "$cases/flat/tile.spef" xs_out0 > "$build/tile_without_xs_out.spef"
+top_spef=$build/top_without_spread_out.spef expect 1 flat_timing_top_half_missing flat top_good flat_timing.tcl
+tile_spef=$build/tile_without_xs_out.spef expect 1 flat_timing_tile_half_missing flat top_good flat_timing.tcl
+top_spef=$build/top_without_spread_out.spef expect 1 clock_report_top_half_missing flat top_good clock_report.tcl
+tile_spef=$build/tile_without_xs_out.spef expect 1 clock_report_tile_half_missing flat top_good clock_report.tcl
+top_spef=$build/top_without_trunk.spef expect 1 clock_report_trunk_missing flat top_good clock_report.tcl
 expect 1 clock_report_late_hub flat top_late clock_report.tcl
 expect 1 clock_report_missing env FLAT_TOP_NETLIST="$cases/flat/absent.v" "$sta" -no_init -exit scripts/clock_report.tcl
 
