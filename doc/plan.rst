@@ -504,8 +504,8 @@ ports with errors without reading 48 counters: the register ERR_FLAGS at
 0xEB5C_0101. It was released as 1.2, a patch put into the routed top of
 release 1.1 (record *ECO 1: sticky error flags*). Release 1.3 takes the
 change into the source as it stood, and adds the revision field of ID as one
-tie cell a bit (section Spare cells and revision field). The tile's RTL is
-unchanged since the freeze.
+tie cell a bit (section Spare cells and revision field). ECO 1 left the
+tile's RTL unchanged.
 
 ECO 2 lets an assignment miss set the port's ERR_FLAGS bit as well, with the
 ID 0xEB5C_0102, for software that polls the flags alone. It is release 1.4,
@@ -751,7 +751,10 @@ that leaves before its fragment is complete, and
 timeout and the cut must end at every port of the block. The top's
 configuration runs the second as well, since its draw takes the tiles'
 instances too. With them the tile's draw is caught to 96.7%, and to 90.0%
-by the locked bench alone, which is what a release's bars count.
+by the locked bench alone, which is what a release's bars count. The top's
+control draw holds the same ingress term, inverted in ``u_tile1``'s
+``u_ingress1`` (port 2), which the missed-fragment bench catches there too:
+95.0% of that draw, 90.0% by the locked bench alone.
 
 Three earlier survivors are answered by bench checks at the ports.
 

@@ -79,9 +79,10 @@ commit      run         outcome
 ``531db6b`` CI          passed in 1,709 s, with the release run sharing the machine
 ``531db6b`` release     3,793 s, exit 2: tile SIGNOFF PASS, top SIGNOFF OPEN on the die
                         area, ``make -k checks`` failed on the clock report alone
-                        (``release-1.6a`` in the table of runs)
-``39d0e73`` release, CI stopped by hand during the tile's sign-off, for the bench at all
-                        eight ports
+                        (``release-1.6a`` in the table of runs; it ran, and its views
+                        name it, as ``release-1.6``)
+``39d0e73`` release, CI stopped by hand, for the bench at all eight ports: the release
+                        run in the tile's global route, CI in the tile's sign-off
 ``569f15b`` CI          passed in 1,771 s, with the release run sharing the machine
 ``569f15b`` release     this record
 =========== =========== ====================================================================
@@ -94,8 +95,8 @@ In run ``release-1.6a`` the flat clock report at the slow corner gave::
 The tree stage had tapped that SRAM at an advance of 0.154 ns, and the mean
 register arrival grew by 0.146 ns after it (insertion delay 2.931 ns against
 2.846 ns in release 1.5, core skew 0.521 ns against 0.459 ns), more than
-the 0.12 ns that the advance window allowed for. The window moved 0.08 ns
-down (``39d0e73``).
+the 0.12 ns that the advance window allowed for. The window moved to 0.04 to
+0.14 ns with its aim at 0.10 ns (``39d0e73``).
 
 ============================ =============== ================== =================
 slow corner, flat            limit           ``release-1.6a``   ``release-1.6``
@@ -108,8 +109,10 @@ tap arrival spread           0.1 ns          0.006 ns           0.020 ns
 tile setup (sign-off)        0 ns            +0.351 ns          +0.292 ns
 ============================ =============== ================== =================
 
-The window SRAM's read into ``read_data_q`` gave up 0.059 ns of setup slack
-with the smaller advance, and stays the tile's worst path.
+In run ``release-1.6a`` the tile's worst setup path (+0.351 ns) ran from
+``u_ingress0.fetch_index_q`` to ``path_q``, and the window SRAM's read into
+``read_data_q`` came second at +0.371 ns. With the smaller advance that read
+lost 0.079 ns and is now the tile's worst path.
 
 The same run's mutants left two survivors in the new logic:
 ``rtl/ebs_ingress.sv`` line 207, the missed-word term stuck at 0 in
@@ -149,15 +152,17 @@ Flat timing at the slow corner in the functional mode::
   PATH held_address func_slow_1p08V_125C u_apb_regs.hold_address[5]$_DFF_PP0_/Q -> u_counters.gen_side[1].data[2]$_DFF_PP0_/D
 
 The worst path from the held address into the counters' read stages takes
-5.747 ns from the launching register's clock pin, against the 7.81 ns
-bound, so both stages hold the addressed counter more than 19 ns before the
-first clk edge at which the request can be taken.
+5.747 ns from the launching register's output. Its slack of +1.133 ns
+against the 7.81 ns bound includes the register's clock to output and the
+capturing register's setup, so both stages take the addressed counter at
+every clk edge from 6.7 ns after the address loads, more than 18 ns before
+the first edge at which the request can be taken.
 
 Reset branches
 --------------
 
 ``scripts/reset_reach.tcl`` on this run's routed top database (run
-``resets-1.6``, outside make) gives, from each branch's second synchronizer
+``resets-1.6``, outside make, after the release run) gives, from each branch's second synchronizer
 stage to the reset pins that it drives, in x plus y::
 
     gen_counter_reset[0..7]  193 to 257 reset pins     16.2 to 1064.5 um
@@ -235,7 +240,7 @@ hold  fast          +0.075  u_tile2/u_ingress1.g_entry[9].data_q[9]/Q ->        
 ===== ============= ======= ======================================================== =================
 
 The window SRAM's read path is the macro's access time and a short wire,
-and the smaller SRAM clock advance took 0.059 ns from it; the scan hops
+and the smaller SRAM clock advance took 0.079 ns from it; the scan hops
 hold by the chains' own order.
 
 Pictures
@@ -258,5 +263,14 @@ Open
 - The directed benches run on the RTL and its mutants, not in gate-level
   simulation; the missed-fragment bench catches the ingress mutants above
   with one check each, frag_errors in the length case.
-- CI took 29.5 minutes at ``569f15b`` with the release run on the machine;
-  it was not run alone.
+- CI took 29.5 minutes at ``569f15b`` with the release run on the machine.
+- Flat timing, the clock report and the views read the flow's final
+  netlists, which leave out the antenna diodes (6,182 in the top, 326 in the
+  tile). The timer drops their pins from the SPEF loads with a warning each,
+  about 1.1 fF a pin, and nothing counts them.
+- The held-address check judges the path's slack against the constraints'
+  bound, so it would pass against 25 ns if the 7.81 ns bound were dropped.
+- The router's timer reports a net with one SPEF half missing as annotated,
+  so the scripts check each level's parasitics alone as well; a net that
+  runs from one tile's pin to another's with no cell of the top on it would
+  still pass with its top half missing.

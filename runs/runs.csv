@@ -131,8 +131,8 @@ ci-1.6-2906cd9,both,ci (failed in the checks' self-test),-,-,-,-,-,-,release-1.6
 release-1.6-2906cd9,all,stopped at the views,-,-,-,-,-,-,release-1.6.rst
 release-1.6a,all,sign-off (checks failed on the SRAM clock advance),0.35,0.00,0.07,-,0,-,release-1.6.rst
 ci-1.6a,both,ci,-,-,-,-,-,-,release-1.6.rst
-release-1.6-39d0e73,all,stopped in the tile's sign-off,-,-,-,-,-,-,release-1.6.rst
-ci-1.6-39d0e73,both,stopped,-,-,-,-,-,-,release-1.6.rst
+release-1.6-39d0e73,all,stopped in the tile's global route,-,-,-,-,-,-,release-1.6.rst
+ci-1.6-39d0e73,both,stopped in the tile's sign-off,-,-,-,-,-,-,release-1.6.rst
 release-1.6,all,sign-off,0.29,0.00,0.07,-,0,-,release-1.6.rst
 ci-1.6,both,ci,-,-,-,-,-,-,release-1.6.rst
 resets-1.6,ebs_top,project checks (reset reach),-,-,-,-,-,-,release-1.6.rst
