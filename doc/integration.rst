@@ -467,13 +467,11 @@ names the commit and the run.
 The kit's DRC and LVS passed on the tile's GDS and on the assembled GDS in
 run ``release-1.6`` (sign-off's drc and lvs groups of each level). At the
 top, sign-off takes each tile as a black box, covered by the tile's passing
-run on the same GDS, and at both levels the SRAMs as the kit's black boxes. Neither level's run checks metal density. Up to release
-1.5 the views also held ``ebs_top_spine.gds``, the top level alone with the
-tiles as empty cells, which no check read; from release 1.5.1 it is left
-out, and the top level's layout is handed over only inside ``ebs_top.gds``,
-where sign-off checked it. The views of a release come from its release
-run at the commit that the release's record names (record *Release 1.6*
-for this release).
+run on the same GDS, and at both levels the SRAMs as the kit's black boxes.
+Neither level's run checks metal density. The top level's layout is handed
+over only inside ``ebs_top.gds``, where sign-off checked it. The views of a
+release come from its release run at the commit that the release's record
+names (record *Release 1.6* for this release).
 
 The tile's abstract blocks Metal1 to Metal5 over the whole tile and TopMetal1
 only at its straps, which are its supply pins. Arcs through the SRAMs rest
