@@ -253,6 +253,17 @@ Pictures
 .. image:: ../doc/pictures/ebs_tile_routed.png
    :alt: the routed tile of release 1.6
 
+Later commits
+-------------
+
+``2865c2f`` adds bad cases to the checks' self-test: copies of its model's
+SPEFs without a crossbar net that ends at a tile pin, without the tile's
+output net and without the H-tree trunk, on which flat timing and the clock
+report must fail (they do). The other later commits change documents and
+records only. CI at ``8695017`` (fresh clone, empty build folder, empty
+HOME, alone on the machine) passed in 1,424 s, 23.7 minutes (run
+``ci-1.6-alone``), with the floorplan checks' listed misses as before.
+
 Open
 ----
 
@@ -263,7 +274,6 @@ Open
 - The directed benches run on the RTL and its mutants, not in gate-level
   simulation; the missed-fragment bench catches the ingress mutants above
   with one check each, frag_errors in the length case.
-- CI took 29.5 minutes at ``569f15b`` with the release run on the machine.
 - Flat timing, the clock report and the views read the flow's final
   netlists, which leave out the antenna diodes (6,182 in the top, 326 in the
   tile). The timer drops their pins from the SPEF loads with a warning each,

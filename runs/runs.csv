@@ -136,3 +136,4 @@ ci-1.6-39d0e73,both,stopped in the tile's sign-off,-,-,-,-,-,-,release-1.6.rst
 release-1.6,all,sign-off,0.29,0.00,0.07,-,0,-,release-1.6.rst
 ci-1.6,both,ci,-,-,-,-,-,-,release-1.6.rst
 resets-1.6,ebs_top,project checks (reset reach),-,-,-,-,-,-,release-1.6.rst
+ci-1.6-alone,both,ci,-,-,-,-,-,-,release-1.6.rst
