@@ -49,7 +49,7 @@ may send again in the cycle in which it sees the throttle at 0. The ingress
 accepts every word that a source sends within this rule. A word that
 a source sends against it can be lost. Its fragment then leaves as the words
 that came before the lost word, in order, the last of them marked eof and
-err; the words from the lost word to the fragment's eof are dropped, and one
+err; the words from the lost word up to the next sof are dropped, and one
 fragment error is counted. Where the lost word is the sof, no word of the
 fragment leaves. ``rx{n}_throttle`` is 1 during a core reset.
 

@@ -226,9 +226,11 @@ The last word received gets eof and err when one of these happens:
   the next sof).
 
 Each of these, a rejected one-word fragment, a stray word outside a fragment
-and a word lost to overflow counts one fragment error. A fragment that missed
-its assignment ends by the same rules, but it is dropped whole and only its
-assignment miss is counted.
+and a word lost to overflow counts one fragment error. A fragment that lost a
+word ends at the word before it (where the lost word is its sof, no word of it
+leaves), and the words from the lost word up to the next sof are dropped
+without a further count. A fragment that missed its assignment ends by the
+same rules, but it is dropped whole and only its assignment miss is counted.
 
 IDLE_LIMIT at 0 turns the timeout off, for test only. With it off, a link that
 stops inside a fragment whose release has begun holds its egress for ever: the
