@@ -188,8 +188,22 @@ TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/top_rec
 SIGNOFF_FLAGS ?=
 TOP_LEFS = $(foreach lef,$(LEFS) $(TILE_LEF),--lef $(lef))
 TOP_CELL_LEFS = $(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef) $(TILE_LEF),--cell-lef $(lef))
-FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(TOP_PARASITICS) \
-  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_PARASITICS=$(TILE_PARASITICS) FLAT_OUT=$(CHECKS)/flat
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_TIMING_NETLIST) FLAT_TOP_PARASITICS=$(TOP_PARASITICS) \
+  FLAT_TILE_NETLIST=$(TILE_TIMING_NETLIST) FLAT_TILE_PARASITICS=$(TILE_PARASITICS) FLAT_OUT=$(CHECKS)/flat
+
+# netlists of flat timing: each routed layout's cells with a signal pin, the
+# antenna diodes included, whose pins the sign-off parasitics name and the
+# flow's final netlists leave out
+TIMING_NETLISTS = $(BUILD)/netlists
+TILE_TIMING_NETLIST = $(TIMING_NETLISTS)/ebs_tile.v
+TOP_TIMING_NETLIST = $(TIMING_NETLISTS)/ebs_top.v
+$(TILE_TIMING_NETLIST): $(TILE_RESULTS)/6_final.odb $(ROOT)/scripts/timing_netlist.tcl
+$(TOP_TIMING_NETLIST): $(TOP_RESULTS)/6_final.odb $(ROOT)/scripts/timing_netlist.tcl
+$(TILE_TIMING_NETLIST) $(TOP_TIMING_NETLIST):
+	mkdir -p $(TIMING_NETLISTS)
+	TIMING_ODB=$< TIMING_NETLIST=$@ $(PNR_EXE) -no_init -exit $(ROOT)/scripts/timing_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep -E '^(FIGURE|WRITTEN)' $@.log
 
 .PHONY: checks checks-tile checks-top
 checks: checks-tile checks-top
@@ -202,7 +216,7 @@ checks-tile: $(TILE_RESULTS)/6_final.odb
 	  --current $(TILE_SIGNOFF_RUN)/ir/VDD.current.csv --current $(TILE_SIGNOFF_RUN)/ir/VSS.current.csv
 	python3 scripts/channels.py --def $(TILE_RESULTS)/6_final.def
 
-checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS)
+checks-top: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS) $(TILE_TIMING_NETLIST) $(TOP_TIMING_NETLIST)
 	SCAN_BUILD=$(CHECKS)/scan scripts/scan_shift.sh -t ebs_top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
 	scripts/xprop_check.sh --out $(CHECKS)/xprop_rtl
 	$(MAKE) --no-print-directory sim-window16 WINDOW16_BUILD=$(CHECKS)/window16
@@ -327,22 +341,23 @@ tile-views: $(TILE_VIEW_FILES)
 
 # hand-off views of both levels
 # The top's abstract comes from the routed top, as the tile's does. Its timing
-# views come from flat timing instead (scripts/flat_views.tcl): the top's and
-# the tiles' final netlists linked as one, each level's sign-off parasitics on
-# its own instances, the functional constraints without driving cells, one
-# session a corner. The same script then times each view against the flat
+# views come from flat timing instead (scripts/flat_views.tcl): the timing
+# netlists of the top and the tiles linked as one, each level's sign-off
+# parasitics on its own instances, the functional constraints without driving
+# cells, one session a corner. The same script then times each view against the flat
 # design at the slow and fast corners, port group by port group; it exits 1
 # when a group differs by more than 20 ps, and the manifest then calls the
 # view an estimate. The table is build/checks/flat_views/comparison.csv.
 TOP_VIEW_DIR = $(BUILD)/views/ebs_top
 TOP_VIEW_FILES = $(TOP_VIEW_DIR)/ebs_top.lef $(TOP_VIEW_DIR)/ebs_top_slow.lib $(TOP_VIEW_DIR)/ebs_top_typ.lib $(TOP_VIEW_DIR)/ebs_top_fast.lib
 TOP_VIEW_CHECK = $(BUILD)/checks/flat_views
-TOP_VIEW_INPUTS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(TOP_PARASITICS) \
-  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_PARASITICS=$(TILE_PARASITICS) \
+TOP_VIEW_INPUTS = FLAT_TOP_NETLIST=$(TOP_TIMING_NETLIST) FLAT_TOP_PARASITICS=$(TOP_PARASITICS) \
+  FLAT_TILE_NETLIST=$(TILE_TIMING_NETLIST) FLAT_TILE_PARASITICS=$(TILE_PARASITICS) \
   VIEWS_OUT=$(TOP_VIEW_DIR) FLAT_OUT=$(TOP_VIEW_CHECK)
 
-$(TOP_WORK)/stamps/views.sum: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS) FORCE
-	$(call stamp,$(PNR_EXE),$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v \
+$(TOP_WORK)/stamps/views.sum: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS) \
+  $(TILE_TIMING_NETLIST) $(TOP_TIMING_NETLIST) FORCE
+	$(call stamp,$(PNR_EXE),$(TOP_RESULTS)/6_final.odb $(TOP_TIMING_NETLIST) $(TILE_TIMING_NETLIST) \
 	  $(TOP_PARASITICS)/*.spef $(TILE_PARASITICS)/*.spef $(ROOT)/constraints/ebs_top.func.sdc $(ROOT)/scripts/flat_views.tcl)
 
 $(TOP_VIEW_FILES) &: $(TOP_WORK)/stamps/views.sum

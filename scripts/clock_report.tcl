@@ -24,56 +24,7 @@ set sram_corner [string map {m40C m55C} $corner]
 
 set limits {tap_spread_ns 0.1 insertion_delay_ns 5.1 core_skew_ns 0.6 sram_advance_ns 0.3}
 
-proc level_of {name} {
-  foreach tile $::tiles { if {[string match $tile/* $name]} { return $tile } }
-  return top
-}
-
-# nets with a load and no parasitics, from the timer's annotation report; with a level given, only the nets
-# with a pin at that level count, since the other level's parasitics are not read yet
-proc unannotated_nets {{level ""}} {
-  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
-  set counts {}
-  set listed {}
-  set missing {}
-  set section ""
-  set driver ""
-  foreach line [split $report "\n"] {
-    if {$line eq ""} continue
-    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
-      set section [expr {$partial eq "" ? "none" : "partial"}]
-      dict set counts $section $count
-      dict set listed $section 0
-      set driver ""
-    } elseif {$section eq "partial" && $driver ne "" && [regexp {^  (\S+)$} $line -> load]} {
-      if {$level eq "" || ([level_of $driver] eq $level && [level_of $load] eq $level)} {
-        dict set missing $driver "from $driver to $load"
-      }
-    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> driver]} {
-      dict incr listed $section
-      if {$section eq "partial"} {
-        if {$level eq ""} { dict set missing $driver "on a load of $driver" }
-        continue
-      }
-      set pin [get_pins -quiet $driver]
-      if {![llength $pin]} { set pin [get_ports -quiet $driver] }
-      if {![llength $pin]} { fail "the annotation report names $driver, which is no pin" }
-      set levels [lmap edge [get_timing_edges -from $pin] { level_of [get_full_name [get_property $edge to_pin]] }]
-      if {[llength $levels] && ($level eq "" || $level in [concat [level_of $driver] $levels])} {
-        dict set missing $driver "on $driver"
-      }
-    } else {
-      fail "unparsed line of the annotation report: '$line'"
-    }
-  }
-  foreach section {none partial} {
-    if {![dict exists $counts $section] || [dict get $counts $section] != [dict get $listed $section]} {
-      fail "the annotation report lists other $section drivers than it counts"
-    }
-  }
-  foreach text [lrange [dict values $missing] 0 4] { puts "NOTE no parasitics $text" }
-  return [dict size $missing]
-}
+source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 
 if {[catch {
   set top_netlist [setting FLAT_TOP_NETLIST ""]
@@ -125,7 +76,7 @@ if {[catch {
     } else {
       link_design ebs_tile
     }
-    read_spef [dict get $spefs tile]
+    read_parasitics [dict get $spefs tile]
     puts "FIGURE unannotated_nets_tile [unannotated_nets]"
     exit 0
   }
@@ -139,13 +90,13 @@ if {[catch {
   }
   # the top's parasitics first, because the timer joins a tile's half of a net that crosses the tile edge
   # only to a top half already read
-  read_spef [dict get $spefs top]
+  read_parasitics [dict get $spefs top]
   set missing [unannotated_nets top]
   puts "FIGURE unannotated_nets_top $missing"
   if {$missing} { fail "nets of the top with a load and no parasitics at $corner: $missing" }
   foreach tile $tiles {
     if {![llength [get_cells -quiet $tile]]} { fail "the top has no instance $tile" }
-    read_spef -path $tile [dict get $spefs tile]
+    read_parasitics [dict get $spefs tile] $tile
   }
   set missing [unannotated_nets]
   puts "FIGURE unannotated_nets $missing"

@@ -53,56 +53,7 @@ proc spef_of {level corner} {
   return $folder/$corner.spef
 }
 
-proc level_of {name} {
-  foreach tile $::tiles { if {[string match $tile/* $name]} { return $tile } }
-  return top
-}
-
-# nets with a load and no parasitics, from the timer's annotation report; with a level given, only the nets
-# with a pin at that level count, since the other level's parasitics are not read yet
-proc unannotated_nets {{level ""}} {
-  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
-  set counts {}
-  set listed {}
-  set missing {}
-  set section ""
-  set driver ""
-  foreach line [split $report "\n"] {
-    if {$line eq ""} continue
-    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
-      set section [expr {$partial eq "" ? "none" : "partial"}]
-      dict set counts $section $count
-      dict set listed $section 0
-      set driver ""
-    } elseif {$section eq "partial" && $driver ne "" && [regexp {^  (\S+)$} $line -> load]} {
-      if {$level eq "" || ([level_of $driver] eq $level && [level_of $load] eq $level)} {
-        dict set missing $driver "from $driver to $load"
-      }
-    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> driver]} {
-      dict incr listed $section
-      if {$section eq "partial"} {
-        if {$level eq ""} { dict set missing $driver "on a load of $driver" }
-        continue
-      }
-      set pin [get_pins -quiet $driver]
-      if {![llength $pin]} { set pin [get_ports -quiet $driver] }
-      if {![llength $pin]} { fail "the annotation report names $driver, which is no pin" }
-      set levels [lmap edge [get_timing_edges -from $pin] { level_of [get_full_name [get_property $edge to_pin]] }]
-      if {[llength $levels] && ($level eq "" || $level in [concat [level_of $driver] $levels])} {
-        dict set missing $driver "on $driver"
-      }
-    } else {
-      fail "unparsed line of the annotation report: '$line'"
-    }
-  }
-  foreach section {none partial} {
-    if {![dict exists $counts $section] || [dict get $counts $section] != [dict get $listed $section]} {
-      fail "the annotation report lists other $section drivers than it counts"
-    }
-  }
-  foreach text [lrange [dict values $missing] 0 4] { puts "NOTE no parasitics $text" }
-  return [dict size $missing]
-}
+source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 
 # the flat design of one corner: both levels linked as one, each level's parasitics on its own instances
 proc load_flat {corner {tile_alone 0}} {
@@ -132,7 +83,7 @@ proc load_flat {corner {tile_alone 0}} {
     } else {
       link_design ebs_tile
     }
-    read_spef $tile_spef
+    read_parasitics $tile_spef
     set missing [unannotated_nets]
     puts "FIGURE unannotated_nets_tile_$corner $missing"
     if {$missing} { fail "nets of the tile alone with a load and no parasitics at the $corner corner: $missing" }
@@ -147,13 +98,13 @@ proc load_flat {corner {tile_alone 0}} {
   }
   # the top's parasitics first, because the timer joins a tile's half of a net that crosses the tile edge
   # only to a top half already read
-  read_spef $top_spef
+  read_parasitics $top_spef
   set missing [unannotated_nets top]
   puts "FIGURE unannotated_nets_top_$corner $missing"
   if {$missing} { fail "nets of the top with a load and no parasitics at the $corner corner: $missing" }
   foreach tile $::tiles {
     if {![llength [get_cells -quiet $tile]]} { fail "the top has no instance $tile" }
-    read_spef -path $tile $tile_spef
+    read_parasitics $tile_spef $tile
   }
   set missing [unannotated_nets]
   puts "FIGURE unannotated_nets_$corner $missing"

@@ -63,7 +63,7 @@ expect 1 em_missing python3 scripts/em_check.py --def "$cases/em/grid.def" --cur
 # flat timing and the clock tree, on a four-tile model with one SRAM a tile
 model_groups='xs_in {xs_in*} xs_out {xs_out*}'
 flat() {
-  env FLAT_TOP_NETLIST="$cases/flat/$1.v" FLAT_TOP_SPEF="${top_spef:-$cases/flat/$1.spef}" \
+  env FLAT_TOP_NETLIST="${top_netlist:-$cases/flat/$1.v}" FLAT_TOP_SPEF="${top_spef:-$cases/flat/$1.spef}" \
     FLAT_PORT_GROUPS="${groups:-$model_groups}" FLAT_UNTIMED_GROUPS="${untimed:-none}" FLAT_HELD_PATH="${held:-none}" \
     FLAT_TILE_NETLIST="$cases/flat/tile.v" FLAT_TILE_SPEF="${tile_spef:-$cases/flat/tile.spef}" \
     FLAT_SDC_DIR="$cases/flat" FLAT_OUT="$build/flat_$1" "$sta" -no_init -exit "scripts/$2"
@@ -86,6 +86,31 @@ top_spef=$build/top_without_spread_out.spef expect 1 clock_report_top_half_missi
 tile_spef=$build/tile_without_xs_out.spef expect 1 clock_report_tile_half_missing flat top_good clock_report.tcl
 top_spef=$build/top_without_trunk.spef expect 1 clock_report_trunk_missing flat top_good clock_report.tcl
 expect 1 clock_report_late_hub flat top_late clock_report.tcl
+
+# parasitics that name a pin of an instance the netlist lacks (an antenna diode left out of a netlist)
+add_pin() { awk -v net="$2" '{ print } $1 == "*D_NET" { found = ($2 == net) } found && $1 == "*CONN" { print "*I ghost_antenna:A I"; found = 0 }' "$1"; }
+add_pin "$cases/flat/top_good.spef" trunk > "$build/top_ghost_pin.spef"
+add_pin "$cases/flat/tile.spef" xs_out0 > "$build/tile_ghost_pin.spef"
+grep -q '^\*I ghost_antenna:A I$' "$build/top_ghost_pin.spef" && grep -q '^\*I ghost_antenna:A I$' "$build/tile_ghost_pin.spef" \
+  || { echo "MISS: the ghost pin was not added to the model's parasitics"; failed=$((failed + 1)); }
+top_spef=$build/top_ghost_pin.spef expect 1 flat_timing_top_unknown_instance flat top_good flat_timing.tcl
+tile_spef=$build/tile_ghost_pin.spef expect 1 flat_timing_tile_unknown_instance flat top_good flat_timing.tcl
+top_spef=$build/top_ghost_pin.spef expect 1 clock_report_top_unknown_instance flat top_good clock_report.tcl
+tile_spef=$build/tile_ghost_pin.spef expect 1 clock_report_tile_unknown_instance flat top_good clock_report.tcl
+
+# a net from one tile's pin straight to another's, with no top cell on it: tile 3's output drives tile 0's
+# input, and the hub register that drove tile 0 takes its own output; the same net without its top parasitics
+sed 's/\.xs_in0(spread_in\[0\])/.xs_in0(spread_out[3])/; s/\.D(spread_out\[3\])/.D(spread_in[0])/' \
+  "$cases/flat/top_good.v" > "$build/top_direct.v"
+sed 's/u_spread_hub3:D/SWAP/g; s/u_tile0:xs_in0/u_spread_hub3:D/g; s/SWAP/u_tile0:xs_in0/g' \
+  "$cases/flat/top_good.spef" > "$build/top_direct.spef"
+drop_net "$build/top_direct.spef" 'spread_out[3]' > "$build/top_direct_without_net.spef"
+cmp -s "$cases/flat/top_good.v" "$build/top_direct.v" && { echo "MISS: the direct net was not made"; failed=$((failed + 1)); }
+direct=$build/top_direct.v
+top_netlist=$direct top_spef=$build/top_direct.spef expect 0 flat_timing_direct_good flat top_direct flat_timing.tcl
+top_netlist=$direct top_spef=$build/top_direct_without_net.spef expect 1 flat_timing_direct_net_missing flat top_direct flat_timing.tcl
+top_netlist=$direct top_spef=$build/top_direct.spef expect 0 clock_report_direct_good flat top_direct clock_report.tcl
+top_netlist=$direct top_spef=$build/top_direct_without_net.spef expect 1 clock_report_direct_net_missing flat top_direct clock_report.tcl
 expect 1 clock_report_missing env FLAT_TOP_NETLIST="$cases/flat/absent.v" "$sta" -no_init -exit scripts/clock_report.tcl
 
 # the block's timing views against flat timing
