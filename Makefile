@@ -395,12 +395,14 @@ $(TILE_PARASITICS)/slow_1p08V_125C.spef: $(TILE_RESULTS)/6_final.odb
 $(TOP_PARASITICS)/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.odb $(TILE_VIEW_FILES)
 	signoff run signoff/ebs_top.toml --only parasitics --out $(dir $(TOP_PARASITICS))
 
-views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_SPEFS)
+views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_SPEFS) $(TILE_TIMING_NETLIST) $(TOP_TIMING_NETLIST)
 	mkdir -p $(VIEWS)/ebs_tile
 	rm -f $(VIEWS)/MANIFEST.rst $(VIEWS)/*/*.sdc $(VIEWS)/*/*.csv
 	cp $(TILE_VIEW_FILES) $(VIEWS)/ebs_tile/
-	for file in gds v; do cp $(TILE_RESULTS)/6_final.$$file $(VIEWS)/ebs_tile/ebs_tile.$$file; done
-	for file in gds v; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_VIEW_DIR)/ebs_top.$$file; done
+	cp $(TILE_RESULTS)/6_final.gds $(VIEWS)/ebs_tile/ebs_tile.gds
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEW_DIR)/ebs_top.gds
+	cp $(TILE_TIMING_NETLIST) $(VIEWS)/ebs_tile/ebs_tile.v
+	cp $(TOP_TIMING_NETLIST) $(TOP_VIEW_DIR)/ebs_top.v
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	  cp $(TILE_PARASITICS)/$$corner.spef $(VIEWS)/ebs_tile/ebs_tile_$${corner%%_*}.spef && \
 	  cp $(TOP_PARASITICS)/$$corner.spef $(VIEWS)/ebs_top/ebs_top_$${corner%%_*}.spef || exit 1; done

@@ -116,7 +116,7 @@ def notes_of(level, kind, name, levels, types, checks):
         if lower:
             notes.append(f'own nets only, {", ".join(lower)} as blocks')
     elif kind == 'netlist':
-        notes.append('physical-only cells left out')
+        notes.append('every cell with a signal pin, antenna diodes included; fillers and decaps left out')
     elif kind == 'spare list':
         notes.append('spare cells and their ties, from the final DEF by scripts/spares.py')
     return ', '.join(notes)
