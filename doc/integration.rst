@@ -5,11 +5,14 @@ Fafnir-EBS is the event builder of the detector data-aggregation ASIC, built
 in IHP SG13G2 at 128 MHz. The chip receives it as one hard block,
 ``ebs_top``, in which four placements of the hardened port-pair tile
 ``ebs_tile`` stand around a cross-shaped spine that holds both crossbars. The
-24 SRAM macros lie inside the tiles. These notes describe release 1.6,
-which has new layouts of both levels. The tile is signed off (SIGNOFF PASS,
-run ``release-1.6``). All checks of the top's sign-off pass but the die area,
-so the block is not signed off (SIGNOFF OPEN, same run, see Open items). The
-views come from commit ``569f15b`` in run ``release-1.6``. On the sign-off
+24 SRAM macros lie inside the tiles. These notes describe release 1.6.1,
+whose layouts are release 1.6's byte for byte, and whose sign-off reports
+equal run ``release-1.6``'s figure for figure but the bench's run time, so
+the figures named by run ``release-1.6`` hold for it. The tile is signed off
+(SIGNOFF PASS, run ``release-1.6.1``). All checks of the top's sign-off pass
+but the die area, so the block is not signed off (SIGNOFF OPEN, same run, see
+Open items). The views come from commit ``5f262c3`` in run
+``release-1.6.1``. On the sign-off
 workload release 1.6 draws 47.6 mW a tile and 207.8 mW for the block with
 its four tiles (run ``release-1.6``). What is seen at the ports and registers
 is given in the interface, and the derivation of the floorplan, clocking and
@@ -231,9 +234,9 @@ The tile's budgets are given in the tile port budget. On the chip-side ports
 they are the budgets above plus the 0.12 ns leg through the port band. Its
 section The four placements gives the worst flat setup and hold slack
 through each group of tile ports at each of the four tile instances (tables
-of run ``checks-advance``, on release 1.0's layouts). In run ``release-1.6``
+of run ``checks-advance``, on release 1.0's layouts). In run ``release-1.6.1``
 every group meets its budget in every placement, the chip-side groups with
-at least +0.869 ns of setup (``tx*_ready`` of ``u_tile1``) and +0.126 ns of
+at least +0.865 ns of setup (``tx*_ready`` of ``u_tile1``) and +0.127 ns of
 hold at the fast corner (``tx*_ready`` of ``u_tile0`` and ``u_tile2``).
 
 Supply grid
@@ -424,7 +427,7 @@ the run that they come from.
    * - Liberty, fast (1.32 V, -40 C)
      - ``ebs_tile_fast.lib``
      - ``ebs_top_fast.lib``
-   * - final netlist
+   * - netlist
      - ``ebs_tile.v``
      - ``ebs_top.v``
    * - SPEF, slow corner (max RC)
@@ -446,8 +449,11 @@ the run that they come from.
      - ``ebs_tile_spares.csv``
      - ``ebs_top_spares.csv``
 
-Each Liberty view is written in a separate session with one corner loaded,
-from the final constraints without their driving cells, because a driving
+Each netlist holds every cell of the routed layout that has a signal pin,
+the antenna diodes included, so that it names every pin that the SPEF names;
+fillers and decaps are left out. Each Liberty view is written in a separate
+session with one corner loaded, from the final constraints without their
+driving cells, because a driving
 cell would count the clock port's driver into every arc. The tile's come
 from the routed tile; the top's come from flat timing (next section). The SPEF of each
 corner is sign-off's own extraction of the final layout, with each via's
@@ -471,7 +477,7 @@ run on the same GDS, and at both levels the SRAMs as the kit's black boxes.
 Neither level's run checks metal density. The top level's layout is handed
 over only inside ``ebs_top.gds``, where sign-off checked it. The views of a
 release come from its release run at the commit that the release's record
-names (record *Release 1.6* for this release).
+names (record *Release 1.6.1* for this release).
 
 The tile's abstract blocks Metal1 to Metal5 over the whole tile and TopMetal1
 only at its straps, which are its supply pins. Arcs through the SRAMs rest
@@ -482,9 +488,9 @@ The block's timing views
 ------------------------
 
 From release 1.5.1 the Liberty views of ``ebs_top`` come from flat timing
-(``scripts/flat_views.tcl``, called by ``make views``): the top's and the
-tile's final netlists linked as one, each level's sign-off SPEF on its own
-instances (the tile's on each of the four), the SRAMs from the kit's
+(``scripts/flat_views.tcl``, called by ``make views``): the netlists of
+the top's and the tile's views linked as one, each level's sign-off SPEF on
+its own instances (the tile's on each of the four), the SRAMs from the kit's
 Liberty, and the functional constraints without driving cells, with one
 session for each corner. Release 1.5's views rested on the tile's Liberty
 instead, and were estimates. The views hold the block's own delays, without
@@ -503,19 +509,19 @@ manifest then calls the view an estimate. The table gives both figures at the sl
 and fast corners, and beside them the flat figure with the 5% derate kept,
 to show what the chip's own derate has to cover. It is the output of
 ``scripts/views_table.py`` on ``build/checks/flat_views/comparison.csv``
-of run ``release-1.6``, in ns:
+of run ``release-1.6.1``, in ns:
 
 ============================== ========================= ========== ========== =============== ========== ========== ===============
 ports                          figure                    slow: view slow: flat slow: flat, OCV fast: view fast: flat fast: flat, OCV
 ============================== ========================= ========== ========== =============== ========== ========== ===============
-``rx*_valid``, ``rx*_data``    setup constraint          -1.593     -1.593     -1.441          -0.726     -0.726     -0.661
-``rx*_valid``, ``rx*_data``    hold constraint           1.821      1.821      1.969           0.807      0.807      0.872
+``rx*_valid``, ``rx*_data``    setup constraint          -1.589     -1.589     -1.437          -0.725     -0.725     -0.660
+``rx*_valid``, ``rx*_data``    hold constraint           1.817      1.817      1.965           0.806      0.806      0.871
 ``rx*_throttle``               clock to output, latest   3.333      3.332      3.498           1.426      1.426      1.497
 ``rx*_throttle``               clock to output, earliest 3.282      3.282      3.118           1.397      1.397      1.327
 ``tx*_valid``, ``tx*_data``    clock to output, latest   3.394      3.393      3.563           1.454      1.453      1.526
 ``tx*_valid``, ``tx*_data``    clock to output, earliest 3.187      3.187      3.028           1.373      1.373      1.304
-``tx*_ready``                  setup constraint          -0.049     -0.049     0.131           -0.168     -0.168     -0.093
-``tx*_ready``                  hold constraint           1.855      1.855      2.002           0.811      0.811      0.875
+``tx*_ready``                  setup constraint          -0.045     -0.045     0.135           -0.167     -0.167     -0.091
+``tx*_ready``                  hold constraint           1.852      1.852      1.998           0.809      0.809      0.873
 ``trig_valid``, ``trig_event`` setup constraint          -1.426     -1.426     -1.263          -0.668     -0.668     -0.598
 ``trig_valid``, ``trig_event`` hold constraint           1.635      1.635      1.793           0.731      0.731      0.801
 APB inputs                     setup constraint          3.724      3.718      3.944           1.402      1.399      1.487
@@ -523,7 +529,7 @@ APB inputs                     hold constraint           0.142      0.142      0
 APB outputs                    clock to output, latest   1.295      1.294      1.358           0.536      0.535      0.562
 APB outputs                    clock to output, earliest 1.047      1.047      0.995           0.446      0.446      0.424
 ``scan_in``                    setup constraint          0.331      0.331      0.341           0.123      0.123      0.128
-``scan_in``                    hold constraint           1.450      1.450      1.613           0.727      0.727      0.797
+``scan_in``                    hold constraint           1.444      1.444      1.607           0.724      0.724      0.794
 ``scan_out``                   clock to output, latest   5.269      5.270      5.534           2.154      2.153      2.260
 ``scan_out``                   clock to output, earliest 1.049      1.049      0.996           0.428      0.428      0.407
 ============================== ========================= ========== ========== =============== ========== ========== ===============
@@ -547,7 +553,7 @@ their clock to output of ``rx*_throttle`` was 229 ps early and their setup
 constraint of ``rx*_valid`` and ``rx*_data`` 397 ps larger than flat
 timing's at the slow corner (run ``views-1.5-flat``; record *Release 1.5.1*
 gives the whole table). A chip that timed
-against them should take release 1.6's.
+against them should take release 1.6.1's.
 
 Open items
 ----------
@@ -575,7 +581,7 @@ These items stand open in ``signoff/pending``.
        against the 7 mm2 share of 1237.875 um, for the same reason.
      - ``make ci`` (floorplan check)
    * - bench run time
-     - The bench runs took 57 s (tile) and 54 s (top) inside the sign-off
-       runs of release 1.6, against 40 s. The time is simulated cycles that
-       carry checked behaviour.
-     - ``release-1.6``
+     - The bench runs took 43.2 s (tile) and 43.1 s (top) inside the
+       sign-off runs of release 1.6.1, against 40 s. The time is simulated
+       cycles that carry checked behaviour.
+     - ``release-1.6.1``

@@ -205,6 +205,8 @@ release  ID           function                                      record
 1.6      0xEB5C_0102  a fragment that missed its assignment ends by *Release 1.6*
                       the idle timeout and the 256-word cut, on new
                       layouts of both levels
+1.6.1    0xEB5C_0102  as 1.6, the same layouts, with the antenna    *Release 1.6.1*
+                      diodes in the netlists of the views
 ======== ============ ============================================= ========================
 
 Each release's record, in the project's table of runs and records, gives its

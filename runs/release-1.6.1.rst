@@ -1,0 +1,134 @@
+Release 1.6.1
+=============
+
+Release 1.6.1 is commit ``5f262c3``. It changes no RTL, constraint or layout
+stage: its layouts are release 1.6's. Flat timing, the clock report and the
+top's timing views now read netlists that hold the antenna diodes, the three
+scripts check each SPEF against the netlist before reading it, and the
+hand-off views carry those netlists. The interface and the specification say
+that after a lost word the words up to the next sof are dropped (commit
+``d24e638``), as the ingress has always done.
+
+A fresh clone at that commit with an empty build folder (a link to an empty
+folder under ``/var/cache``) ran ``make signoff RUN_NAME=release-1.6.1
+SIGNOFF_FLAGS=--record`` once (run ``release-1.6.1``, 2,936 s, exit 0). CI
+ran beside it for its first 22 minutes, the tile's bench among them; the
+top's bench ran alone.
+
+============== ============================================================================
+level          sign-off
+============== ============================================================================
+``ebs_tile``   SIGNOFF PASS, 29 passed; power 47.56 mW, setup +0.292 ns, hold +0.073 ns
+``ebs_top``    SIGNOFF OPEN on the die-area goal alone, 29 passed; power 207.85 mW with the
+               four tiles, setup +0.769 ns, hold +0.092 ns
+============== ============================================================================
+
+The layouts are release 1.6's byte for byte (tile DEF ``2069fc58``, top DEF
+``d1d6f8e3``). Every figure of both levels' sign-off reports equals run
+``release-1.6``'s (85 figures of the tile, 93 of the top, compared from the
+two runs' ``report.json``) but the bench's run time: 43.2 s for the tile and
+43.1 s for the top, where release 1.6 had 56.8 s and 53.8 s. ``--record``
+left ``runs/signoff.csv`` as committed. ``make -k checks`` printed 58 lines
+that start with PASS, two XPROP PASS and two BENCH PASS, and no FAIL, as in
+release 1.6. The layout pictures of release 1.6 show these layouts.
+
+Netlists with the antenna diodes
+--------------------------------
+
+The flow's final netlists leave out every cell of an antenna class, while
+sign-off's extraction, which reads the routed database, names the diodes'
+input pins on the nets that they guard. Flat timing, the clock report and
+the top's views had read the final netlists, so the timer dropped each
+diode's pin load with a warning and no check counted them. Each top session
+of run ``release-1.6``'s flat timing printed 2,010 warnings, the timer
+stopping after 1,000 of one kind; in run ``release-1.6.1`` each prints 8,
+all saying that the tile's SPEF holds several entries for one net, which
+are summed.
+
+``scripts/timing_netlist.tcl`` now writes each level's netlist from its
+routed database into ``build/netlists``: every instance whose cell has a
+signal pin, the diodes included, and no cell without one. In run
+``release-1.6.1``:
+
+============ =============== ============== ==========================
+level        instances kept  antenna diodes left out
+============ =============== ============== ==========================
+``ebs_tile`` 31,845          326            40,059 fillers
+``ebs_top``  26,123          6,182          50,236 fillers and decaps
+============ =============== ============== ==========================
+
+``scripts/parasitics.tcl`` holds the annotation check that the three scripts
+had each held a copy of, and ``read_parasitics``, which they now call in
+place of reading a SPEF directly. Before it reads a SPEF, it fails if the
+SPEF names a pin of an instance that the netlist lacks, and, when the SPEF
+is read at the design's own level, if a net of that level joining two or
+more pins or ports has no entry in it.
+
+Run ``flat-diodes`` (by hand, on the build of run ``release-1.6``) timed the
+same databases both ways. With the old final netlists, flat timing now
+fails: 326 instances named by the tile's SPEF are not in the netlist. With
+the timing netlists it passes, with the same worst figures as before (setup
++0.292 ns, hold +0.178 ns slow and +0.073 ns fast, held address +1.133 ns)
+and the same clock report. The port-group figures moved by up to 65 ps:
+setup of ``slot_asg`` at ``u_tile1`` from 2.923 to 2.858 ns, slow hold by up
+to +29 ps, fast hold by up to +10 ps. Run ``release-1.6.1`` gave the same
+table byte for byte: every group at every placement meets its budget, the
+chip-side groups with at least +0.865 ns of setup (``tx*_ready`` of
+``u_tile1``; +0.869 ns in release 1.6) and +0.127 ns of fast-corner hold
+(``tx*_ready`` of ``u_tile0`` and ``u_tile2``; +0.126 ns).
+
+The top's views moved by at most 6 ps against release 1.6's: the setup
+constraint of ``rx*_valid`` and ``rx*_data`` by 4 ps, that of ``tx*_ready``
+by 4 ps, the hold constraint of ``scan_in`` by 6 ps, the rest by 3 ps or
+less. ``flat_views`` printed PASS with the largest group difference of
+view and flat timing still 6 ps (APB inputs' setup, slow). The integration
+notes give the table of run ``release-1.6.1``.
+
+The self-test has 64 cases, all as expected with both timers on the machine:
+a SPEF of the model that names a pin of an instance missing from the model's
+netlist, at the top or in the tile, fails flat timing and the clock report;
+a model in which one tile's output drives another tile's input with no top
+cell on the net passes, and fails once that net's top SPEF entry is taken
+out. The scripts before this release also failed that last case, through
+the partly annotated nets of the annotation report, so the weakness that
+the closing note of release 1.6 listed for such a net was not seen in the
+model; the new check names the net directly.
+
+Hand-off views
+--------------
+
+The views' netlists are the timing netlists, with the manifest's note
+"every cell with a signal pin, antenna diodes included; fillers and decaps
+left out" (``ebs_top.v`` holds 6,182 ``sg13g2_antennanp`` instances,
+``ebs_tile.v`` 326). The equivalence check, the scan shift and four-state
+simulations and the crossbar latency check still read the final netlists,
+which differ from these by the diodes alone.
+
+CI
+--
+
+CI at ``5f262c3``, from a fresh clone with an empty build folder and an
+empty ``HOME``, passed in 1,346 s, 22.4 minutes (run ``ci-1.6.1``), with the
+release run on the machine: the self-test 64 of 64, the ``WINDOW`` 16
+simulation, the sign-off command's lock, design, bench, coverage and mutants
+groups on both levels, both flows, the floorplan checks with their listed
+misses, the equivalence of both final netlists and the early sign-off runs.
+
+Runs that were stopped
+----------------------
+
+A release run and a CI run at ``0076fc5`` were stopped by hand a few
+minutes in (runs ``release-1.6.1-restarted``, in the tile's global
+placement, and ``ci-1.6.1-restarted``), because the hand-off views were to
+carry the timing netlists too (``5f262c3``).
+
+Open
+----
+
+- Die area, tile outline and bench time stay pending; the bench took 43.2 s
+  and 43.1 s against 40 s.
+- The hand-off netlists leave out fillers and decaps, so a chip LVS must
+  take the block's layout with its own extraction, as sign-off's lvs does.
+- The held-address check judges slack against the constraints' own bound.
+- The flat views' tile session has no self-test case of its own; the shared
+  parasitics checks have theirs through flat timing and the clock report.
