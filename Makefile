@@ -350,6 +350,10 @@ tile-views: $(TILE_VIEW_FILES)
 # view an estimate. The table is build/checks/flat_views/comparison.csv.
 TOP_VIEW_DIR = $(BUILD)/views/ebs_top
 TOP_VIEW_FILES = $(TOP_VIEW_DIR)/ebs_top.lef $(TOP_VIEW_DIR)/ebs_top_slow.lib $(TOP_VIEW_DIR)/ebs_top_typ.lib $(TOP_VIEW_DIR)/ebs_top_fast.lib
+
+# the checks judge the comparison that these views' run wrote
+checks-top: $(TOP_VIEW_FILES)
+
 TOP_VIEW_CHECK = $(BUILD)/checks/flat_views
 TOP_VIEW_INPUTS = FLAT_TOP_NETLIST=$(TOP_TIMING_NETLIST) FLAT_TOP_PARASITICS=$(TOP_PARASITICS) \
   FLAT_TILE_NETLIST=$(TILE_TIMING_NETLIST) FLAT_TILE_PARASITICS=$(TILE_PARASITICS) \

@@ -1,5 +1,4 @@
-# Parasitics checks shared by flat timing, the flat views and the clock report. The sourcing script sets
-# ::tiles (the tile instances of the top) and defines fail, which prints the reason and exits.
+# the sourcing script sets ::tiles and defines fail
 
 proc level_of {name} {
   foreach tile $::tiles { if {[string match $tile/* $name]} { return $tile } }
@@ -52,8 +51,7 @@ proc unannotated_nets {{level ""}} {
   return [dict size $missing]
 }
 
-# names in a parasitics file, with the name map applied and the escapes taken out: the instances whose pins
-# it names (its *I entries) and its nets (its *D_NET entries); read once a file
+# instances (*I) and nets (*D_NET) of a parasitics file, name map applied, escapes removed
 set ::spef_names {}
 proc spef_names {spef} {
   if {[dict exists $::spef_names $spef]} { return [dict get $::spef_names $spef] }
@@ -98,12 +96,9 @@ proc spef_names {spef} {
   return $names
 }
 
-# reads a parasitics file, under path if given, after two checks of the linked netlist against it:
-# - every instance whose pins the file names is in the netlist, since the timer drops a missing pin's load
-#   with only a warning, as it did for antenna diodes that a netlist left out;
-# - read without a path, every net of the design's own level that joins two or more pins or ports is in the
-#   file, since the timer takes a net from one tile's pin straight to another's as annotated once the tiles'
-#   parasitics are read, whether or not the top's half was there
+# the timer drops the load of a pin whose instance is not in the netlist with only a warning, so every
+# instance that the file names must be in the netlist. Read at the design's own level, every net joining two
+# or more pins or ports must have an entry too, which names a missing net directly.
 proc read_parasitics {spef {path ""}} {
   lassign [spef_names $spef] instances nets
   if {![info exists ::netlist_instances]} {
@@ -118,20 +113,23 @@ proc read_parasitics {spef {path ""}} {
     foreach name [lrange $unknown 0 4] { puts "NOTE no instance $name in the netlist" }
     fail "[llength $unknown] instances named by $spef are not in the netlist"
   }
+  puts "FIGURE spef_instances_checked [llength $instances] in [file tail $spef]"
   if {$path eq ""} {
     foreach net $nets { set listed($net) 1 }
     set absent {}
+    set joining 0
     foreach net [get_nets *] {
+      if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
+      incr joining
       set name [string map {\\ {}} [get_full_name $net]]
-      if {[info exists listed($name)]} continue
-      if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] >= 2} {
-        lappend absent $name
-      }
+      if {![info exists listed($name)]} { lappend absent $name }
     }
+    if {!$joining} { fail "no net of the netlist joins two pins, so $spef could not be checked against it" }
     if {[llength $absent]} {
       foreach name [lrange $absent 0 4] { puts "NOTE no parasitics for net $name" }
       fail "[llength $absent] nets of the netlist that join two or more pins are not in $spef"
     }
+    puts "FIGURE spef_nets_checked $joining in [file tail $spef]"
     read_spef $spef
   } else {
     read_spef -path $path $spef

@@ -2,9 +2,8 @@ set usage {usage: TIMING_ODB=6_final.odb TIMING_NETLIST=out.v openroad -no_init 
        writes the routed layout's netlist for flat timing: every instance with a signal pin, the antenna
        diodes included, and no cell without one (fillers, decaps)}
 
-# The final netlist of the flow leaves out the antenna diodes, whose input pins the sign-off parasitics
-# still name, so flat timing dropped each diode's pin load with a warning. This netlist keeps every cell
-# that has a signal pin and leaves out only cells without one.
+# the flow's final netlist leaves out the antenna diodes, whose input pins the sign-off parasitics name, so
+# this one keeps every cell with a signal pin and leaves out only cells without one.
 
 proc fail {text} {
   puts "ERROR $text"
@@ -29,7 +28,7 @@ proc signal_pins {master} {
   return $count
 }
 
-# masters in use, split by whether they carry a signal
+# cells with and without a signal pin
 set left_out {}
 set kept_instances 0
 set left_instances 0
