@@ -6,15 +6,14 @@ in IHP SG13G2 at 128 MHz. The chip receives it as one hard block,
 ``ebs_top``, in which four placements of the hardened port-pair tile
 ``ebs_tile`` stand around a cross-shaped spine that holds both crossbars. The
 24 SRAM macros lie inside the tiles. These notes describe release 1.6.1,
-whose layouts are release 1.6's byte for byte, and whose sign-off reports
-equal run ``release-1.6``'s figure for figure but the bench's run time, so
-the figures named by run ``release-1.6`` hold for it. The tile is signed off
+whose DEFs are release 1.6's byte for byte and whose GDS differs from
+release 1.6's in its time stamps alone. The tile is signed off
 (SIGNOFF PASS, run ``release-1.6.1``). All checks of the top's sign-off pass
 but the die area, so the block is not signed off (SIGNOFF OPEN, same run, see
 Open items). The views come from commit ``5f262c3`` in run
 ``release-1.6.1``. On the sign-off
-workload release 1.6 draws 47.6 mW a tile and 207.8 mW for the block with
-its four tiles (run ``release-1.6``). What is seen at the ports and registers
+workload the block draws 47.6 mW a tile and 207.8 mW with its four tiles
+(run ``release-1.6.1``). What is seen at the ports and registers
 is given in the interface, and the derivation of the floorplan, clocking and
 budgets in the specification.
 
@@ -22,7 +21,7 @@ Outline
 -------
 
 The block is a rectangle of 2961.60 x 2982.42 um (8.83 mm2, run
-``release-1.6``), with its origin at the south-west corner. Each tile is
+``release-1.6.1``), with its origin at the south-west corner. Each tile is
 1388.16 x 1387.26 um. The vertical arm of the spine is 165.12 um wide
 (x from 1398.24 to 1563.36 um) and the horizontal arm 162.54 um, or 43 rows
 (y from 1409.94 to 1572.48 um). The tiles stand 10.08 um from the west and
@@ -51,7 +50,7 @@ Ports 0 to 3 are on the north edge and ports 4 to 7 on the south edge, in port
 order from west to east. Clock, reset, trigger, APB and scan pins are on the
 west edge, within the horizontal arm. The positions below follow from the pin
 scripts and the outline, and were read back from the routed top's DEF of run
-``release-1.6``.
+``release-1.6``, which run ``release-1.6.1`` rebuilt byte for byte.
 
 Each ``rx`` and ``tx`` pin is on Metal2, 0.2 um wide and 0.8 um deep, and
 stands straight over the tile pin that its net reaches, so the pitch within a
@@ -121,7 +120,7 @@ branches and the four leaf nets are routed on Metal5 and TopMetal1 and kept
 from later repair. Each leaf net runs about 75 um on TopMetal1 and drops to
 the tile's Metal4 clock pin beside the tile's edge, with at most 1.7 um of
 wire below Metal5 at its two pins (75.2 to 76.4 um on TopMetal1, run
-``release-1.6``, ``scripts/htree_leaves.py``). The tap chains are
+``release-1.6.1``, ``scripts/htree_leaves.py``). The tap chains are
 left to the router and run mostly on Metal3 and Metal2.
 
 The spine's registers hang on ``sg13g2_buf_8`` taps at even steps along the
@@ -147,7 +146,7 @@ the clock of each neighbour (link receivers, serializers and the trigger
 source) to the mean ``clk`` arrival at the block's port registers, and the
 APB master's clock to the mean ``pclk`` arrival at the register file.
 Sign-off gives these means over the top's port registers, 22 on ``clk`` and
-85 on ``pclk`` (run ``release-1.6``):
+85 on ``pclk`` (run ``release-1.6.1``):
 
 ======== =============== =============== ===============
 clock    slow corner     typical         fast corner
@@ -161,7 +160,7 @@ counted from.
 
 The figures below are flat over both levels, from the clock reports of
 ``make checks`` with sign-off's parasitics, and the hold-buffer counts of the
-routed DEFs (run ``release-1.6``). A tap
+routed DEFs (run ``release-1.6.1``). A tap
 arrival is the arrival at the first cells on a tile's ``clk`` pin, and the
 insertion delay runs to the latest flop of the block.
 
@@ -179,15 +178,15 @@ SRAM clock advance on its tile's mean arrival   0.3 ns     0.213 ns at most     
 ================================================ ========== ============ ==========================
 hold buffers, share of standard-cell area        limit      measured     run
 ================================================ ========== ============ ==========================
-in the tile                                      2%         1.43%        ``release-1.6``
-in the top's own cells                           2%         0.45%        ``release-1.6``
-over the whole block (the top and four tiles)    2%         1.31%        ``release-1.6``
+in the tile                                      2%         1.43%        ``release-1.6.1``
+in the top's own cells                           2%         0.45%        ``release-1.6.1``
+over the whole block (the top and four tiles)    2%         1.31%        ``release-1.6.1``
 ================================================ ========== ============ ==========================
 
 Sign-off's own clock check at the top gives the ``clk`` port registers a
 skew of 0.075 ns at the slow corner and 0.043 ns at the fast one (limit
 0.5 ns), and the ``pclk`` port registers 0.427 ns (limit 0.75 ns), in run
-``release-1.6``.
+``release-1.6.1``.
 
 Port budgets
 ------------
@@ -264,10 +263,10 @@ The drops of the two levels add, so the specification's static drop limit of
 ============================ ================ =============================== =========================
 figure                       limit            measured                        run
 ============================ ================ =============================== =========================
-static drop, ``ebs_tile``    1.5% (18 mV)     0.11%                           ``release-1.6``
-static drop, ``ebs_top``     1.5% (18 mV)     0.68%                           ``release-1.6``
-DC current density, tile     technology LEF   24.8% of the limit at most      ``release-1.6``
-DC current density, top      technology LEF   28.5% of the limit at most      ``release-1.6``
+static drop, ``ebs_tile``    1.5% (18 mV)     0.11%                           ``release-1.6.1``
+static drop, ``ebs_top``     1.5% (18 mV)     0.68%                           ``release-1.6.1``
+DC current density, tile     technology LEF   24.8% of the limit at most      ``release-1.6.1``
+DC current density, top      technology LEF   28.5% of the limit at most      ``release-1.6.1``
 ============================ ================ =============================== =========================
 
 Resets
@@ -328,7 +327,7 @@ Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The tile cuts its 7,311
 flops into four chains. Each of the top's clk chains takes two or three tile
 chains, the spine's clk flops fill the shorter chains, and chain 7 holds the
 pclk flops alone, so no chain mixes the two clocks. The lengths are those of
-the scan shift simulation on the final netlists of run ``release-1.6``, which
+the scan shift simulation on the final netlists of run ``release-1.6.1``, which
 passes through all eight chains of the top and all four of the tile (1,827
 or 1,828 flops each).
 
@@ -351,7 +350,7 @@ Spare cells
 Both levels hold spare cells in their base layers, for changes in the metal
 layers alone. They stand in clusters, one row of abutted cells each, placed so
 that every logic cell of the level lies within 150 um of a cluster centre.
-The figures are those of the final DEFs of run ``release-1.6``, measured by
+The figures are those of the final DEFs of run ``release-1.6.1``, measured by
 ``scripts/spares.py``.
 
 ================================ ============= ============
@@ -388,7 +387,7 @@ sets a constant.
 
 Bits 7:0 of ID come from eight tie cells, ``u_apb_regs.gen_revision[i]``,
 beside the register file's read path at the west end of the horizontal arm,
-within 76.2 um of a cluster (run ``release-1.6``). A new revision moves a
+within 76.2 um of a cluster (run ``release-1.6.1``). A new revision moves a
 bit's load from its tie cell to a tie cell of the other kind (interface,
 section Registers).
 
@@ -449,29 +448,30 @@ the run that they come from.
      - ``ebs_tile_spares.csv``
      - ``ebs_top_spares.csv``
 
-Each netlist holds every cell of the routed layout that has a signal pin,
-the antenna diodes included, so that it names every pin that the SPEF names;
-fillers and decaps are left out. Each Liberty view is written in a separate
-session with one corner loaded, from the final constraints without their
-driving cells, because a driving
-cell would count the clock port's driver into every arc. The tile's come
-from the routed tile; the top's come from flat timing (next section). The SPEF of each
-corner is sign-off's own extraction of the final layout, with each via's
-resistance from the technology LEF. The flow's extraction rules hold one
-model, so the three files hold the same values, and sign-off's timing takes
-1.12 times their capacitance at the slow corner (max RC) and 0.88 times at
-the fast one (min RC); an STA of the chip should do the same. The kit also
-holds min, nominal and max rule files written for another flow; they gave 2.4
-to 3.3 times the capacitance of the flow's rules on this layout (run
-``views-magic-rules``, on an earlier layout and not measured again) and are
-not used. The SDC of each mode is written out with the
-budgets resolved against a register clock pin of the routed tree, so it
-reads without the project's scripts. ``MANIFEST.rst`` lists every view with
-its size and checksum, and each text view starts with a comment line that
-names the commit and the run.
+Each netlist holds every cell of the routed layout that has a signal pin, the
+antenna diodes included, so that it names every pin that the SPEF names.
+Fillers and decaps are left out. The equivalence proof, the scan shift
+simulation and the four-state run read the flow's final netlists, which differ
+from these by the antenna diodes alone. Each Liberty view is written in a
+separate session with one corner loaded, from the final constraints without
+their driving cells, because a driving cell would count the clock port's
+driver into every arc. The tile's come from the routed tile, and the top's
+from flat timing (next section). The SPEF of each corner is sign-off's own
+extraction of the final layout, with each via's resistance from the technology
+LEF. The flow's extraction rules hold one model, so the three files hold the
+same values, and sign-off's timing takes 1.12 times their capacitance at the
+slow corner (max RC) and 0.88 times at the fast one (min RC), and an STA of
+the chip should do the same. The kit also holds min, nominal and max rule
+files written for another flow. They gave 2.4 to 3.3 times the capacitance of
+the flow's rules on this layout (run ``views-magic-rules``, on an earlier
+layout and not measured again) and are not used. The SDC of each mode is
+written out with the budgets resolved against a register clock pin of the
+routed tree, so it reads without the project's scripts. ``MANIFEST.rst`` lists
+every view with its size and checksum, and each text view starts with a
+comment line that names the commit and the run.
 
 The kit's DRC and LVS passed on the tile's GDS and on the assembled GDS in
-run ``release-1.6`` (sign-off's drc and lvs groups of each level). At the
+run ``release-1.6.1`` (sign-off's drc and lvs groups of each level). At the
 top, sign-off takes each tile as a black box, covered by the tile's passing
 run on the same GDS, and at both levels the SRAMs as the kit's black boxes.
 Neither level's run checks metal density. The top level's layout is handed
@@ -575,7 +575,7 @@ These items stand open in ``signoff/pending``.
        8.5 mm2 (records *Tile: outline at the 7 mm2 share of the die*,
        *Tile: area recovery at the 7 mm2 share* and *Tile: outline by
        placeable area*).
-     - ``release-1.6``
+     - ``release-1.6.1``
    * - tile outline
      - The floorplan check fails the tile outline of 1388.16 x 1387.26 um
        against the 7 mm2 share of 1237.875 um, for the same reason.

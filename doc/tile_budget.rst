@@ -162,18 +162,18 @@ The four placements
 -------------------
 
 Flat timing over both levels shows the budget holding in every placement. It
-reads both levels' netlists (every cell with a signal pin, the antenna
-diodes included; run ``checks-advance``, whose tables follow, read netlists
-without the diodes) with sign-off's parasitics of each level, the top's
-functional constraints and the 5% derates, and gives the worst slack of the
-paths through each group of tile ports at each tile instance (run
-``checks-advance``, ``build/checks/flat/port_groups.csv``). The chip-side groups
-run from the block's ports through the port band, so their slack holds the
-block's own budgets as well. The port numbers are tied at the top, so no path
-runs through them. The tables below are those of run ``checks-advance``, on
-release 1.0's layouts. In run ``release-1.6.1`` every group at every instance
-meets its budget too, the worst setup being +0.865 ns through ``tx*_ready``
-of ``u_tile1`` and the worst fast-corner hold +0.127 ns through
+reads both levels' netlists, in which every cell with a signal pin stands, the
+antenna diodes included (run ``checks-advance``, whose tables follow, read
+netlists without the diodes), with sign-off's parasitics of each level, the
+top's functional constraints and the 5% derates, and gives the worst slack of
+the paths through each group of tile ports at each tile instance (run
+``checks-advance``, ``build/checks/flat/port_groups.csv``). The chip-side
+groups run from the block's ports through the port band, so their slack holds
+the block's own budgets as well. The port numbers are tied at the top, so no
+path runs through them. The tables below are those of run ``checks-advance``,
+on release 1.0's layouts. In run ``release-1.6.1`` every group at every
+instance meets its budget too, the worst setup being +0.865 ns through
+``tx*_ready`` of ``u_tile1`` and the worst fast-corner hold +0.127 ns through
 ``tx*_ready`` of ``u_tile0`` and ``u_tile2``
 (``build/checks/flat/port_groups.csv`` of that run).
 

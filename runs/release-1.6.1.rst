@@ -2,17 +2,18 @@ Release 1.6.1
 =============
 
 Release 1.6.1 is commit ``5f262c3``. It changes no RTL, constraint or layout
-stage: its layouts are release 1.6's. Flat timing, the clock report and the
+stage, so its layouts are release 1.6's. Flat timing, the clock report and the
 top's timing views now read netlists that hold the antenna diodes, the three
 scripts check each SPEF against the netlist before reading it, and the
-hand-off views carry those netlists. The interface and the specification say
-that after a lost word the words up to the next sof are dropped (commit
-``d24e638``), as the ingress has always done.
+hand-off views carry those netlists. The interface and the specification now
+say that after a lost word the words up to the next sof are dropped (commit
+``d24e638``). That text was checked against the ingress's RTL by reading,
+and no simulation was run for it.
 
 A fresh clone at that commit with an empty build folder (a link to an empty
 folder under ``/var/cache``) ran ``make signoff RUN_NAME=release-1.6.1
 SIGNOFF_FLAGS=--record`` once (run ``release-1.6.1``, 2,936 s, exit 0). CI
-ran beside it for its first 22 minutes, the tile's bench among them; the
+ran beside it for its first 22 minutes, the tile's bench among them, and the
 top's bench ran alone.
 
 ============== ============================================================================
@@ -23,8 +24,10 @@ level          sign-off
                four tiles, setup +0.769 ns, hold +0.092 ns
 ============== ============================================================================
 
-The layouts are release 1.6's byte for byte (tile DEF ``2069fc58``, top DEF
-``d1d6f8e3``). Every figure of both levels' sign-off reports equals run
+The DEFs are release 1.6's byte for byte (tile ``2069fc58``, top
+``d1d6f8e3``). The GDS files differ from release 1.6's in their time stamps
+alone: compared record by record, only the library's and each structure's
+date records differ (343 in the tile, 355 in the top). Every figure of both levels' sign-off reports equals run
 ``release-1.6``'s (85 figures of the tile, 93 of the top, compared from the
 two runs' ``report.json``) but the bench's run time: 43.2 s for the tile and
 43.1 s for the top, where release 1.6 had 56.8 s and 53.8 s. ``--record``
@@ -41,7 +44,7 @@ input pins on the nets that they guard. Flat timing, the clock report and
 the top's views had read the final netlists, so the timer dropped each
 diode's pin load with a warning and no check counted them. Each top session
 of run ``release-1.6``'s flat timing printed 2,010 warnings, the timer
-stopping after 1,000 of one kind; in run ``release-1.6.1`` each prints 8,
+stopping after 1,000 of one kind. In run ``release-1.6.1`` each prints 8,
 all saying that the tile's SPEF holds several entries for one net, which
 are summed.
 
@@ -74,25 +77,26 @@ setup of ``slot_asg`` at ``u_tile1`` from 2.923 to 2.858 ns, slow hold by up
 to +29 ps, fast hold by up to +10 ps. Run ``release-1.6.1`` gave the same
 table byte for byte: every group at every placement meets its budget, the
 chip-side groups with at least +0.865 ns of setup (``tx*_ready`` of
-``u_tile1``; +0.869 ns in release 1.6) and +0.127 ns of fast-corner hold
-(``tx*_ready`` of ``u_tile0`` and ``u_tile2``; +0.126 ns).
+``u_tile1``, against +0.869 ns in release 1.6) and +0.127 ns of fast-corner
+hold (``tx*_ready`` of ``u_tile0`` and ``u_tile2``, against +0.126 ns).
 
-The top's views moved by at most 6 ps against release 1.6's: the setup
-constraint of ``rx*_valid`` and ``rx*_data`` by 4 ps, that of ``tx*_ready``
-by 4 ps, the hold constraint of ``scan_in`` by 6 ps, the rest by 3 ps or
-less. ``flat_views`` printed PASS with the largest group difference of
+The top's views moved by at most 6 ps against release 1.6's. The setup
+and hold constraints of ``rx*_valid`` and ``rx*_data`` moved by 4 ps, the
+setup constraint of ``tx*_ready`` by 4 ps and its hold constraint with the
+derate by 4 ps, the hold constraint of ``scan_in`` by 6 ps, and the rest by
+3 ps or less. ``flat_views`` printed PASS with the largest group difference of
 view and flat timing still 6 ps (APB inputs' setup, slow). The integration
 notes give the table of run ``release-1.6.1``.
 
-The self-test has 64 cases, all as expected with both timers on the machine:
-a SPEF of the model that names a pin of an instance missing from the model's
-netlist, at the top or in the tile, fails flat timing and the clock report;
-a model in which one tile's output drives another tile's input with no top
-cell on the net passes, and fails once that net's top SPEF entry is taken
-out. The scripts before this release also failed that last case, through
-the partly annotated nets of the annotation report, so the weakness that
-the closing note of release 1.6 listed for such a net was not seen in the
-model; the new check names the net directly.
+The self-test has 64 cases, all as expected with both timers on the
+machine. A SPEF of the model that names a pin of an instance missing from
+the model's netlist, at the top or in the tile, fails flat timing and the
+clock report. A model in which one tile's output drives another tile's
+input with no top cell on the net passes, and fails once that net's top
+SPEF entry is taken out. The scripts before this release also failed that last case, through
+the partly annotated nets of the annotation report. The weakness listed for
+such a net when release 1.6 closed was therefore not seen in the model, and
+the new check names the net directly.
 
 Hand-off views
 --------------
@@ -114,21 +118,45 @@ simulation, the sign-off command's lock, design, bench, coverage and mutants
 groups on both levels, both flows, the floorplan checks with their listed
 misses, the equivalence of both final netlists and the early sign-off runs.
 
+Later commits
+-------------
+
+After the release, the parasitics check prints how many instances and nets
+it compared and fails when no net of the netlist joins two pins (seen
+failing on a one-cell netlist with its only input left open, by hand). ``make
+checks`` now depends on the top's views, so that it never judges a
+comparison left from earlier views. Three sign-off reasons were reworded
+into sentences, and the scripts' comments shortened. Run
+``checks-1.6.1-head`` timed release-1.6.1's databases with those scripts:
+flat timing, the flat views and both clock reports passed, with the port
+group table and the view comparison byte for byte those of run
+``release-1.6.1``. The top SPEF's 25,949 instances and 20,240 nets, and the
+tile SPEF's 31,697 instances and 30,918 nets, were found in the netlists.
+
 Runs that were stopped
 ----------------------
 
 A release run and a CI run at ``0076fc5`` were stopped by hand a few
-minutes in (runs ``release-1.6.1-restarted``, in the tile's global
-placement, and ``ci-1.6.1-restarted``), because the hand-off views were to
-carry the timing netlists too (``5f262c3``).
+minutes in (runs ``release-1.6.1-0076fc5``, in the tile's global placement,
+and ``ci-1.6.1-0076fc5``, in the tile's early sign-off groups), so that the
+hand-off views would carry the timing netlists too (``5f262c3``). Their logs
+were not kept.
 
 Open
 ----
 
-- Die area, tile outline and bench time stay pending; the bench took 43.2 s
+- Die area, tile outline and bench time stay pending. The bench took 43.2 s
   and 43.1 s against 40 s.
 - The hand-off netlists leave out fillers and decaps, so a chip LVS must
-  take the block's layout with its own extraction, as sign-off's lvs does.
+  extract the block's layout itself, as sign-off's lvs does.
+- The equivalence proof, the scan shift simulation and the four-state run
+  read the flow's final netlists, which differ from the handed-over ones by
+  the antenna diodes alone.
+- The bench's lost-word rounds, read for this release, follow each loss with
+  a sof, so the count that the interface now gives for words without sof
+  after a lost word is not simulated.
+- The parasitics check compares instance and net names, not pin names, and
+  takes the escapes out of both sides before comparing.
 - The held-address check judges slack against the constraints' own bound.
-- The flat views' tile session has no self-test case of its own; the shared
+- The flat views' tile session has no self-test case of its own. The shared
   parasitics checks have theirs through flat timing and the clock report.

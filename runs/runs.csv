@@ -137,8 +137,9 @@ release-1.6,all,sign-off,0.29,0.00,0.07,-,0,-,release-1.6.rst
 ci-1.6,both,ci,-,-,-,-,-,-,release-1.6.rst
 resets-1.6,ebs_top,project checks (reset reach),-,-,-,-,-,-,release-1.6.rst
 ci-1.6-alone,both,ci,-,-,-,-,-,-,release-1.6.rst
-release-1.6.1-restarted,all,stopped in the tile's global placement,-,-,-,-,-,-,release-1.6.1.rst
-ci-1.6.1-restarted,both,stopped in the tile's early sign-off,-,-,-,-,-,-,release-1.6.1.rst
+release-1.6.1-0076fc5,all,stopped in the tile's global placement,-,-,-,-,-,-,release-1.6.1.rst
+ci-1.6.1-0076fc5,both,stopped in the tile's early sign-off,-,-,-,-,-,-,release-1.6.1.rst
 flat-diodes,ebs_top,project checks on release-1.6's build,0.29,0.00,0.07,-,-,-,release-1.6.1.rst
 release-1.6.1,all,sign-off,0.29,0.00,0.07,-,0,-,release-1.6.1.rst
 ci-1.6.1,both,ci,-,-,-,-,-,-,release-1.6.1.rst
+checks-1.6.1-head,ebs_top,project checks on release-1.6.1's build,0.29,0.00,0.07,-,-,-,release-1.6.1.rst

@@ -139,12 +139,12 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "every level has the same test ports; the tile has no synchronizer or reset bypass for test_mode to hold, since its reset comes synchronized from the spine"
+reason = "every level has the same test ports. The tile has no synchronizer or reset bypass for test_mode to hold, because its reset comes synchronized from the spine"
 
 [[allow]]
 what = "unread_input"
 names = ["xs_in0[44]", "xs_in0[43]", "xs_in1[44]", "xs_in1[43]", "xd_in0[44]", "xd_in0[43]", "xd_in1[44]", "xd_in1[43]", "xd_in0[7]", "xd_in1[7]"]
-reason = "a crossbar path word carries its sof and eof flags beside the cell tag, whose first and last bits the middle stage and the egress read instead; tag bit 7 holds the destination's low bit in the first word and 0 in the third, and the egress, which the slot already selects, reads tag bits 9 and 8 only in the third word"
+reason = "a crossbar path word carries its sof and eof flags beside the cell tag, whose first and last bits the middle stage and the egress read instead. Tag bit 7 holds the destination's low bit in the first word and 0 in the third. The egress, which the slot already selects, reads tag bits 9 and 8 only in the third word"
 
 # a directed bench of the tile alone: the egress window releases a fragment
 # only once it is complete, or once the window is full of in-order cells

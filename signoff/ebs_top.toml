@@ -73,7 +73,7 @@ reason = "the APB domain's copy of the core reset is released through a pclk syn
 scheme = "other"
 from = ["u_apb_regs.hold_address"]
 to = ["u_counters.gen_side*", "u_counters.read_data"]
-reason = "The counters' read stages, each side's register and the read register that picks the side by a held address bit, sample the held address every cycle. The constraints bound the held address to both stages by one clk period. The register file takes the read register's value two cycles after the request's first synchronizer stage takes it, at least 25 ns after the address loads, so both stages have loaded the addressed counter by then. The bench checks every counter read."
+reason = "the counters' read stages, each side's register and the read register that picks the side by a held address bit, sample the held address every cycle. The constraints bound the held address to both stages by one clk period. The register file takes the read register's value two cycles after the request's first synchronizer stage takes it, at least 25 ns after the address loads, so both stages have loaded the addressed counter by then. The bench checks every counter read"
 
 [[crossing]]
 scheme = "qualified"
