@@ -362,7 +362,8 @@ TOP_VIEW_INPUTS = FLAT_TOP_NETLIST=$(TOP_TIMING_NETLIST) FLAT_TOP_PARASITICS=$(T
 $(TOP_WORK)/stamps/views.sum: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(VIEW_SPEFS) \
   $(TILE_TIMING_NETLIST) $(TOP_TIMING_NETLIST) FORCE
 	$(call stamp,$(PNR_EXE),$(TOP_RESULTS)/6_final.odb $(TOP_TIMING_NETLIST) $(TILE_TIMING_NETLIST) \
-	  $(TOP_PARASITICS)/*.spef $(TILE_PARASITICS)/*.spef $(ROOT)/constraints/ebs_top.func.sdc $(ROOT)/scripts/flat_views.tcl)
+	  $(TOP_PARASITICS)/*.spef $(TILE_PARASITICS)/*.spef $(ROOT)/constraints/ebs_top.func.sdc $(ROOT)/scripts/flat_views.tcl \
+	  $(ROOT)/scripts/parasitics.tcl)
 
 $(TOP_VIEW_FILES) &: $(TOP_WORK)/stamps/views.sum
 	mkdir -p $(TOP_VIEW_DIR)
