@@ -133,6 +133,15 @@ group table and the view comparison byte for byte those of run
 ``release-1.6.1``. The top SPEF's 25,949 instances and 20,240 nets, and the
 tile SPEF's 31,697 instances and 30,918 nets, were found in the netlists.
 
+The top's views now also name ``scripts/parasitics.tcl`` among their inputs.
+In run ``views-stamp-1.6.1`` (release-1.6.1's build, checkout moved to
+``1ccfa93``, the views and their stamp saved beforehand and put back
+afterwards), ``make`` of the top's abstract rewrote both timing netlists,
+found the views' stamp changed and wrote the views again in two minutes,
+with the comparison table byte for byte that of run ``release-1.6.1``. A
+second ``make`` of the same target ran nothing but the stamps and ended in
+under a second.
+
 Runs that were stopped
 ----------------------
 
