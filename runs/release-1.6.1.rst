@@ -117,6 +117,10 @@ release run on the machine: the self-test 64 of 64, the ``WINDOW`` 16
 simulation, the sign-off command's lock, design, bench, coverage and mutants
 groups on both levels, both flows, the floorplan checks with their listed
 misses, the equivalence of both final netlists and the early sign-off runs.
+CI at ``9adb814``, the same way and alone on the machine, passed in 1,157 s,
+19.3 minutes (run ``ci-1.6.1-head``). The commits after it change the views'
+stamp, which CI does not build, and the records. A CI run at ``6485816`` was
+stopped in its sign-off groups to make way for that one.
 
 Later commits
 -------------

@@ -144,3 +144,5 @@ release-1.6.1,all,sign-off,0.29,0.00,0.07,-,0,-,release-1.6.1.rst
 ci-1.6.1,both,ci,-,-,-,-,-,-,release-1.6.1.rst
 checks-1.6.1-head,ebs_top,project checks on release-1.6.1's build,0.29,0.00,0.07,-,-,-,release-1.6.1.rst
 views-stamp-1.6.1,ebs_top,views (stamp test on release-1.6.1's build),-,-,-,-,-,-,release-1.6.1.rst
+ci-1.6.1-6485816,both,stopped in the early sign-off groups,-,-,-,-,-,-,release-1.6.1.rst
+ci-1.6.1-head,both,ci,-,-,-,-,-,-,release-1.6.1.rst
